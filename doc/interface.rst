@@ -242,7 +242,8 @@ Bits    Field     Meaning
 
 A word with empty = 1 holds no stub, and its other fields are ignored apart
 from the event number. The n-th word of an event (counting from 0) is stored
-at address n.
+at address n. A word at address 128 or above is discarded and counts one in
+``ERRORS``, and its last flag still ends the event.
 
 4.2 Seed word
 -------------
@@ -370,7 +371,7 @@ Bits    Field       Meaning
 28:13   tilt        module tilt, from the geometry memory
 12:0    unused      0
 95:80   v0          phi variance, from the geometry memory (second beat)
-79:64   v1          rho variance, from the geometry memory
+79:64   omega       inverse rho resolution, from the geometry memory
 63:46   field       field factor, from the field memory
 45:0    unused      0
 ======= =========== ==============================================================
@@ -454,8 +455,8 @@ A geometry entry holds one module. The following table gives its fields.
 ======= ============ =============================================================
 Bits    Field        Meaning
 ======= ============ =============================================================
-63:48   v1           rho variance, unsigned, in the specification's units
-47:32   v0           phi variance, unsigned, in the specification's units
+63:48   omega        inverse rho resolution, unsigned, 2^-10 cm^-1
+47:32   v0           phi variance, unsigned, 2^-34 rad^2
 31:16   tilt         module tilt, unsigned, a full turn is 2^16
 15:0    z            module z, signed, 2^-6 cm
 ======= ============ =============================================================
@@ -469,4 +470,5 @@ either word returns the memory's contents. The holding register is cleared
 by a core reset.
 
 A field entry holds the field factor of one r-z bin in bits 17:0, signed,
-2^-16. Bits 31:18 are stored and read back but not used.
+2^-16. The factor includes the one half of the helix's phi slope, so a
+nominal field reads 0.5. Bits 31:18 are stored and read back but not used.
