@@ -43,7 +43,7 @@ REGISTERS = {
     "field": 18,
     # step temporaries
     "dz": 24, "c0": 24, "cosine": 18, "sine": 18, "cotl": 18, "g": 18,
-    "rp": 24, "cw": 18, "h00": 18, "h03": 18, "h13": 18, "h02": 18,
+    "rp": 24, "rph": 18, "cw": 18, "h00": 18, "h03": 18, "h13": 18, "h02": 18,
     "h12": 18, "y0": 18, "y1": 24, "y1w": 18,
     "pu0": 24, "pu1": 24, "pu2": 24, "pu3": 24,
     "c10": 24, "c11": 24, "c12": 24, "c13": 24,
@@ -112,9 +112,10 @@ def build_program():
     program.append(("mul", "y1w", None, [("y1", "omega", 16, +1, FIXED)]))
 
     # P u and H P
+    program.append(("alu", "rph", ("round", "rp", 6)))
     for j in range(4):
         program.append(("mul", "pu%d" % j, covariance_name(3, j),
-                        [(covariance_name(2, j), "rp", 20, +1, FIXED)]))
+                        [(covariance_name(2, j), "rph", 14, +1, FIXED)]))
     for j in range(4):
         program.append(("alu", "c1%d" % j, ("round", covariance_name(1, j), 2)))
     for j in range(4):
