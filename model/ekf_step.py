@@ -141,13 +141,13 @@ def build_program():
     program.append(("expo", ("ea", "eb"), ("s00", "s11")))
     program.append(("recip_e", ("rr", "nn"), "det"))
 
-    # residual weights, scaled by 2**(ea + 14) and 2**(eb + 14)
+    # residual weights, scaled by 2**(ea + 13) and 2**(eb + 13)
     program.append(("mul", "wp0", None, [("s11", "y0", -6, +1, (0, 2, 0)),
                                          ("s01", "y1w", -6, -1, (0, 2, 0))]))
     program.append(("mul", "wp1", None, [("s00", "y1w", -6, +1, (2, 0, 0)),
                                          ("s01", "y0", -6, -1, (2, 0, 0))]))
-    program.append(("mul", "w0", None, [("wp0", "rr", 55, +1, (-1, -2, -1))]))
-    program.append(("mul", "w1", None, [("wp1", "rr", 55, +1, (-2, -1, -1))]))
+    program.append(("mul", "w0", None, [("wp0", "rr", 56, +1, (-1, -2, -1))]))
+    program.append(("mul", "w1", None, [("wp1", "rr", 56, +1, (-2, -1, -1))]))
 
     # normalised inverse and gain
     program.append(("mul", "si00", None, [("s11", "rr", 53, +1, (-2, 0, -1))]))
@@ -163,11 +163,11 @@ def build_program():
 
     # state, chi-square and covariance update
     for i, name in enumerate(("rinv", "phi0", "tanl", "z0")):
-        shift = 14 - STATE_SCALE[name]
+        shift = 13 - STATE_SCALE[name]
         program.append(("mul", name, name, [("hp0%d" % i, "w0", shift, +1, (1, 0, 0)),
                                             ("hp1%d" % i, "w1", shift, +1, (0, 1, 0))]))
-    program.append(("mul", "chi2", "chi2", [("y0", "w0", 6, +1, (1, 0, 0)),
-                                            ("y1w", "w1", 6, +1, (0, 1, 0))]))
+    program.append(("mul", "chi2", "chi2", [("y0", "w0", 5, +1, (1, 0, 0)),
+                                            ("y1w", "w1", 5, +1, (0, 1, 0))]))
     for i in range(4):
         for j in range(i, 4):
             name = covariance_name(i, j)

@@ -84,9 +84,9 @@ def make_stub(generator, detector, disk, truth):
     module = module_of(disk, radius)
     z, tilt, ring = detector.modules[module]
     radius = (z - z0) / tanl
-    phi = phi0 - 0.5 * rinv * radius + generator.gauss(0.0, PHI_SIGMA_RAD_CM / ring)
-    rho = math.cos(tilt) * radius + math.sin(tilt) * z + generator.gauss(0.0, RHO_SIGMA_CM)
     field_bin = min(BINS - 1, int(radius / 4.0))
+    phi = phi0 - detector.field[field_bin] * rinv * radius + generator.gauss(0.0, PHI_SIGMA_RAD_CM / ring)
+    rho = math.cos(tilt) * radius + math.sin(tilt) * z + generator.gauss(0.0, RHO_SIGMA_CM)
     return nm.Stub(module, field_bin, quantise(phi, 2.0 ** -16, 18), quantise(rho, 2.0 ** -10, 24))
 
 
