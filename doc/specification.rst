@@ -1,0 +1,390 @@
+.. ============================================================================
+.. specification.rst : function, arithmetic, floorplan and clocking
+.. ============================================================================
+
+==========================
+Norris-EKF specification
+==========================
+
+1 Design
+========
+
+Norris-EKF fits endcap tracks with an extended Kalman filter. A seed from the
+track finder gives a helix (curvature, phi0, tan lambda, z0) and one stub
+address for each of five disks. The block propagates the helix to each
+tilted disk plane in turn, updates the state and its 4x4 covariance with the
+stub found there, and returns the fitted track with its covariance diagonal
+and chi-square. The chip carries four copies of the block.
+
+The block, ``norris_ekf``, holds eight copies of one hardened tile,
+``ekf_tile``, in two rows of four above a spine along the south edge. The
+spine holds the seven SRAM macros, the stub buffers' control, the geometry
+and field lookup, the feeder, the collector and the AXI4-Lite register block.
+It is built in ASAP7 with OpenROAD-flow-scripts for 943 ps (1.06 GHz) at the
+slow corner. The ports, formats, registers and protocols are given in the
+interface document (``doc/interface.rst``).
+
+2 Levels and sizing
+===================
+
+The design is signed off at two levels. The following table gives their
+planning figures.
+
+======= ============ ====== ================== ======== ============== ===============
+Level   Module       Copies Own cells (plan)   Macros   Signal layers  Supply layers
+======= ============ ====== ================== ======== ============== ===============
+tile    ekf_tile     8      26,000             none     M1 to M6       M1 to M6
+top     norris_ekf   1      16,000             7 SRAMs  M1 to M7       M1 to M9
+======= ============ ====== ================== ======== ============== ===============
+
+The tile's size is set by ``MULTIPLIERS``, the number of shared signed 24x18
+multipliers. A disk step always takes 48 cycles. The issue period is
+``96 / MULTIPLIERS`` cycles and the tile holds ``48 / period`` track slots,
+so every track gets 96 multiplier slots in each step. The following table
+gives the accepted values. The values 5 and 7 give periods that do not
+divide the step and are not used.
+
+============ ============ =========== ============================
+MULTIPLIERS  Issue period Track slots Tracks per 80 cycles, block
+============ ============ =========== ============================
+4            24           2           5.3
+6            16           3           8
+8            12           4           10.7
+============ ============ =========== ============================
+
+The plan uses 6. The value is fixed after the first synthesis at the one
+whose tile cell count lies nearest 26,000, and the throughput goal follows
+it.
+
+3 Clocks, resets and modes
+==========================
+
+The block has one clock input, ``clk``. The AXI clock ``axi_clk`` is made
+inside the spine by an integrated clock gate on ``clk`` whose enable is
+``axi_clk_en`` and whose test enable is ``scan_en``. It is a divide-by-two
+clock that rises with ``clk``, so paths between the two clocks are timed as
+synchronous. There are no asynchronous clocks and no multicycle paths.
+
+============ ========== ============ ============== ===================
+Clock        func       shift        Insertion max  Uncertainty
+============ ========== ============ ============== ===================
+clk          0.943 ns   10 ns        595 ps         8 ps hold, 28 ps setup
+axi_clk      1.886 ns   10 ns        714 ps         8 ps hold, 28 ps setup
+============ ========== ============ ============== ===================
+
+The two modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1,
+clock at 100 MHz). Both resets are synchronous and active low. Each is
+registered at its port and reaches its registers through a pipeline with one
+stage at each partition boundary. The behaviour of each reset alone is given
+in section 2.2 of the interface document.
+
+4 Number formats
+================
+
+All quantities are two's complement integers. The following table gives the
+unit of one LSB of each. The covariance units are finer than the state's, so
+that the covariance keeps its precision as it shrinks over five disks.
+
+==================== ======== ==================== ===================== ===============
+Quantity             Bits     State LSB            Covariance unit       Measurement
+==================== ======== ==================== ===================== ===============
+curvature (rinv)     18       2^-24 cm^-1          2^-22 cm^-1
+phi0                 18       2^-16 rad            2^-19 rad
+tan lambda           16       2^-12                2^-15
+z0                   16       2^-9 cm              2^-9 cm
+covariance p_ij      24                            product of the units
+phi residual                                                             2^-17 rad
+rho residual                                                             sigma_rho / 16
+chi-square           24       2^-8
+==================== ======== ==================== ===================== ===============
+
+The rho measurement is whitened by the module's own resolution, so the rho
+row of the innovation covariance has a unit variance of 256 whatever the
+module type. The phi row keeps its physical unit and takes the module's phi
+variance from the geometry memory.
+
+Every product is formed exactly, then rounded half up at its own truncation
+point and saturated to 24 bits:
+
+``rnd(v, s) = floor((v + 2^(s-1)) / 2^s)`` for s > 0, ``v`` for s = 0, and
+``v * 2^-s`` for s < 0.
+
+A sum of products and an addend is saturated once, to the width of its
+result. Shifts of some products depend on three exponents of the step
+(``ea``, ``eb``, ``nn``, section 6.4), which keep the inverse of the
+innovation covariance normalised.
+
+5 Disk step
+===========
+
+5.1 Measurement model
+---------------------
+
+For a stub on a module at z\ :sub:`m` with tilt angle theta, the step
+predicts the radius, phi and the coordinate along the module:
+
+- r = (z\ :sub:`m` - z0) / tan lambda
+- phi = phi0 - f * rinv * r, where f is the field factor of the stub's r-z bin
+  (0.5 in a nominal field)
+- rho = cos(theta) * r + sin(theta) * z\ :sub:`m`
+
+The 2x4 Jacobian has two zero entries (the rho row does not depend on the
+curvature or phi0) and a unit entry (the phi row's phi0 entry). Its tan
+lambda column equals its z0 column times r in both rows, which the step uses
+to form ``P u`` once, with u = (0, 0, r, 1).
+
+5.2 Update
+----------
+
+The step forms the innovation covariance S = H P H\ :sup:`T` + V, its
+determinant and the determinant's reciprocal. The state update uses the
+residual weights w = S\ :sup:`-1` y, formed as adj(S) y times 1/det, so that
+the state does not wait for the gain. The gain K = (H P)\ :sup:`T` S\ :sup:`-1`
+feeds only the covariance update P = P - K H P, which runs on the upper
+triangle (ten elements). The chi-square adds y\ :sup:`T` w.
+
+5.3 Program
+-----------
+
+The following table gives the step operation by operation, in the order of
+the reference model (``model/ekf_step.py``). ``rnd(a*b, s)`` is one product
+of the shared array, and a shift written with ``ea``, ``eb`` or ``nn`` adds
+those exponents. The model counts 94 products against the 96 slots of a step.
+
+.. include:: generated/program.rst
+
+5.4 Product count
+-----------------
+
+The following table gives the count by group.
+
+========================================================= ========
+Group                                                     Products
+========================================================= ========
+propagation, field scaling, residuals, whitening          7
+Jacobian entries                                          5
+P u                                                       4
+H P                                                       12
+S, three elements                                         7
+det S, two squares in two passes each                     4
+adj(S) y                                                  4
+residual weights                                          2
+normalised inverse of S                                   3
+gain, 4x2                                                 16
+state update                                              8
+chi-square                                                2
+covariance update, ten elements                           20
+total, of 96                                              94
+========================================================= ========
+
+6 Function units
+================
+
+6.1 Shared multipliers
+----------------------
+
+Each shared multiplier takes a 24-bit A operand and an 18-bit B operand and
+is pipelined over an operand stage, two multiply stages, a rounding stage and
+an accumulate stage. A sum of k products runs on one multiplier in k
+consecutive cycles and takes its addend at the last one. Multiplier 0 also
+has an exact 48-bit accumulator for the determinant, which splits the B
+operand into its high 18 bits (b >>> 6) and its low 6 bits (b & 63).
+
+6.2 Reciprocal
+--------------
+
+The reciprocal unit has its own narrow multipliers. For an input D of up to
+48 bits (D < 1 counts as 1) it computes:
+
+1. n = the number of leading zeros of D in 48 bits, and M = bits 47:32 of
+   D << n, so that 2^15 <= M < 2^16.
+2. T = table(M[14:9]), a 64-entry table with
+   table(i) = round(2^31 / (2^15 + 512 i + 256)).
+3. e = 2^31 - M * T, and R = T + rnd(T * e, 31) (one Newton step).
+
+Then 1/D is close to R * 2^(n - 63). In mode F (1 / tan lambda) the unit
+returns cotl = min(2^17 - 1, rnd(R, 35 - n)) for n <= 35 and
+min(2^17 - 1, R * 2^(n - 35)) above, in units of 2^-16. In mode E (1 / det S)
+it returns R and n.
+
+6.3 Sine and cosine
+-------------------
+
+The sine and cosine of the module tilt come from a table on the high angle
+bits and a residual multiply, the method of "Improvement of the CORDIC
+Method for Calculating of Trigonometric Functions by Using FPGA Tools",
+section "Implementation of methods", formula (2), with a second-order term
+added. For a 16-bit angle a (a full turn is 2^16):
+
+1. i = a[15:9] and r = a[8:0] - 256, so the residual is centred.
+2. The table holds C(i) = round(2^16 cos phi\ :sub:`i`) and
+   S(i) = round(2^16 sin phi\ :sub:`i`) at phi\ :sub:`i` = 2 pi (512 i + 256) / 2^16.
+3. d = rnd(r * 51472, 13) (the residual angle in 2^-16 rad, with
+   51472 = round(2 pi 2^13)), and h = rnd(d * d, 17) (half its square).
+4. cos = sat18(C - rnd(S d, 16) - rnd(C h, 16)) and
+   sin = sat18(S + rnd(C d, 16) - rnd(S h, 16)).
+
+The error of the second-order form is below 3 x 10\ :sup:`-6` of a unit, well
+under the rho resolution at the largest radius.
+
+6.4 Exponents
+-------------
+
+``ea`` and ``eb`` are half the bit lengths of S00 and S11, rounded up (a value
+of 0 or less has length 0). They scale S\ :sup:`-1` so that its normalised
+entries lie near one, and they scale the residual weights so that a
+residual of eight sigma still fits. ``nn`` is the reciprocal's leading-zero
+count.
+
+6.5 Adders
+----------
+
+The adder steps are ``dz`` (module z in the units of z0, less z0), ``c0``
+(the phi residual's measured part), ``rph`` (the radius rounded to 18 bits for
+the B operand), ``c1j`` (the phi0 row of P in the units of the phi residual)
+and ``t01`` (the phi0 term of S00 plus the phi variance). They appear in the
+program with their rounding.
+
+7 Issue table and chain
+=======================
+
+The tile runs every step from a fixed issue table, one period long, which
+assigns each operation a multiplier or unit and a cycle of the step. The
+table is made offline by a modulo scheduler (``scripts/gen_issue_table.py``)
+from the program of section 5.3, so that all slots share the units without
+conflict. The scheduler's output, for 4, 6 and 8 multipliers, with the step
+cycle of every operation and the chain from the state to the updated state,
+is in ``doc/generated/issue_table.rst``.
+
+A step of one track issues once every 48 cycles. The state update must end
+before the next step reads the state at its cycle 0, and the covariance
+update before the next step's first covariance read. The covariance update
+may run past cycle 48 into the next step of the same slot where these
+dependencies allow.
+
+8 Spine
+=======
+
+The seven SRAMs are listed in the following table. Every macro sits behind a
+wrapper with the project's own behavioural model.
+
+============================== ===== ===================== ========== ============
+Use                            Count Macro                 Ports      Size (um)
+============================== ===== ===================== ========== ============
+stub buffer, one per disk      5     fakeregfile_128x64    1R1W       8.36 x 33.6
+module position and tilt       1     fakeram_256x64        single     16.72 x 42.0
+field correction per r-z bin   1     fakeram7_256x32       single     8.36 x 42.0
+============================== ===== ===================== ========== ============
+
+The feeder takes seeds in order and assigns each to a free slot of the least
+loaded tile. For each disk it reads the stub, then the module's geometry and
+the field value at the stub's bin, and sends a disk packet. The SRAM outputs
+are registered once at the feeder and then fan out to four column registers,
+one under each column, so that each drives four loads rather than eight. The
+collector takes the four columns' tracks and sends them out one at a time in
+completion order. The event protocol, the buffer release rule and the
+realignment after a reset are given in section 4.4 of the interface
+document.
+
+9 Budgets
+=========
+
+9.1 Throughput
+--------------
+
+At six multipliers each tile finishes one disk step every 16 cycles, so one
+five-disk track every 80 cycles, and the eight tiles one track every 10
+cycles (106 M tracks/s at 1.06 GHz). A slot opens for the feeder once its
+track's fifth disk packet has been sent, and the tile keeps one waiting seed
+for each slot, so a new track starts at the slot's next turn. The bench
+prints ``FIGURE track_interval_cycles``, the mean interval between
+consecutive tracks at the track port from the first to the last of the
+workload. The workload is six events of 24 seeds, with up to 48 stubs on
+each disk, sent back to back.
+
+9.2 Latency
+-----------
+
+The following table gives the budget for one seed through an idle block.
+
+========================================================== ======
+Part                                                       Cycles
+========================================================== ======
+seed port to the first beat of the seed packet at a tile   10
+packet to the tile's first turn (an idle tile restarts
+its issue table at the seed)                               6
+first four disk steps                                      192
+last step, up to the captured covariance                   56
+result to the track port                                   10
+total, against the limit of 280                            274
+========================================================== ======
+
+9.3 Timing
+----------
+
+Every multiplier, table and accumulator is pipelined so that no register to
+register path needs more than about 700 ps at the slow corner. That leaves
+room for clock-to-output, setup, 28 ps of uncertainty, scan multiplexers,
+clock gates and 5% derates within 943 ps. Paths between tiles, and between
+tiles and spine, run register to register across one channel.
+
+10 Floorplan
+============
+
+The tile outline is 3:2, wider than tall. It is fixed at RTL freeze from 58%
+utilisation of the placed tile. At the planning figure of 0.11 um\ :sup:`2`
+a cell, 26,000 cells need 2,860 um\ :sup:`2`, so a core of about
+4,900 um\ :sup:`2` and an outline near 87 x 58 um. The packet and track pins
+sit in two groups on the south edge with their twins straight above on the
+north edge, on M5. The pass-through pins sit on M4 and M6 at equal heights
+on the west and east edges. A horizontal band carries the pass-through
+registers and two vertical corridors carry the packet and track
+feedthroughs.
+
+The top places the eight tiles unrotated in two rows of four, with 10 um
+channels between tiles and between the south row and the spine. Four tiles
+and three channels need 4 x 87 + 3 x 10 = 378 um, and the die is about
+388 x 193 um with a spine 52 um tall. The spine holds, from west to east,
+the stub buffers near their pins, the geometry and field memories beside the
+feeder at the centre, the collector and track pins, and the register block
+with the AXI pins in the east. Each column has its packet and track
+registers directly under its south tile's pins.
+
+11 Clock tree, power and scan
+=============================
+
+The top's tree runs from ``clk`` at the centre of the south edge along the
+spine to the four columns and up the channels to each tile's clock pin at
+the centre of its south edge. Of the 595 ps of insertion, at most 200 ps lie
+inside a tile and at most 350 ps between the port and a tile's clock pin.
+The top's own registers are balanced to the mean arrival at the tiles'
+registers, so that skew stays within 100 ps across both levels, and the
+eight tile clock pins lie within 10 ps of one another at every corner. Each
+tile's constraints give its inputs a minimum input delay that leaves 30 ps
+for neighbour skew and derates, so that each tile pads its own input
+registers.
+
+The tile's grid has M1 rails with M5 and M6 straps, and its supply pins are
+its M6 straps. The top adds M7 straps over the tiles and an M8 and M9 mesh
+over the die. The 3% static drop is split as 1% in the tile and 2% in the
+top. Each SRAM counts 3 mW in the top's analysis, and each tile counts its
+own power from the sustained workload, drawn at its M6 supply pins.
+
+Every register is a scan flop, including the pass-through stages. Each tile
+has four chains and the top sixteen, each made of top registers and two tile
+chains, stitched by placement with a lockup latch wherever a chain passes
+between a tile and the top. Clock gates are inserted by enable, with
+``scan_en`` on their test enable.
+
+12 Numerical behaviour
+======================
+
+``model/fit_quality.py`` fits 1,000 simulated tracks with the fixed-point
+model and with a floating-point Kalman filter on the same stubs. In its run
+of this revision (seed 7), 21 tracks saturate an intermediate result and 52
+end more than one standard deviation from the floating-point fit in some
+parameter. Saturation is defined behaviour and the reference model follows
+it bit for bit, but these tracks lose precision. The cause is the 24-bit
+covariance after the first strong update, where the posterior's smallest
+eigenvalue is near the covariance's LSB. This stays open in the list of
+pending items.
