@@ -60,21 +60,21 @@ stands.
 ===== ============================================= ======== ================================================ ==========================================
 Case  Failing case                                  Severity Fix or status                                    Cover
 ===== ============================================= ======== ================================================ ==========================================
-S1    The buffer is freed once the last seed's      serious  Each disk counts the event's accepted seeds     bench run traffic (seeds of one event in
+S1    The buffer is freed once the last seed's      serious  Each disk counts the event's accepted seeds      bench run traffic (seeds of one event in
       packet is read, while an earlier seed in               whose stub is neither read nor skipped, and is   several tiles), bench run edges (last seed
       another tile still needs its stub.                     freed when the last seed is in and the count is  skips a disk)
                                                              zero.
-S2    With track_ready low for long, the feeder     serious  A track's last step issues only when a result   bench run backpressure
+S2    With track_ready low for long, the feeder     serious  A track's last step issues only when a result    bench run backpressure
       starts tracks whose results have no room.              entry of its tile is free, so slots stall and
                                                              credits stop the feeder. No track is lost.
-S3    Reloading a single stub buffer at an event    serious  Open. The buffers are released per disk, but a  bench run workload (FIGURE
+S3    Reloading a single stub buffer at an event    serious  Open. The buffers are released per disk, but a   bench run workload (FIGURE
       boundary delays the next event's first                 read-ahead queue is not built, and the workload  track_interval_cycles)
       seeds and costs slot turns.                            figure shows the loss.
-S4    The top's IR-drop analysis sees no tile       serious  The top's analysis loads each tile with its     planned: the top's signoff run (power and
+S4    The top's IR-drop analysis sees no tile       serious  The top's analysis loads each tile with its      planned: the top's signoff run (power and
       current.                                               own workload power at its supply pins.           ir), first full pass
-S5    An enable high in the master clock's high     serious  axi_clk_en is high in the core cycle before     bench: its AXI clock comes from its own
+S5    An enable high in the master clock's high     serious  axi_clk_en is high in the core cycle before      bench: its AXI clock comes from its own
       phase puts axi_clk one core cycle late.                each rising edge of the master clock             master clock, not from the gate
                                                              (interface 2.1).
-S6    A disk skipped after its seed packet was sent serious  Every track gets exactly five disk packets, a   bench run edges (a seed naming a stub
+S6    A disk skipped after its seed packet was sent serious  Every track gets exactly five disk packets, a    bench run edges (a seed naming a stub
       leaves the tile waiting for a fifth packet.            skipped disk one with skip set.                  beyond the last returns its track)
 ===== ============================================= ======== ================================================ ==========================================
