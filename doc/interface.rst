@@ -152,7 +152,8 @@ times after the power-on reset. Bits 127:0 and valid bit 0 pass through the
 south row of tiles, and bits 255:128 and valid bit 1 through the north row.
 
 The scan ports are wired into the chains by the physical flow. In the RTL
-``scan_out`` is 0 and ``scan_en`` reaches only the AXI clock gate.
+``scan_out`` is 0, and ``scan_en`` reaches the AXI clock gate's test enable
+and each tile's ``scan_en``.
 
 3.2 AXI4-Lite ports
 -------------------
@@ -280,7 +281,7 @@ those of the specification.
 Bits    Field       Meaning
 ======= =========== ==============================================================
 191:178 tag         the seed's tag
-177:164 chi2        chi-square, unsigned, 2^-4, saturated at 16383
+177:164 chi2        chi-square, unsigned, 2^-4, 0 to 16383 (saturated)
 163:140 p33         covariance of z0
 139:116 p22         covariance of tan lambda
 115:92  p11         covariance of phi0
@@ -376,6 +377,7 @@ Bits    Field       Meaning
 45:0    unused      0
 ======= =========== ==============================================================
 
+In a disk packet with skip set, the stub, geometry and field fields are 0.
 A track packet is the track word, bits 191:96 in the first beat and 95:0 in
 the second.
 
@@ -395,11 +397,16 @@ spine's track input of each column  2
 The spine sends exactly one seed packet and then exactly five disk packets,
 in disk order, for every track, with skip set for a skipped disk. It sends a
 slot's packets at least 40 cycles apart, apart from a seed packet and its
-disk 0 packet, which follow each other. The tile fits up to three tracks at
-once, one in each slot, and holds one waiting seed for each slot. A track
-starts in its slot's first issue turn after its seed and disk 0 packet are
-in and the slot's previous track has left its registers. After its fifth
-step the track's result moves to the track sender, and the slot is free.
+disk 0 packet, which follow each other. A slot is open again for the spine
+once its track's disk 4 packet has been sent. The tile fits up to three
+tracks at once, one in each slot, and holds one waiting seed for each slot.
+A seed that finds its slot's waiting register full stays in the pool until
+the register frees. A track starts in its slot's first issue turn after its
+seed and disk 0 packet are in and the slot's previous track has left its
+registers. A track's fifth step issues only when the tile's result queue
+(two entries) has a free entry, which the step reserves, so a stalled track
+port stops the tile rather than losing a track. After its fifth step the
+track's result moves to the track sender, and the slot is free.
 
 5 Registers
 ===========
@@ -408,16 +415,24 @@ step the track's result moves to the track sender, and the slot is free.
 ----------------
 
 Registers and memories are reached over AXI4-Lite. Every access is one
-32-bit word. Reads and writes may be in flight at the same time, and the
-order in which a read and a write that meet on one register take effect is
-the order in which their address phases were accepted, the write first if
-both were accepted at the same edge.
+32-bit word. One read and one write may be in flight at the same time. A read
+whose address is accepted at the same edge as a pending write's address, or
+later, waits until that write has taken effect, so a read that meets a write
+on one register returns the written value.
+
+A write accepted at the edge that samples either reset low still takes
+effect. A read accepted at the edge that samples the core reset low returns
+the value from before the reset. After an AXI reset a read already accepted
+gets no response.
 
 The following accesses get SLVERR and change nothing: an address that maps
 to nothing, a write to a read-only register, a write whose ``axi_wstrb`` is
 not 4'b1111, and any access to the geometry or field memory while the block
 is not idle. The block is idle when ``CTRL.ENABLE`` is 0 and no seed, stub
-or track is held anywhere in the block (``STATUS.IDLE`` = 1).
+or track is held anywhere in the block, the stub buffers included
+(``STATUS.IDLE`` = 1). A buffer that holds part of an event, or stubs whose
+seeds have not come, keeps the block busy until the event completes or a
+core reset clears it.
 
 5.2 Register map
 ----------------
