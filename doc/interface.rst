@@ -75,12 +75,16 @@ Reset           Clock      Clears
 The following rules hold for a core reset (``rst_n`` low for at least one
 rising edge of ``clk``).
 
-- Every stream ready (``stub<d>_ready``, ``seed_ready``) and every AXI ready
-  (``axi_awready``, ``axi_wready``, ``axi_arready``) is 0 after the rising
-  edge of ``clk`` that samples ``rst_n`` low, and stays 0 while the reset
-  lasts. No transfer is accepted at any later edge.
-- A transfer accepted at the sampling edge or earlier takes effect before the
-  logic behind it clears, which happens at least three core cycles later.
+- Every stream ready (``stub<d>_ready``, ``seed_ready``) is 0 after the
+  rising edge of ``clk`` that samples ``rst_n`` low, and stays 0 while the
+  reset lasts. No stream transfer is accepted at any later edge.
+- Every AXI ready (``axi_awready``, ``axi_wready``, ``axi_arready``) is 0
+  after the first rising edge of ``axi_clk`` at or after that edge, and stays
+  0 while the reset lasts. The AXI readies are launched by ``axi_clk`` alone,
+  because the AXI ports' budget leaves no time for a path from ``clk``.
+- A transfer accepted at the sampling edge or earlier, or at that first edge
+  of ``axi_clk``, takes effect before the logic behind it clears, which
+  happens at least three core cycles after the sampling edge.
 - ``track_valid`` is 0 at the latest from the third rising edge after the
   sampling edge, and every track in flight is lost.
 - The readies rise again within eight core cycles after ``rst_n`` is sampled

@@ -85,6 +85,7 @@ module norris_ekf (
     logic              axi_logic_n;
     logic              axi_channel_n;
     logic              axi_open;
+    logic              core_open_axi;
     logic              stream_open;
 
     logic [4:0]        stub_valid;
@@ -234,7 +235,14 @@ module norris_ekf (
         .reset_n_out (axi_channel_n)
     );
 
-    assign axi_open = axi_port_n & axi_channel_n & core_open;
+    // The core reset reaches the AXI readies through an axi_clk register, so
+    // that no clk-launched path ends at an AXI port. A transfer taken at the
+    // one axi_clk edge this costs still lands before the core clears.
+    always_ff @(posedge axi_clk) begin
+        core_open_axi <= core_open;
+    end
+
+    assign axi_open = axi_port_n & axi_channel_n & core_open_axi;
 
     // ------------------------------------------------------------------------
     // Stub buffers

@@ -1,0 +1,82 @@
+{
+  "top": "ekf_tile",
+  "files": [
+    "rtl/lib/ekf_reset_pipe.sv",
+    "rtl/tile/ekf_tables_pkg.sv",
+    "rtl/tile/ekf_issue_pkg.sv",
+    "rtl/tile/ekf_alu.sv",
+    "rtl/tile/ekf_alu_exponent.sv",
+    "rtl/tile/ekf_engine.sv",
+    "rtl/tile/ekf_mult.sv",
+    "rtl/tile/ekf_packet_pool.sv",
+    "rtl/tile/ekf_packet_receiver.sv",
+    "rtl/tile/ekf_pass_through.sv",
+    "rtl/tile/ekf_recip.sv",
+    "rtl/tile/ekf_sincos.sv",
+    "rtl/tile/ekf_slot_control.sv",
+    "rtl/tile/ekf_slot_registers.sv",
+    "rtl/tile/ekf_tile.sv",
+    "rtl/tile/ekf_track_sender.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "norris_ekf_tb",
+    "files": [
+      "rtl/lib/ekf_clock_gate.sv",
+      "rtl/top/ekf_stub_buffer.sv",
+      "rtl/top/ekf_event_align.sv",
+      "rtl/top/ekf_feeder.sv",
+      "rtl/top/ekf_collector.sv",
+      "rtl/top/ekf_geometry_memory.sv",
+      "rtl/top/ekf_field_memory.sv",
+      "rtl/top/ekf_axi_slave.sv",
+      "rtl/top/ekf_registers.sv",
+      "rtl/top/norris_ekf.sv",
+      "rtl/models/ICGx1_ASAP7_75t_R.sv",
+      "rtl/models/fakeram7_256x32.sv",
+      "rtl/models/fakeram_256x64.sv",
+      "rtl/models/fakeregfile_128x64.sv",
+      "tb/norris_ekf_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_tile_r0_c0",
+    "plusargs": [
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/norris_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/tile/config.mk",
+    "sdc": [
+      "constraints/ekf_tile/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_track_interval_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
