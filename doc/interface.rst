@@ -400,9 +400,10 @@ spine's track input of each column  2
 
 The spine sends exactly one seed packet and then exactly five disk packets,
 in disk order, for every track, with skip set for a skipped disk. It sends a
-slot's packets at least 40 cycles apart, apart from a seed packet and its
+slot's packets at least 48 cycles apart, apart from a seed packet and its
 disk 0 packet, which follow each other. A slot is open again for the spine
-once its track's disk 4 packet has been sent. The tile fits up to three
+48 cycles after its track's disk 4 packet has been sent, so that a slot
+never has more than two packets waiting in its tile. The tile fits up to three
 tracks at once, one in each slot, and holds one waiting seed for each slot.
 A seed that finds its slot's waiting register full stays in the pool until
 the register frees. A track starts in its slot's first issue turn after its

@@ -294,9 +294,10 @@ document.
 
 At six multipliers each tile finishes one disk step every 16 cycles, so one
 five-disk track every 80 cycles, and the eight tiles one track every 10
-cycles (106 M tracks/s at 1.06 GHz). A slot opens for the feeder once its
-track's fifth disk packet has been sent, and the tile keeps one waiting seed
-for each slot, so a new track starts at the slot's next turn. The bench
+cycles (106 M tracks/s at 1.06 GHz). The feeder sends each slot one packet
+per issue turn of the slot (48 cycles), the new track's seed and disk 0
+packet one turn after the old track's disk 4 packet, and the tile keeps one
+waiting seed for each slot, so a new track starts at the slot's next turn. The bench
 prints ``FIGURE track_interval_cycles``, the mean interval between
 consecutive tracks at the track port from the first to the last of the
 workload. The workload is six events of 24 seeds, with up to 48 stubs on

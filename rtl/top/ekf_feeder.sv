@@ -105,6 +105,7 @@ module ekf_feeder (
     logic                  candidate_valid;
     logic [2:0]            candidate_tile;
     logic [2:0]            candidate_free;
+    logic [SLOTS-1:0]      slot_taken;
 
     logic [3:0][3:0]       pool_credits;
     logic [3:0][1:0]       forward_credits;
@@ -296,8 +297,8 @@ module ekf_feeder (
     // ------------------------------------------------------------------------
 
     for (genvar t = 0; t < TILES; t++) begin : g_load
-        assign tile_load[t] = 2'({1'b0, slot_busy[3*t]} + {1'b0, slot_busy[3*t+1]}
-                               + {1'b0, slot_busy[3*t+2]});
+        assign tile_load[t] = 2'({1'b0, slot_taken[3*t]} + {1'b0, slot_taken[3*t+1]}
+                               + {1'b0, slot_taken[3*t+2]});
     end
 
     // The tile is chosen in one cycle and its free slot in the next, which
@@ -328,7 +329,7 @@ module ekf_feeder (
         candidate_free = 3'd0;
         for (int t = 0; t < TILES; t++) begin
             if (candidate_tile == 3'(t)) begin
-                candidate_free = ~slot_busy[3*t +: 3];
+                candidate_free = ~slot_taken[3*t +: 3];
             end
         end
     end
@@ -387,7 +388,8 @@ module ekf_feeder (
             end
         end
 
-        // Packets of a slot go at least 40 cycles apart.
+        // Packets of a slot go at least 48 cycles apart, one issue turn of
+        // the slot, so that a slot never runs ahead of its tile's pool.
         always_ff @(posedge clk) begin
             if (!reset_n) begin
                 slot_timer[s] <= 6'd0;
@@ -395,7 +397,7 @@ module ekf_feeder (
                 slot_timer[s] <= 6'd0;
             end else if (disk_grant[s] || (forced && forced_index == 5'(s))) begin
                 slot_timer[s] <= 6'd1;
-            end else if (slot_timer[s] != 6'd40) begin
+            end else if (slot_timer[s] != 6'd48) begin
                 slot_timer[s] <= slot_timer[s] + 6'd1;
             end
         end
@@ -422,12 +424,18 @@ module ekf_feeder (
             slot_beyond[s] <= slot_use[s][0] & !written;
         end
 
-        assign request[s] = slot_busy[s] & (slot_timer[s] == 6'd40) & slot_ready[s]
+        assign request[s] = slot_busy[s] & (slot_timer[s] == 6'd48) & slot_ready[s]
                           & credit_ok[tile_of(s)] & !column_blocked[column_of(s)] & !forced;
 
     end
 
     assign any_request = |request;
+
+    // A freed slot takes its next seed one pacing interval after its last
+    // packet, so that a slot never holds more than two packets in its tile.
+    for (genvar s = 0; s < SLOTS; s++) begin : g_taken
+        assign slot_taken[s] = slot_busy[s] | (slot_timer[s] != 6'd48);
+    end
 
     // ------------------------------------------------------------------------
     // Oldest-first arbitration
