@@ -400,10 +400,11 @@ spine's track input of each column  2
 
 The spine sends exactly one seed packet and then exactly five disk packets,
 in disk order, for every track, with skip set for a skipped disk. It sends a
-slot's packets at least 48 cycles apart, apart from a seed packet and its
+slot's packets at least 44 cycles apart, apart from a seed packet and its
 disk 0 packet, which follow each other. A slot is open again for the spine
-48 cycles after its track's disk 4 packet has been sent, so that a slot
-never has more than two packets waiting in its tile. The tile fits up to three
+44 cycles after its track's disk 4 packet has been sent. The spacing is just
+under the 48 cycles of a slot's turns, so that a packet is in time for its
+turn and a slot never has more than two packets waiting in its tile. The tile fits up to three
 tracks at once, one in each slot, and holds one waiting seed for each slot.
 A seed that finds its slot's waiting register full stays in the pool until
 the register frees. A track starts in its slot's first issue turn after its

@@ -295,8 +295,9 @@ document.
 At six multipliers each tile finishes one disk step every 16 cycles, so one
 five-disk track every 80 cycles, and the eight tiles one track every 10
 cycles (106 M tracks/s at 1.06 GHz). The feeder sends each slot one packet
-per issue turn of the slot (48 cycles), the new track's seed and disk 0
-packet one turn after the old track's disk 4 packet, and the tile keeps one
+per issue turn of the slot (44 cycles apart, against turns 48 cycles apart),
+the new track's seed and disk 0 packet 44 cycles after the old track's disk 4
+packet, and the tile keeps one
 waiting seed for each slot, so a new track starts at the slot's next turn. The bench
 prints ``FIGURE track_interval_cycles``, the mean interval between
 consecutive tracks at the track port from the first to the last of the

@@ -388,8 +388,9 @@ module ekf_feeder (
             end
         end
 
-        // Packets of a slot go at least 48 cycles apart, one issue turn of
-        // the slot, so that a slot never runs ahead of its tile's pool.
+        // Packets of a slot go at least 44 cycles apart, just under one issue
+        // turn of the slot, so that a slot never runs a packet ahead of its
+        // tile's pool and a lone track still makes every turn.
         always_ff @(posedge clk) begin
             if (!reset_n) begin
                 slot_timer[s] <= 6'd0;
@@ -397,7 +398,7 @@ module ekf_feeder (
                 slot_timer[s] <= 6'd0;
             end else if (disk_grant[s] || (forced && forced_index == 5'(s))) begin
                 slot_timer[s] <= 6'd1;
-            end else if (slot_timer[s] != 6'd48) begin
+            end else if (slot_timer[s] != 6'd44) begin
                 slot_timer[s] <= slot_timer[s] + 6'd1;
             end
         end
@@ -424,7 +425,7 @@ module ekf_feeder (
             slot_beyond[s] <= slot_use[s][0] & !written;
         end
 
-        assign request[s] = slot_busy[s] & (slot_timer[s] == 6'd48) & slot_ready[s]
+        assign request[s] = slot_busy[s] & (slot_timer[s] == 6'd44) & slot_ready[s]
                           & credit_ok[tile_of(s)] & !column_blocked[column_of(s)] & !forced;
 
     end
@@ -434,7 +435,7 @@ module ekf_feeder (
     // A freed slot takes its next seed one pacing interval after its last
     // packet, so that a slot never holds more than two packets in its tile.
     for (genvar s = 0; s < SLOTS; s++) begin : g_taken
-        assign slot_taken[s] = slot_busy[s] | (slot_timer[s] != 6'd48);
+        assign slot_taken[s] = slot_busy[s] | (slot_timer[s] != 6'd44);
     end
 
     // ------------------------------------------------------------------------
