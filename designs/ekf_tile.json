@@ -4,14 +4,19 @@
     "rtl/lib/ekf_reset_pipe.sv",
     "rtl/tile/ekf_tables_pkg.sv",
     "rtl/tile/ekf_issue_pkg.sv",
+    "rtl/tile/ekf_adder.sv",
     "rtl/tile/ekf_alu.sv",
     "rtl/tile/ekf_alu_exponent.sv",
+    "rtl/tile/ekf_booth.sv",
+    "rtl/tile/ekf_csa.sv",
     "rtl/tile/ekf_engine.sv",
     "rtl/tile/ekf_mult.sv",
     "rtl/tile/ekf_packet_pool.sv",
     "rtl/tile/ekf_packet_receiver.sv",
     "rtl/tile/ekf_pass_through.sv",
     "rtl/tile/ekf_recip.sv",
+    "rtl/tile/ekf_shifter_fixed.sv",
+    "rtl/tile/ekf_shifter_full.sv",
     "rtl/tile/ekf_sincos.sv",
     "rtl/tile/ekf_slot_control.sv",
     "rtl/tile/ekf_slot_registers.sv",

@@ -182,11 +182,37 @@ def scenario_edges(generator, detector):
     return events
 
 
+def perturbed(generator, state, scale):
+    return tuple(ekf_step.sat(state[i] + int(round(generator.gauss(0.0, scale * SEED_SIGMA[i]) / STATE_LSB[i])),
+                              STATE_WIDTH[i])
+                 for i in range(4))
+
+
+def scenario_wrap(generator, detector):
+    events = []
+
+    # 26 events, so that the event number passes 15 and starts again at 0
+    for number in range(26):
+        event = make_event(generator, detector, number % 16, 6, 6, 0x400 + 8 * number)
+
+        # a seed far from its track
+        event.seeds[0].state = perturbed(generator, event.seeds[0].state, 30.0)
+
+        # a stub taken from another track
+        seed = event.seeds[1]
+        disk = number % nm.DISKS
+        if (seed.valid >> disk) & 1:
+            event.stubs[disk][seed.addresses[disk]] = make_stub(generator, detector, disk, random_track(generator))
+        events.append(event)
+    return events
+
+
 SCENARIOS = {
     "workload": scenario_workload,
     "latency": scenario_latency,
     "traffic": scenario_traffic,
     "edges": scenario_edges,
+    "wrap": scenario_wrap,
 }
 
 

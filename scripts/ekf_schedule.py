@@ -16,7 +16,9 @@ import ekf_step
 # ============================================================================
 
 # The latencies count from issue to the first cycle in which a dependent
-# operation can issue, and must match the pipelines in rtl/tile.
+# operation can issue, and must match the pipelines in rtl/tile. A product's
+# constant is read CONSTANT_LAG cycles after its first term issues, so that
+# it meets that term in the accumulator without riding the pipeline.
 STEP_CYCLES      = 48
 PRODUCT_SLOTS    = 96
 MUL_LATENCY      = 4
@@ -25,10 +27,26 @@ EXPO_LATENCY     = 2
 RECIP_LATENCY    = 5
 SINCOS_LATENCY   = 5
 LOAD_LATENCY     = 1
+CONSTANT_LAG     = 2
 DISK_READY_TAU   = 1
 HORIZON          = 90
 A_PORT_BITS      = 24
 B_PORT_BITS      = 18
+
+# Only the first multipliers after multiplier 0 carry the full shifter that
+# follows the slot's exponents and also shifts left. Every other multiplier
+# selects among a few fixed right shifts.
+DYNAMIC_MULTIPLIERS = {4: 2, 6: 4, 8: 5}
+STATIC_SHIFTS       = 4
+
+
+def dynamic_units(multipliers):
+    return list(range(1, 1 + DYNAMIC_MULTIPLIERS[multipliers]))
+
+
+def is_dynamic(term):
+    return term[5] != ekf_step.FIXED
+
 
 STATE = ("rinv", "phi0", "tanl", "z0")
 DIAGONAL = ("p00", "p11", "p22", "p33")
@@ -208,7 +226,7 @@ def register_roles(operations):
     return writer
 
 
-def schedule(operations, multipliers, time_limit=60.0, workers=4):
+def schedule(operations, multipliers, time_limit=60.0, workers=4, hint=None):
     period = PRODUCT_SLOTS // multipliers
     model = cp_model.CpModel()
     writer = register_roles(operations)
@@ -251,7 +269,7 @@ def schedule(operations, multipliers, time_limit=60.0, workers=4):
                 for name in term_reads(op.terms[i]):
                     reads.append((op, name, term_cycle[op.name][i]))
             if isinstance(op.constant, str):
-                reads.append((op, op.constant, last))
+                reads.append((op, op.constant, start[op.name] + CONSTANT_LAG))
         else:
             for name in op.reads:
                 reads.append((op, name, start[op.name]))
@@ -310,7 +328,26 @@ def schedule(operations, multipliers, time_limit=60.0, workers=4):
         model.AddExactlyOne(choices)
         if op.unit == "wide":
             model.Add(choices[0] == 1)
+        elif any(is_dynamic(term) for term in op.terms):
+            for m in range(multipliers):
+                if m not in dynamic_units(multipliers):
+                    model.Add(choices[m] == 0)
         assign[op.name] = choices
+
+    # Fixed right shifts of the multipliers without the full shifter
+    for m in range(multipliers):
+        if m in dynamic_units(multipliers):
+            continue
+        shift_used = {}
+        for op in products:
+            if op.unit == "wide":
+                continue
+            for term in op.terms:
+                shift = term[3]
+                if shift not in shift_used:
+                    shift_used[shift] = model.NewBoolVar("shift_%d_%d" % (m, shift))
+                model.AddImplication(assign[op.name][m], shift_used[shift])
+        model.Add(sum(shift_used.values()) <= STATIC_SHIFTS)
     for m in range(multipliers):
         for row in range(period):
             used = []
@@ -344,6 +381,14 @@ def schedule(operations, multipliers, time_limit=60.0, workers=4):
         group = [op for op in operations if op.unit == unit]
         for row in range(period):
             model.Add(sum(row_of[op.name][row] for op in group) <= 1)
+
+    # Start from an earlier table where one exists
+    for op in operations:
+        if hint and op.name in hint:
+            model.AddHint(start[op.name], hint[op.name]["start"])
+            if op.name in assign:
+                for m, choice in enumerate(assign[op.name]):
+                    model.AddHint(choice, int(m == hint[op.name]["multiplier"]))
 
     last_issue = model.NewIntVar(1, HORIZON + 4, "last_issue")
     model.AddMaxEquality(last_issue, [start[op.name] + op.length - 1 for op in operations])

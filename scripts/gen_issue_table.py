@@ -98,6 +98,12 @@ def verify(schedule, operations):
             unit = "mul%d" % entries[op.name]["multiplier"]
             if op.unit == "wide" and unit != "mul0":
                 errors.append("det not on multiplier 0")
+            if op.unit == "mul" and entries[op.name]["multiplier"] not in ekf_schedule.dynamic_units(schedule.multipliers):
+                for term in op.terms:
+                    if ekf_schedule.is_dynamic(term):
+                        errors.append("%s needs the full shifter on %s" % (op.name, unit))
+                    if not 0 < term[3] < 44:
+                        errors.append("%s shift %d outside the fixed shifter on %s" % (op.name, term[3], unit))
             cycles = sorted(entries[op.name]["terms"])
             start = entries[op.name]["start"]
             if cycles != list(range(start, start + op.length)):
@@ -117,7 +123,7 @@ def verify(schedule, operations):
             for cycle, term in zip(entries[op.name]["terms"], op.terms):
                 reads += [(name, cycle) for name in ekf_schedule.term_reads(term)]
             if isinstance(op.constant, str):
-                reads.append((op.constant, last_cycle(op)))
+                reads.append((op.constant, entries[op.name]["start"] + ekf_schedule.CONSTANT_LAG))
         else:
             reads = [(name, entries[op.name]["start"]) for name in op.reads]
         for name, cycle in reads:
@@ -141,6 +147,10 @@ def verify(schedule, operations):
         if written(name) > entries[op.name]["start"] + STEP_CYCLES:
             errors.append("%s written after the next load" % name)
 
+    for unit, shifts in unit_shifts(schedule, operations).items():
+        if unit not in ekf_schedule.dynamic_units(schedule.multipliers) and len(shifts) > ekf_schedule.STATIC_SHIFTS:
+            errors.append("mul%d has %d fixed shifts" % (unit, len(shifts)))
+
     capture_state = entries["capture_state"]["start"]
     capture_covariance = entries["capture_covariance"]["start"]
     capture = max(capture_state, capture_covariance) + 1
@@ -163,7 +173,7 @@ def read_cycles(schedule, operations):
                 for name in ekf_schedule.term_reads(term):
                     cycles.setdefault(name, []).append(cycle)
             if isinstance(op.constant, str):
-                cycles.setdefault(op.constant, []).append(entry["start"] + op.length - 1)
+                cycles.setdefault(op.constant, []).append(entry["start"] + ekf_schedule.CONSTANT_LAG)
         else:
             for name in op.reads:
                 cycles.setdefault(name, []).append(entry["start"])
@@ -204,6 +214,7 @@ def last_write(schedule, operations):
 def issue_rows(schedule, operations):
     period = schedule.period
     mul = [[None] * schedule.multipliers for _ in range(period)]
+    constants = [[None] * schedule.multipliers for _ in range(period)]
     alu = [None] * period
     for op in operations:
         entry = schedule.entries[op.name]
@@ -212,20 +223,31 @@ def issue_rows(schedule, operations):
             for cycle, term in zip(entry["terms"], op.terms):
                 a_name, b_name, part, shift, sign, scale = term
                 row, lag = row_and_lag(cycle, period)
-                constant = op.constant if cycle == last_term else None
                 mul[row][entry["multiplier"]] = {
                     "op": op.name, "a": a_name, "b": b_name, "part": part,
                     "shift": shift, "negate": sign < 0, "scale": scale,
                     "first": cycle == entry["start"], "last": cycle == last_term,
-                    "constant": constant, "dest": op.dests[0], "lag": lag,
+                    "dest": op.dests[0], "lag": lag,
                     "wide": op.unit == "wide", "tau": cycle,
                 }
+            if op.constant is not None:
+                row, lag = row_and_lag(entry["start"] + ekf_schedule.CONSTANT_LAG, period)
+                constants[row][entry["multiplier"]] = {"constant": op.constant, "lag": lag}
         elif op.unit == "alu":
             row, lag = row_and_lag(entry["start"], period)
             alu[row] = {"op": op.name, "code": op.detail, "x": op.reads[0],
                         "y": op.reads[1] if len(op.reads) > 1 else op.reads[0],
                         "dest": op.dests[0], "lag": lag, "tau": entry["start"]}
-    return mul, alu
+    return mul, alu, constants
+
+
+def unit_shifts(schedule, operations):
+    """Fixed right shifts that each multiplier without the full shifter must offer."""
+    shifts = {m: set() for m in range(schedule.multipliers)}
+    for op in operations:
+        if op.unit == "mul":
+            shifts[schedule.entries[op.name]["multiplier"]].update(term[3] for term in op.terms)
+    return shifts
 
 
 # ============================================================================
@@ -254,7 +276,7 @@ def sv_table(name, kind, data, indent="    "):
 
 
 def sv_row_table(name, kind, data, indent="    "):
-    """data[config][index], flattened; read through row_cell() or register_cell()."""
+    """data[config][index], flattened; read through row_cell(), unit_cell() or register_cell()."""
     lines = ["%slocalparam %s %s [%d] = '{" % (indent, kind, name, len(data) * len(data[0]))]
     for c, row in enumerate(data):
         lines.append(indent + "    " + ", ".join(str(v) for v in row) + ("," if c < len(data) - 1 else ""))
@@ -295,6 +317,10 @@ def write_issue_package(schedules, operations, path):
         "",
         "    function automatic int mul_cell(int configuration, int row, int multiplier);",
         "        return (configuration * MAX_ROWS + row) * MAX_MULTIPLIERS + multiplier;",
+        "    endfunction",
+        "",
+        "    function automatic int unit_cell(int configuration, int multiplier);",
+        "        return configuration * MAX_MULTIPLIERS + multiplier;",
         "    endfunction",
         "",
         "    function automatic int row_cell(int configuration, int row);",
@@ -388,23 +414,20 @@ def write_issue_package(schedules, operations, path):
     mul_fields = {name: [] for name in (
         "MUL_VALID", "MUL_A", "MUL_B", "MUL_PART", "MUL_C_KIND", "MUL_C", "MUL_SHIFT",
         "MUL_SCALE_A", "MUL_SCALE_B", "MUL_SCALE_N", "MUL_NEGATE", "MUL_FIRST", "MUL_LAST",
-        "MUL_DEST", "MUL_WIDTH", "MUL_LAG", "MUL_WIDE")}
+        "MUL_DEST", "MUL_WIDTH", "MUL_LAG", "MUL_WIDE", "MUL_C_LAG")}
     alu_fields = {name: [] for name in ("ALU_VALID", "ALU_CODE", "ALU_X", "ALU_Y", "ALU_DEST", "ALU_LAG")}
     for m in CONFIGURATIONS:
-        mul, alu = issue_rows(schedules[m], operations) if m in schedules else ([], [])
+        mul, alu, constants = issue_rows(schedules[m], operations) if m in schedules else ([], [], [])
         tables = {name: [[0] * MAX_MULTIPLIERS for _ in range(MAX_ROWS)] for name in mul_fields}
         for row, cells in enumerate(mul):
             for column, cell in enumerate(cells):
                 if cell is None:
                     continue
-                constant = cell["constant"]
                 values = {
                     "MUL_VALID": 1,
                     "MUL_A": register_index(cell["a"]),
                     "MUL_B": register_index(cell["b"]),
                     "MUL_PART": B_PARTS.index(cell["part"]),
-                    "MUL_C_KIND": 0 if constant is None else (1 if isinstance(constant, str) else 2),
-                    "MUL_C": register_index(constant) if isinstance(constant, str) else (constant or 0),
                     "MUL_SHIFT": cell["shift"],
                     "MUL_SCALE_A": cell["scale"][0],
                     "MUL_SCALE_B": cell["scale"][1],
@@ -419,6 +442,14 @@ def write_issue_package(schedules, operations, path):
                 }
                 for name, value in values.items():
                     tables[name][row][column] = value
+        for row, cells in enumerate(constants):
+            for column, cell in enumerate(cells):
+                if cell is None:
+                    continue
+                constant = cell["constant"]
+                tables["MUL_C_KIND"][row][column] = 1 if isinstance(constant, str) else 2
+                tables["MUL_C"][row][column] = register_index(constant) if isinstance(constant, str) else constant
+                tables["MUL_C_LAG"][row][column] = cell["lag"]
         for name in mul_fields:
             mul_fields[name].append(tables[name])
         rows = {name: [0] * MAX_ROWS for name in alu_fields}
@@ -433,6 +464,24 @@ def write_issue_package(schedules, operations, path):
             rows["ALU_LAG"][row] = cell["lag"]
         for name in alu_fields:
             alu_fields[name].append(rows[name])
+
+    lines += ["    // " + "=" * 72, "    // Multiplier shifters, [config][multiplier]", "    // " + "=" * 72, ""]
+    dynamic = []
+    masks = []
+    for m in CONFIGURATIONS:
+        shifts = unit_shifts(schedules[m], operations) if m in schedules else {}
+        for unit in range(MAX_MULTIPLIERS):
+            full = m in schedules and unit < m and unit in ekf_schedule.dynamic_units(m)
+            dynamic.append(int(full))
+            mask = 0
+            if m in schedules and unit < m and not full:
+                for shift in shifts[unit]:
+                    mask |= 1 << shift
+            masks.append("64'h%016x" % mask)
+    lines += sv_row_table("MUL_DYNAMIC", "int", [dynamic[i:i + MAX_MULTIPLIERS] for i in range(0, len(dynamic), MAX_MULTIPLIERS)])
+    lines.append("")
+    lines += sv_row_table("MUL_SHIFTS", "logic [63:0]", [masks[i:i + MAX_MULTIPLIERS] for i in range(0, len(masks), MAX_MULTIPLIERS)])
+    lines.append("")
 
     lines += ["    // " + "=" * 72, "    // Multiplier issue rows, [config][row][multiplier]", "    // " + "=" * 72, ""]
     for name, data in mul_fields.items():
@@ -504,7 +553,9 @@ def write_document(schedules, operations, path):
              "slot. A product issued in cycle t can be used by an operation issued in cycle",
              "t + %d, an adder result after %d cycles, the exponent unit after %d, and the" % (
                  ekf_schedule.MUL_LATENCY, ekf_schedule.ALU_LATENCY, ekf_schedule.EXPO_LATENCY),
-             "reciprocal and sine units after %d." % ekf_schedule.RECIP_LATENCY, ""]
+             "reciprocal and sine units after %d. A product's constant is read %d cycles after" % (
+                 ekf_schedule.RECIP_LATENCY, ekf_schedule.CONSTANT_LAG),
+             "its first term issues.", ""]
 
     lines += ["1 Summary", "=========", "",
               "The following table gives the figures of the schedule at each multiplier count.", ""]
@@ -526,6 +577,21 @@ def write_document(schedules, operations, path):
     for m in missing:
         lines += ["No issue table exists at %d multipliers within these latencies. The solver" % m,
                   "proves the modulo problem infeasible, so the engine cannot be built at that count.", ""]
+    lines += ["The following table gives the shifter of each multiplier. A full shifter follows",
+              "the slot's exponents and also shifts left. A fixed shifter selects among the right",
+              "shifts listed for it. Multiplier 0 alone has the wide mode for the determinant.", ""]
+    rows = []
+    for m in CONFIGURATIONS:
+        if m not in schedules:
+            continue
+        shifts = unit_shifts(schedules[m], operations)
+        for unit in range(m):
+            if unit in ekf_schedule.dynamic_units(m):
+                rows.append([m, unit, "full", ""])
+            else:
+                rows.append([m, unit, "fixed", " ".join(str(v) for v in sorted(shifts[unit]))])
+    lines += rst_table(["Multipliers", "Multiplier", "Shifter", "Right shifts"], rows)
+    lines.append("")
     lines += ["A step register whose last read comes before the next slot's step writes it",
               "has a single copy, held with slot 0, instead of one for each slot. These are the",
               "shared registers at each multiplier count.", ""]
@@ -547,7 +613,7 @@ def write_document(schedules, operations, path):
         if m not in schedules:
             continue
         s = schedules[m]
-        mul, alu = issue_rows(s, operations)
+        mul, alu, _constants = issue_rows(s, operations)
         title = "%d Issue table at %d multipliers" % (section, m)
         lines += [title, "=" * len(title), "",
                   "Each row is one cycle of the issue period. A cell gives the result and the",
@@ -631,7 +697,7 @@ def critical_chain(schedule, operations):
             for cycle, term in zip(entry["terms"], current.terms):
                 reads += [(name, cycle) for name in ekf_schedule.term_reads(term)]
             if isinstance(current.constant, str):
-                reads.append((current.constant, entry["start"] + current.length - 1))
+                reads.append((current.constant, entry["start"] + ekf_schedule.CONSTANT_LAG))
         else:
             reads = [(name, entry["start"]) for name in current.reads]
         candidates = []
@@ -691,7 +757,8 @@ def main():
             result.capture = data["capture"]
             result.bound = data["bound"]
         else:
-            result = ekf_schedule.schedule(operations, m, arguments.time_limit, arguments.workers)
+            hint = cached.get(str(m), {}).get("entries")
+            result = ekf_schedule.schedule(operations, m, arguments.time_limit, arguments.workers, hint)
         results[m] = result
         if result.status == "INFEASIBLE":
             print("%d multipliers: no schedule exists (proven infeasible)" % m)

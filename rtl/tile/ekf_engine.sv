@@ -248,6 +248,7 @@ module ekf_engine
             localparam int PART    = MUL_PART[mul_cell(CONFIG, r, m)];
             localparam int C_KIND  = MUL_C_KIND[mul_cell(CONFIG, r, m)];
             localparam int C       = MUL_C[mul_cell(CONFIG, r, m)];
+            localparam int C_LAG   = MUL_C_LAG[mul_cell(CONFIG, r, m)];
             localparam int SHIFT   = MUL_SHIFT[mul_cell(CONFIG, r, m)];
             localparam int SCALE_A = MUL_SCALE_A[mul_cell(CONFIG, r, m)];
             localparam int SCALE_B = MUL_SCALE_B[mul_cell(CONFIG, r, m)];
@@ -259,6 +260,14 @@ module ekf_engine
             assign wide_row[r]   = (MUL_WIDE[mul_cell(CONFIG, r, m)] != 0);
             assign width_row[r]  = 6'(MUL_WIDTH[mul_cell(CONFIG, r, m)]);
             assign dest_row[r]   = 7'(MUL_DEST[mul_cell(CONFIG, r, m)]);
+
+            // A row's constant belongs to the product whose first term
+            // issued two rows earlier.
+            if (C_KIND == CONSTANT_REGISTER) begin : g_c_register
+                assign c_row[r] = read_value[source(C, entry_slot[C_LAG])][C];
+            end else begin : g_c_value
+                assign c_row[r] = 24'(C);
+            end
 
             if (VALID != 0) begin : g_used
                 logic [1:0]         slot;
@@ -278,12 +287,6 @@ module ekf_engine
                     assign b_row[r] = 18'(read_value[source(B, slot)][B]);
                 end
 
-                if (C_KIND == CONSTANT_REGISTER) begin : g_c_register
-                    assign c_row[r] = read_value[source(C, slot)][C];
-                end else begin : g_c_value
-                    assign c_row[r] = 24'(C);
-                end
-
                 if (SCALE_A != 0 || SCALE_B != 0 || SCALE_N != 0) begin : g_scaled
                     logic signed [7:0] scale_a;
                     logic signed [7:0] scale_b;
@@ -301,32 +304,33 @@ module ekf_engine
                 assign valid_row[r] = 1'b0;
                 assign a_row[r]     = '0;
                 assign b_row[r]     = '0;
-                assign c_row[r]     = '0;
                 assign shift_row[r] = '0;
             end
         end
 
         ekf_mult #(
             .WIDE      (m == 0),
+            .DYNAMIC   (MUL_DYNAMIC[unit_cell(CONFIG, m)] != 0),
+            .SHIFTS    (MUL_SHIFTS[unit_cell(CONFIG, m)]),
             .DEST_BITS (7)
         ) u_mult (
-            .clk          (clk),
-            .issue_valid  (valid_row[row]),
-            .issue_a      (a_row[row]),
-            .issue_b      (b_row[row]),
-            .issue_c      (c_row[row]),
-            .issue_shift  (shift_row[row]),
-            .issue_negate (negate_row[row]),
-            .issue_first  (first_row[row]),
-            .issue_last   (last_row[row]),
-            .issue_wide   (wide_row[row]),
-            .issue_width  (width_row[row]),
-            .issue_dest   (dest_row[row]),
-            .issue_slot   (slot_row[row]),
-            .write_valid  (bus_valid[m]),
-            .write_dest   (bus_dest[m]),
-            .write_slot   (bus_slot[m]),
-            .write_value  (bus_value[m])
+            .clk            (clk),
+            .issue_valid    (valid_row[row]),
+            .issue_a        (a_row[row]),
+            .issue_b        (b_row[row]),
+            .issue_shift    (shift_row[row]),
+            .issue_negate   (negate_row[row]),
+            .issue_first    (first_row[row]),
+            .issue_last     (last_row[row]),
+            .issue_wide     (wide_row[row]),
+            .issue_width    (width_row[row]),
+            .issue_dest     (dest_row[row]),
+            .issue_slot     (slot_row[row]),
+            .constant_value (c_row[row]),
+            .write_valid    (bus_valid[m]),
+            .write_dest     (bus_dest[m]),
+            .write_slot     (bus_slot[m]),
+            .write_value    (bus_value[m])
         );
     end
 

@@ -3,15 +3,16 @@
 // ============================================================================
 
 module ekf_mult #(
-    parameter bit WIDE      = 1'b0,
-    parameter int DEST_BITS = 7
+    parameter bit          WIDE      = 1'b0,
+    parameter bit          DYNAMIC   = 1'b1,
+    parameter logic [63:0] SHIFTS    = '0,
+    parameter int          DEST_BITS = 7
 ) (
     input  logic                        clk,
 
     input  logic                        issue_valid,
     input  logic signed [23:0]          issue_a,
     input  logic signed [17:0]          issue_b,
-    input  logic signed [23:0]          issue_c,
     input  logic signed [7:0]           issue_shift,
     input  logic                        issue_negate,
     input  logic                        issue_first,
@@ -20,6 +21,7 @@ module ekf_mult #(
     input  logic [5:0]                  issue_width,
     input  logic [DEST_BITS-1:0]        issue_dest,
     input  logic [1:0]                  issue_slot,
+    input  logic signed [23:0]          constant_value,
 
     output logic                        write_valid,
     output logic [DEST_BITS-1:0]        write_dest,
@@ -27,7 +29,8 @@ module ekf_mult #(
     output logic signed [47:0]          write_value
 );
 
-    localparam int SUM_BITS = WIDE ? 48 : 27;
+    localparam int PRODUCT_BITS = 43;
+    localparam int SUM_BITS     = WIDE ? 48 : 27;
 
     typedef struct packed {
         logic                   valid;
@@ -35,7 +38,8 @@ module ekf_mult #(
         logic                   first;
         logic                   last;
         logic                   wide;
-        logic [5:0]             width;
+        logic                   width16;
+        logic                   width18;
         logic [DEST_BITS-1:0]   dest;
         logic [1:0]             slot;
     } control_t;
@@ -46,103 +50,189 @@ module ekf_mult #(
 
     control_t                   control0;
     logic signed [23:0]         a0;
-    logic signed [17:0]         b0;
-    logic signed [23:0]         c0;
-    logic signed [7:0]          shift0;
+    logic [18:0]                digits;
+    logic [8:0]                 one;
+    logic [8:0]                 two;
+    logic [8:0]                 minus;
+    logic [8:0]                 one0;
+    logic [8:0]                 two0;
+    logic [8:0]                 minus0;
+    logic                       high0;
+
+    // Radix-4 Booth digits of b, encoded ahead of the register. A digit of
+    // minus zero is kept positive so that its row needs no correction.
+    assign digits = {issue_b, 1'b0};
+
+    for (genvar i = 0; i < 9; i++) begin : g_digit
+        assign one[i]      = digits[2*i+1] ^ digits[2*i];
+        assign two[i]      = (digits[2*i+2] && !digits[2*i+1] && !digits[2*i]) || (!digits[2*i+2] && digits[2*i+1] && digits[2*i]);
+        assign minus[i]    = digits[2*i+2] && !(digits[2*i+1] && digits[2*i]);
+    end
 
     always_ff @(posedge clk) begin
-        control0.valid  <= issue_valid;
-        control0.negate <= issue_negate;
-        control0.first  <= issue_first;
-        control0.last   <= issue_last;
-        control0.wide   <= WIDE && issue_wide;
-        control0.width  <= issue_width;
-        control0.dest   <= issue_dest;
-        control0.slot   <= issue_slot;
-        a0              <= issue_a;
-        b0              <= issue_b;
-        c0              <= issue_c;
-        shift0          <= issue_shift;
+        control0.valid   <= issue_valid;
+        control0.negate  <= issue_negate;
+        control0.first   <= issue_first;
+        control0.last    <= issue_last;
+        control0.wide    <= WIDE && issue_wide;
+        control0.width16 <= (issue_width == 6'd16);
+        control0.width18 <= (issue_width == 6'd18);
+        control0.dest    <= issue_dest;
+        control0.slot    <= issue_slot;
+        a0               <= issue_a;
+        one0             <= one;
+        two0             <= two;
+        minus0           <= minus;
+        high0            <= WIDE && issue_wide && (issue_shift < 8'sd0);
     end
 
     // ========================================================================
-    // Partial products
+    // Shifter
     // ========================================================================
 
-    // The rounding constant of a right shift goes into the low partial
-    // product, so that the next stage adds two rows only.
-    logic signed [43:0]         round_constant;
-    logic signed [43:0]         low_product;
-    logic signed [32:0]         high_product;
-    logic [5:0]                 right_amount;
-    logic [4:0]                 left_amount;
+    // Only the multipliers with exponent-scaled terms carry the full shifter.
+    // The others choose among the few right shifts of their own terms.
+    logic [PRODUCT_BITS-1:0]        round_word;
+    logic signed [PRODUCT_BITS-1:0] product;
+    logic signed [23:0]             narrow;
 
-    always_comb begin
-        round_constant = '0;
-        if (shift0 > 8'sd0 && !control0.wide) begin
-            if (shift0 >= 8'sd42) begin
-                round_constant[41] = 1'b1;
-            end else begin
-                round_constant[shift0[5:0] - 6'd1] = 1'b1;
-            end
-        end
+    if (DYNAMIC) begin : g_full
+        ekf_shifter_full #(
+            .PRODUCT_BITS (PRODUCT_BITS)
+        ) u_shifter (
+            .clk         (clk),
+            .issue_shift (issue_shift),
+            .round_word  (round_word),
+            .product     (product),
+            .term        (narrow)
+        );
+    end else begin : g_fixed
+        ekf_shifter_fixed #(
+            .SHIFTS       (SHIFTS),
+            .PRODUCT_BITS (PRODUCT_BITS)
+        ) u_shifter (
+            .clk         (clk),
+            .issue_shift (issue_shift),
+            .round_word  (round_word),
+            .product     (product),
+            .term        (narrow)
+        );
     end
 
-    assign low_product  = 44'(a0 * $signed({1'b0, b0[8:0]})) + round_constant;
-    assign high_product = a0 * $signed(b0[17:9]);
+    // ========================================================================
+    // Partial products and carry-save tree
+    // ========================================================================
 
-    // A right shift of 42 or more rounds every product to 0, and a left
-    // shift of 24 or more saturates every nonzero one, so both are clamped.
-    always_comb begin
-        right_amount = 6'd0;
-        left_amount  = 5'd0;
-        if (shift0 > 8'sd0) begin
-            right_amount = (shift0 >= 8'sd42) ? 6'd42 : shift0[5:0];
-        end else if (shift0 < -8'sd24) begin
-            left_amount = 5'd24;
-        end else begin
-            left_amount = 5'(-shift0);
-        end
+    logic [PRODUCT_BITS-1:0]    rows [9];
+    logic [PRODUCT_BITS-1:0]    correction;
+    logic [PRODUCT_BITS-1:0]    level1 [6];
+    logic [PRODUCT_BITS-1:0]    level2 [4];
+    logic [PRODUCT_BITS-1:0]    level3 [4];
+    logic [PRODUCT_BITS-1:0]    level4 [2];
+    logic [PRODUCT_BITS-1:0]    partial_sum;
+    logic [PRODUCT_BITS-1:0]    partial_carry;
+
+    ekf_booth #(.WIDTH (PRODUCT_BITS)) u_booth (
+        .a          (a0),
+        .one        (one0),
+        .two        (two0),
+        .negative   (minus0),
+        .rows       (rows),
+        .correction (correction)
+    );
+
+    for (genvar i = 0; i < 3; i++) begin : g_level1
+        ekf_csa #(.WIDTH (PRODUCT_BITS)) u_csa (
+            .x     (rows[3*i]),
+            .y     (rows[3*i+1]),
+            .z     (rows[3*i+2]),
+            .sum   (level1[2*i]),
+            .carry (level1[2*i+1])
+        );
     end
+
+    ekf_csa #(.WIDTH (PRODUCT_BITS)) u_level2_first (
+        .x     (level1[0]),
+        .y     (level1[1]),
+        .z     (level1[2]),
+        .sum   (level2[0]),
+        .carry (level2[1])
+    );
+
+    ekf_csa #(.WIDTH (PRODUCT_BITS)) u_level2_second (
+        .x     (level1[3]),
+        .y     (level1[4]),
+        .z     (level1[5]),
+        .sum   (level2[2]),
+        .carry (level2[3])
+    );
+
+    // The rounding word enters late because the dynamic shift is decoded in
+    // parallel with the first levels.
+    ekf_csa #(.WIDTH (PRODUCT_BITS)) u_level3_first (
+        .x     (level2[0]),
+        .y     (level2[1]),
+        .z     (level2[2]),
+        .sum   (level3[0]),
+        .carry (level3[1])
+    );
+
+    ekf_csa #(.WIDTH (PRODUCT_BITS)) u_level3_second (
+        .x     (level2[3]),
+        .y     (correction),
+        .z     (round_word),
+        .sum   (level3[2]),
+        .carry (level3[3])
+    );
+
+    ekf_csa #(.WIDTH (PRODUCT_BITS)) u_level4 (
+        .x     (level3[0]),
+        .y     (level3[1]),
+        .z     (level3[2]),
+        .sum   (level4[0]),
+        .carry (level4[1])
+    );
+
+    ekf_csa #(.WIDTH (PRODUCT_BITS)) u_level5 (
+        .x     (level4[0]),
+        .y     (level4[1]),
+        .z     (level3[3]),
+        .sum   (partial_sum),
+        .carry (partial_carry)
+    );
 
     control_t                   control1;
-    logic signed [43:0]         low1;
-    logic signed [32:0]         high1;
-    logic signed [23:0]         c1;
-    logic [5:0]                 right1;
-    logic [4:0]                 left1;
+    logic [PRODUCT_BITS-1:0]    sum1;
+    logic [PRODUCT_BITS-1:0]    carry1;
+    logic                       high1;
 
     always_ff @(posedge clk) begin
         control1 <= control0;
-        low1     <= low_product;
-        high1    <= high_product;
-        c1       <= c0;
-        right1   <= right_amount;
-        left1    <= left_amount;
+        sum1     <= partial_sum;
+        carry1   <= partial_carry;
+        high1    <= high0;
     end
 
     // ========================================================================
-    // Product, shift and term saturation
+    // Product and term
     // ========================================================================
 
-    logic signed [43:0]         product;
-    logic signed [67:0]         extended;
-    logic signed [67:0]         shifted;
-    logic                       overflow;
-    logic signed [SUM_BITS-1:0] term;
+    logic signed [SUM_BITS-1:0]     term;
 
-    assign product  = (44'(high1) <<< 9) + low1;
-    assign extended = 68'(product);
-    assign shifted  = (right1 != 6'd0) ? (extended >>> right1) : (extended <<< left1);
-    assign overflow = !((&shifted[67:23]) || !(|shifted[67:23]));
+    // The adder's carries serve only the accumulator's saturation.
+    ekf_adder #(.WIDTH (PRODUCT_BITS)) u_product (
+        .x        (sum1),
+        .y        (carry1),
+        .carry_in (1'b0),
+        .sum      (product),
+        .carries  ()
+    );
 
     always_comb begin
         if (control1.wide) begin
-            term = SUM_BITS'(shifted);
-        end else if (overflow) begin
-            term = shifted[67] ? -SUM_BITS'(8388608) : SUM_BITS'(8388607);
+            term = high1 ? (SUM_BITS'(product) <<< 6) : SUM_BITS'(product);
         end else begin
-            term = SUM_BITS'($signed(shifted[23:0]));
+            term = SUM_BITS'(narrow);
         end
     end
 
@@ -150,26 +240,35 @@ module ekf_mult #(
     logic signed [SUM_BITS-1:0] term2;
     logic signed [23:0]         c2;
 
+    // The constant is read two cycles after the first term issues and
+    // joins that term here, so it needs no pipeline of its own.
     always_ff @(posedge clk) begin
         control2 <= control1;
         term2    <= term;
-        c2       <= c1;
+        c2       <= constant_value;
     end
 
     // ========================================================================
     // Accumulate, saturate and write
     // ========================================================================
 
-    logic signed [SUM_BITS-1:0] accumulator;
-    logic signed [SUM_BITS-1:0] base;
-    logic signed [SUM_BITS-1:0] addend;
-    logic signed [SUM_BITS-1:0] constant;
+    // A negated term is added as its complement plus a carry in.
+    logic [SUM_BITS-1:0]        accumulator;
+    logic [SUM_BITS-1:0]        base;
+    logic [SUM_BITS-1:0]        addend;
     logic signed [SUM_BITS-1:0] sum;
+    logic [SUM_BITS:0]          carries;
 
-    assign base     = control2.first ? '0 : accumulator;
-    assign addend   = control2.negate ? -term2 : term2;
-    assign constant = control2.last ? SUM_BITS'(c2) : '0;
-    assign sum      = base + addend + constant;
+    assign base   = control2.first ? SUM_BITS'(c2) : accumulator;
+    assign addend = term2 ^ {SUM_BITS{control2.negate}};
+
+    ekf_adder #(.WIDTH (SUM_BITS)) u_accumulate (
+        .x        (base),
+        .y        (addend),
+        .carry_in (control2.negate),
+        .sum      (sum),
+        .carries  (carries)
+    );
 
     always_ff @(posedge clk) begin
         if (control2.valid) begin
@@ -177,32 +276,55 @@ module ekf_mult #(
         end
     end
 
-    function automatic logic signed [47:0] saturate(input logic signed [SUM_BITS-1:0] value, input int bits);
-        logic signed [SUM_BITS-1:0] high;
-        logic signed [SUM_BITS-1:0] low;
-        high = (SUM_BITS'(1) <<< (bits - 1)) - SUM_BITS'(1);
-        low  = -(SUM_BITS'(1) <<< (bits - 1));
-        if (value > high) begin
-            return 48'(high);
-        end
-        if (value < low) begin
-            return 48'(low);
-        end
-        return 48'(value);
-    endfunction
+    // A narrow sum fits in 27 bits, so its saturation looks at those alone.
+    // Each test asks whether the field above the result's sign is all zeros
+    // or all ones, from the adder's operands and the carry into the field,
+    // so that it runs beside the carry chain instead of after it.
+    localparam int RESULT_BITS [3] = '{16, 18, 24};
+
+    logic               sum_negative;
+    logic               fits [3];
+    logic signed [23:0] saturated;
+
+    for (genvar k = 0; k < 3; k++) begin : g_fits
+        localparam int LOW  = RESULT_BITS[k] - 1;
+        localparam int SPAN = 27 - LOW;
+
+        logic [SPAN-1:0] x_field;
+        logic [SPAN-1:0] y_field;
+        logic [SPAN-1:0] differ;
+        logic [SPAN-2:0] either;
+        logic [SPAN-2:0] both;
+        logic            zeros_low;
+        logic            zeros_high;
+        logic            ones_low;
+        logic            ones_high;
+
+        assign x_field    = base[26:LOW];
+        assign y_field    = addend[26:LOW];
+        assign differ     = x_field ^ y_field;
+        assign either     = x_field[SPAN-2:0] | y_field[SPAN-2:0];
+        assign both       = x_field[SPAN-2:0] & y_field[SPAN-2:0];
+        assign zeros_low  = (differ == {either, 1'b0});
+        assign zeros_high = (differ == {either, 1'b1});
+        assign ones_low   = (~differ == {both, 1'b0});
+        assign ones_high  = (~differ == {both, 1'b1});
+        assign fits[k]    = carries[LOW] ? (zeros_high || ones_high) : (zeros_low || ones_low);
+    end
+
+    assign sum_negative = sum[26];
 
     always_comb begin
-        if (control2.wide) begin
-            write_value = 48'(sum);
-        end else if (control2.width == 6'd16) begin
-            write_value = saturate(sum, 16);
-        end else if (control2.width == 6'd18) begin
-            write_value = saturate(sum, 18);
+        if (control2.width16) begin
+            saturated = fits[0] ? 24'($signed(sum[15:0])) : (sum_negative ? -24'sd32768 : 24'sd32767);
+        end else if (control2.width18) begin
+            saturated = fits[1] ? 24'($signed(sum[17:0])) : (sum_negative ? -24'sd131072 : 24'sd131071);
         end else begin
-            write_value = saturate(sum, 24);
+            saturated = fits[2] ? sum[23:0] : (sum_negative ? 24'sh800000 : 24'sh7fffff);
         end
     end
 
+    assign write_value = control2.wide ? 48'(sum) : 48'(saturated);
     assign write_valid = control2.valid && control2.last;
     assign write_dest  = control2.dest;
     assign write_slot  = control2.slot;

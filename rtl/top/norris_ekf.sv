@@ -236,10 +236,11 @@ module norris_ekf (
     );
 
     // The core reset reaches the AXI readies through an axi_clk register, so
-    // that no clk-launched path ends at an AXI port. A transfer taken at the
-    // one axi_clk edge this costs still lands before the core clears.
+    // that no clk-launched path ends at an AXI port. The register also takes
+    // rst_n straight from its pin, so that the readies fall at an axi_clk edge
+    // that samples the reset as well as at the first one after it.
     always_ff @(posedge axi_clk) begin
-        core_open_axi <= core_open;
+        core_open_axi <= core_open & rst_n;
     end
 
     assign axi_open = axi_port_n & axi_channel_n & core_open_axi;

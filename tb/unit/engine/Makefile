@@ -10,7 +10,9 @@ THREADS   := 4
 VERILATOR := verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style
 
 PACKAGES  := $(RTL)/ekf_issue_pkg.sv $(RTL)/ekf_tables_pkg.sv
-UNITS     := $(RTL)/ekf_mult.sv $(RTL)/ekf_alu.sv $(RTL)/ekf_alu_exponent.sv \
+MULT      := $(RTL)/ekf_adder.sv $(RTL)/ekf_csa.sv $(RTL)/ekf_booth.sv $(RTL)/ekf_shifter_full.sv \
+             $(RTL)/ekf_shifter_fixed.sv $(RTL)/ekf_mult.sv
+UNITS     := $(MULT) $(RTL)/ekf_alu.sv $(RTL)/ekf_alu_exponent.sv \
              $(RTL)/ekf_recip.sv $(RTL)/ekf_sincos.sv $(RTL)/ekf_slot_registers.sv
 ENGINE    := $(PACKAGES) $(UNITS) $(RTL)/ekf_engine.sv
 
@@ -38,7 +40,7 @@ $(VECTORS)/counts.txt: gen_vectors.py $(ROOT)/model/ekf_step.py
 # ============================================================================
 
 mult: vectors
-	$(VERILATOR) --top-module ekf_mult_tb --Mdir $(BUILD)/obj_mult $(PACKAGES) $(RTL)/ekf_mult.sv ekf_mult_tb.sv
+	$(VERILATOR) --top-module ekf_mult_tb --Mdir $(BUILD)/obj_mult $(PACKAGES) $(MULT) ekf_mult_tb.sv
 	$(BUILD)/obj_mult/Vekf_mult_tb +vectors=$(VECTORS)/mult.hex +count=$$(wc -l < $(VECTORS)/mult.hex) | tee $(BUILD)/mult.log
 	grep -q '^PASS' $(BUILD)/mult.log
 

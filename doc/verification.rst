@@ -1,0 +1,327 @@
+.. ============================================================================
+.. verification.rst : top-level test plan and bench runs
+.. ============================================================================
+
+==========================
+Norris-EKF verification
+==========================
+
+1 Testbench
+===========
+
+The top-level testbench ``norris_ekf_tb`` (``tb/norris_ekf_tb.sv``) drives
+``norris_ekf`` through its ports only, as the chip would, and checks every
+output against the interface document and the reference model. It was
+written from the interface document, the specification and the reference
+model, with the block treated as a black box. Verilator builds it with
+``--binary --timing``, and each run is selected by one ``+test=`` argument.
+A run prints ``BENCH PASS`` as its last line when nothing failed, and
+``BENCH FAIL`` with the cycle and the cause at every failure.
+
+The bench holds these parts:
+
+- five stub sources and a seed source, each sending its vector file in
+  order, as fast as the block takes words or with random idle cycles, up to
+  a limit that a run can hold or raise at any word,
+- a track sink whose ready is always 1, held at 0, random or in long bursts,
+- an AXI4-Lite master on its own master clock,
+- a random source for the barrel fitter's bus,
+- the checkers of section 4 and a watchdog in every run.
+
+2 Clocks, resets and drive timing
+=================================
+
+The core clock takes its period from ``+period_ns``. The AXI master runs on
+a master clock of its own at half the core rate, rising on every other core
+edge. The bench drives ``axi_clk_en`` high in the core cycle before each
+rising edge of the master clock, from the master clock and not from the
+block's gate, so the block's ``axi_clk`` shares the master's edges only when
+the gate and its enable behave as interface section 2.1 states. AXI signals
+are driven and sampled on the master clock.
+
+Every input of the block changes a tenth of a core period after a rising
+edge, and outputs are sampled at the edge. Inputs that changed at the edge
+itself would race the gated AXI clock in Verilator, whose flops are
+evaluated after the bench's own updates at that edge.
+
+Both resets are low at power-on for 16 core cycles, with
+``barrel_in_valid`` at 0. ``scan_en`` and ``scan_in`` are 0.
+
+3 Vectors
+=========
+
+The vectors are written by ``model/gen_cases.py`` from the reference model
+into ``tests/cases/<case>/``. Every stream begins with one marker word that
+has last and empty set, since the block discards each stream up to its
+first last-flagged word after a reset. Expected tracks are matched by tag.
+The following table lists the cases.
+
+============ ========= ====== ====== ==========================================
+Case         Events    Seeds  Errors Contents
+============ ========= ====== ====== ==========================================
+workload     6         144    0      24 seeds and up to 48 stubs per disk
+                                     in each event
+traffic      12        96     0      8 seeds per event
+latency      16        16     0      one seed per event
+edges        6         19     2      an empty disk, a seedless event, 128
+                                     stubs with a skipped disk and a seed on
+                                     stub 127, a 129th stub word, a seed
+                                     naming a stub beyond the last, a seed
+                                     with every disk skipped
+wrap         26        156    0      6 seeds per event, event numbers past 15
+                                     and back to 0, one seed far from its
+                                     track and one stub from another track
+                                     in each event
+============ ========= ====== ====== ==========================================
+
+4 Checks in every run
+=====================
+
+The following checks are active in every run.
+
+============================ =====================================================
+Check                        Rule
+============================ =====================================================
+track word                   each track's tag is expected in the run, arrives
+                             once, and its word equals the model's
+missing tracks               every track required by the run has arrived when
+                             the run ends
+track hold                   ``track_valid`` and ``track_data`` stay unchanged
+                             until the track is taken, outside a core reset
+core reset readies           after the edge that samples ``rst_n`` low and while
+                             the reset lasts, every stream ready is 0 at each
+                             core edge and every AXI ready at each AXI edge
+core reset tracks            ``track_valid`` is 0 from the third edge after the
+                             sampling edge
+enable                       every stream ready is 0 from a core reset until
+                             ``CTRL.ENABLE`` is written with 1
+AXI reset readies            ``axi_awready``, ``axi_wready`` and ``axi_arready``
+                             are 0 after the edge that samples ``axi_aresetn``
+                             low
+AXI reset responses          ``axi_bvalid`` and ``axi_rvalid`` are 0 from the
+                             second AXI edge after that edge
+AXI responses                no write or read response arrives without an
+                             accepted write or read
+pass-through                 after the power-on reset, every bit of
+                             ``barrel_out_valid`` and ``barrel_out_data`` equals
+                             the same input bit four edges earlier
+watchdog                     the run ends within its cycle budget
+============================ =====================================================
+
+5 Runs
+======
+
+The following table lists the runs. Each configures the block over AXI
+(``INIT_P00`` to ``INIT_P33``, the geometry and field entries, then
+``CTRL.ENABLE``) unless it says otherwise, and checks ``TRACKS`` and
+``ERRORS`` at its end.
+
+============== ========== ======================================================== ==============
+Run            Case       What it checks                                           Review cases
+============== ========== ======================================================== ==============
+workload       workload   every stream as fast as the block takes words,           R1, R3, R6,
+                          ``track_ready`` always 1, every track, the mean interval R11, S1, S3
+                          between tracks, ``STATUS.ALIGNED``. Its activity is the
+                          one used for power.
+traffic        traffic    random idle cycles on every stream and a random          S1
+                          ``track_ready``, every track
+latency        latency    for each event, with the block idle, the stubs are sent  R1, R4
+                          and taken, then the seed follows 0 to 15 cycles later,
+                          one delay per event, so that its arrival covers every
+                          phase of the issue period. Latency runs from the seed
+                          transfer to the track transfer.
+edges          edges      every track of the edge cases, ``ERRORS`` = 2 (the 129th R7, S1, S6
+                          stub word and the seed beyond the last stub), and no
+                          track for the seedless event
+core_reset     traffic    streams stopped at different places in mid-event, then a R8, R9
+                          stub word, an AXI write and an AXI read presented in the
+                          last cycle before the reset. Checks the readies during
+                          the reset, the outcome of the last-cycle transfers, AXI
+                          accesses held through the reset and accepted within
+                          eight cycles after it, reset values, kept memory
+                          contents, stream readies after ``CTRL.ENABLE``, every
+                          track from the first whole event after the realignment,
+                          and ``DISCARDS``
+wrap           wrap       random idle cycles and a random ``track_ready``, then a  R8
+                          core reset with the seeds in event 14 and tracks in
+                          flight in the tiles, so that the streams begin events on
+                          both sides of the wrap from 15 to 0. Every track from
+                          the first whole event after the realignment,
+                          ``DISCARDS``, and outlier seeds and stubs that saturate
+                          the chi-square.
+axi_reset      traffic    an AXI reset after a write's address and data were       R9
+                          accepted with its response not taken (the write takes
+                          effect), in a write whose data never came and in a read
+                          whose data was not taken, all without a response.
+                          Readies return within three AXI edges, an access in the
+                          first cycle after the reset is accepted, and the core
+                          keeps its configuration and every track.
+axi_registers  latency    reset values, read and write of every register, SLVERR   R12
+                          for unmapped addresses, read-only registers, partial
+                          strobes and memory accesses while the block is not idle,
+                          a read and a write to one register at one edge, geometry
+                          halves (low then high, low alone, a high write pairing
+                          with an older low write, the holding register cleared by
+                          a core reset), field entries, ``STATUS.IDLE`` with a
+                          track in flight and after it left
+backpressure   traffic    ``track_ready`` held at 0 for 5,000 cycles while seeds   S2
+                          keep coming. The block must stop taking seeds, hold a
+                          track at the port and lose none. Bursts of ready, low
+                          for up to 300 cycles and high for up to 40, then drain
+                          every track.
+passthrough    none       random barrel traffic from power-on and through a core   R10
+                          reset, checked at every edge
+============== ========== ======================================================== ==============
+
+In core_reset and wrap the first whole event is found from the interface
+document's rule in section 4.4. For each stream the bench takes its first word not
+accepted by the sampling edge, finds the stream's next last-flagged word,
+and takes the event after it. The latest of the six is the first event
+whose tracks are required. Tracks of earlier events are accepted only up to
+the third edge after the sampling edge, and ``DISCARDS`` must count every
+word from each stream's first word after the reset up to that event.
+
+In latency the first event's stubs can only be taken once every stream
+shows its first word. If they are still waiting after 300 cycles, its seed
+is sent and its latency is counted from the later of the seed transfer and
+the last stub transfer.
+
+6 Figures
+=========
+
+The bench prints two figures, which the sign-off configuration holds to the
+specification's goals. The following table gives them.
+
+============================= ======== ======================================================
+Figure                        Run      Definition
+============================= ======== ======================================================
+``track_interval_cycles``     workload (cycle of the last track transfer minus that of the
+                                       first) / (tracks - 1), over the whole workload with
+                                       its event boundaries, two decimals
+``fit_latency_cycles``        latency  the largest of the 16 latencies
+============================= ======== ======================================================
+
+7 Review cases
+==============
+
+The following table gives how each case of the design review is covered by
+the bench, or why it is not.
+
+===== =============================================================================
+Case  Cover
+===== =============================================================================
+R1    latency and workload figures at the multiplier count in the RTL
+R2    not a bench item, the product count is checked on the model
+R3    workload figure
+R4    latency, seed arrival swept over 16 phases
+R5    not a bench item, flat timing at the fast corner
+R6    workload figure, measured over the event boundaries
+R7    edges
+R8    core_reset, streams in mid-event at different positions, and wrap, streams
+      on both sides of the event number wrap
+R9    core_reset and axi_reset, transfers in the last cycle before each reset
+      and in the first cycle after it
+R10   passthrough and the four-state simulation
+R11   workload, since every track must arrive
+R12   axi_registers
+S1    workload and traffic, whose next event's stubs wait at every buffer, so
+      a buffer freed while an earlier seed still needs its stub gives that
+      seed a wrong stub and a wrong track. edges adds a last seed that skips a
+      disk.
+S2    backpressure
+S3    workload figure
+S4    not a bench item. The top's IR-drop analysis must load each tile with its
+      own current, which is a matter for the power analysis.
+S5    every run, since the bench's AXI clock is its own master clock and the
+      enable is driven in the phase that interface section 2.1 gives
+S6    edges, where the seed naming a stub beyond the last must return its
+      track
+===== =============================================================================
+
+8 Four-state simulation
+=======================
+
+``make fourstate`` simulates the RTL in Icarus Verilog with every input at a
+known value and both resets low for 16 core cycles. Icarus cannot read the
+tile's unpacked array parameters, so Yosys first elaborates the RTL and
+writes it out as plain Verilog, adding no reset or initial value. From the eighth cycle of
+the reset to 64 cycles after it, every control output must be 0 or 1: the
+stub and seed readies, ``track_valid``, the AXI readies, valids and
+responses, and ``barrel_out_valid``. The run passes only on a
+``FOURSTATE PASS`` line, so a missing tool, a build error or a crash fails.
+``make fourstate-selftest`` runs the same bench on a stand-in top under
+``tests/cases/fourstate_unreset/`` whose ``seed_ready`` has no reset, and
+passes only when that output is reported.
+
+9 Building and running
+======================
+
+``tb/bench.mk`` is included by the Makefile. The following table gives its
+targets.
+
+============================ ==========================================================
+Target                       Action
+============================ ==========================================================
+``make bench``               build with Verilator as the sign-off does, run every run
+                             and print one line each with its time and figures
+``make bench-one TEST=x``    build and run one run
+``make fourstate``           four-state reset simulation of the RTL
+``make fourstate-selftest``  the four-state bench on the unreset stand-in
+============================ ==========================================================
+
+The RTL files, the bench files and the runs are read from ``design.json``,
+as the sign-off reads them. Its bench entry names ``tb/norris_ekf_tb.sv``
+with the SRAM and clock gate models, the data folder ``tests/cases`` and the
+runs ``+test=workload``, ``+test=traffic``, ``+test=latency``,
+``+test=edges``, ``+test=core_reset``, ``+test=wrap``, ``+test=axi_reset``,
+``+test=axi_registers``, ``+test=backpressure`` and ``+test=passthrough``.
+All runs together take about 3 s of simulation.
+
+10 Status
+=========
+
+The runs were last made against the RTL of the design files in
+``design.json``, with ``+test=wrap`` added to its runs. The following table
+gives the results.
+
+============== ====== ==============================================================
+Run            Result First failure
+============== ====== ==============================================================
+workload       pass
+traffic        pass
+latency        pass
+edges          pass
+core_reset     pass
+wrap           fail   cycle 3498, AXI readies still 1 after the core reset was
+                      sampled at cycle 3496, an AXI edge
+axi_reset      pass
+axi_registers  fail   cycle 952, the same with the reset sampled at cycle 950
+backpressure   pass
+passthrough    fail   cycle 334, the same with the reset sampled at cycle 332
+============== ====== ==============================================================
+
+The three failures are one fault. When ``rst_n`` is sampled low at a core
+edge that is also an AXI edge, ``axi_awready``, ``axi_wready`` and
+``axi_arready`` stay 1 until the next AXI edge, so a transfer presented there
+would be accepted during the reset. Interface section 2.2 requires them to be
+0 after the first AXI edge at or after the sampling edge. When the sampling
+edge falls between AXI edges the readies fall in time. Every track of every
+run matches the model, including the saturated chi-squares of the wrap case.
+
+The following table gives the figures of the same runs.
+
+============================== ======== ==================
+Figure                         Value    Goal
+============================== ======== ==================
+``track_interval_cycles``      9.70     10 at most
+``fit_latency_cycles``         268      280 at most
+============================== ======== ==================
+
+The four-state simulation passes, and its self-test reports the unreset
+``seed_ready`` of the stand-in. The sign-off mutant check was run once on an
+earlier RTL, with the AXI ready rule relaxed by one core cycle so that every
+run passed. It caught 24 of 30 mutants overall and 12 of 20 in control logic,
+below the bars of 26 and 14. Most survivors sit in north-row tiles, in relay
+logic whose inputs the top ties to 0, in issue flags of single multipliers,
+and in the field memory's chip enable. The gate-level runs and coverage have
+not been run.
