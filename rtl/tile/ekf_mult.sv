@@ -35,7 +35,6 @@ module ekf_mult #(
     typedef struct packed {
         logic                   valid;
         logic                   negate;
-        logic                   first;
         logic                   last;
         logic                   wide;
         logic                   width16;
@@ -57,6 +56,7 @@ module ekf_mult #(
     logic [8:0]                 one0;
     logic [8:0]                 two0;
     logic [8:0]                 minus0;
+    logic                       first0;
     logic                       high0;
 
     // Radix-4 Booth digits of b, encoded ahead of the register. A digit of
@@ -72,7 +72,6 @@ module ekf_mult #(
     always_ff @(posedge clk) begin
         control0.valid   <= issue_valid;
         control0.negate  <= issue_negate;
-        control0.first   <= issue_first;
         control0.last    <= issue_last;
         control0.wide    <= WIDE && issue_wide;
         control0.width16 <= (issue_width == 6'd16);
@@ -83,6 +82,7 @@ module ekf_mult #(
         one0             <= one;
         two0             <= two;
         minus0           <= minus;
+        first0           <= issue_first;
         high0            <= WIDE && issue_wide && (issue_shift < 8'sd0);
     end
 
@@ -204,12 +204,14 @@ module ekf_mult #(
     control_t                   control1;
     logic [PRODUCT_BITS-1:0]    sum1;
     logic [PRODUCT_BITS-1:0]    carry1;
+    logic                       first1;
     logic                       high1;
 
     always_ff @(posedge clk) begin
         control1 <= control0;
         sum1     <= partial_sum;
         carry1   <= partial_carry;
+        first1   <= first0;
         high1    <= high0;
     end
 
@@ -228,39 +230,44 @@ module ekf_mult #(
         .carries  ()
     );
 
+    // A negated term is sent as its complement, and the accumulator adds
+    // the missing 1 as its carry in.
     always_comb begin
         if (control1.wide) begin
             term = high1 ? (SUM_BITS'(product) <<< 6) : SUM_BITS'(product);
         end else begin
             term = SUM_BITS'(narrow);
         end
+        term = term ^ {SUM_BITS{control1.negate}};
     end
 
     control_t                   control2;
-    logic signed [SUM_BITS-1:0] term2;
-    logic signed [23:0]         c2;
+    logic [SUM_BITS-1:0]        addend;
 
-    // The constant is read two cycles after the first term issues and
-    // joins that term here, so it needs no pipeline of its own.
     always_ff @(posedge clk) begin
         control2 <= control1;
-        term2    <= term;
-        c2       <= constant_value;
+        addend   <= term;
     end
 
     // ========================================================================
     // Accumulate, saturate and write
     // ========================================================================
 
-    // A negated term is added as its complement plus a carry in.
-    logic [SUM_BITS-1:0]        accumulator;
+    // The base of the next sum is chosen a cycle ahead. A first term starts
+    // from its constant, which is read two cycles after that term issues,
+    // and any other term from the running sum, so no multiplexer sits
+    // between the base register and the adder.
     logic [SUM_BITS-1:0]        base;
-    logic [SUM_BITS-1:0]        addend;
     logic signed [SUM_BITS-1:0] sum;
     logic [SUM_BITS:0]          carries;
 
-    assign base   = control2.first ? SUM_BITS'(c2) : accumulator;
-    assign addend = term2 ^ {SUM_BITS{control2.negate}};
+    always_ff @(posedge clk) begin
+        if (control1.valid && first1) begin
+            base <= SUM_BITS'(constant_value);
+        end else if (control2.valid) begin
+            base <= sum;
+        end
+    end
 
     ekf_adder #(.WIDTH (SUM_BITS)) u_accumulate (
         .x        (base),
@@ -269,12 +276,6 @@ module ekf_mult #(
         .sum      (sum),
         .carries  (carries)
     );
-
-    always_ff @(posedge clk) begin
-        if (control2.valid) begin
-            accumulator <= sum;
-        end
-    end
 
     // A narrow sum fits in 27 bits, so its saturation looks at those alone.
     // Each test asks whether the field above the result's sign is all zeros
