@@ -5,10 +5,11 @@
 set targets {
   aspect            {1.5 0.01}
   utilisation       {0.58 0.05}
+  slvt_max          0.28
   max_routing_layer M6
   scan_chains       4
   soft_blockages    0
-  regions           {passthrough}
+  regions           {}
   macros            {}
   centred           {{clk 0.1}}
   pins {

@@ -1,0 +1,66 @@
+# ============================================================================
+# Makefile : model, bench, flow, views and sign-off of Norris-EKF
+# ============================================================================
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+LEVELS := ekf_tile norris_ekf
+
+.PHONY: all ci cases docs schedule signoff signoff-ci signoff-early views clean
+
+all: cases docs
+
+include flow/flow.mk
+-include tb/bench.mk
+
+# ============================================================================
+# Generated sources
+# ============================================================================
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+docs:
+	$(PYTHON) model/gen_program_doc.py
+
+schedule:
+	$(PYTHON) scripts/gen_issue_table.py
+
+fit-quality:
+	$(PYTHON) model/fit_quality.py --tracks 1000
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Function checks on the sources only, each level in its own folder
+signoff-ci:
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(NUM_CORES) --only lock,design,bench \
+	    --out build/signoff/$$level.function || exit 1; \
+	done
+
+# Constraints and taps on the placed tile, and on the top's netlist
+signoff-early:
+	$(SIGNOFF) run signoff/ekf_tile.toml -j $(NUM_CORES) --early build/ekf_tile/placed.odb
+	$(SIGNOFF) run signoff/norris_ekf.toml -j $(NUM_CORES) --early build/norris_ekf/placed.odb
+
+# Every level from a clean build to GDS, then the whole sign-off
+signoff: tile-final tile-abstract top-final
+	$(SIGNOFF) run signoff/ekf_tile.toml -j $(NUM_CORES) --out build/signoff/ekf_tile
+	$(SIGNOFF) run signoff/norris_ekf.toml -j $(NUM_CORES) --out build/signoff/norris_ekf
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+ci: signoff-ci tile-place check-floorplan check-floorplan-fails
+	$(SIGNOFF) run signoff/ekf_tile.toml -j $(NUM_CORES) --early build/ekf_tile/placed.odb \
+	  --out build/signoff/ekf_tile.early
+	$(MAKE) tile-abstract TILE_ABSTRACT_STAGE=3_place
+	$(MAKE) top-synth
+	$(SIGNOFF) run signoff/norris_ekf.toml -j $(NUM_CORES) --early build/norris_ekf/synth.v \
+	  --out build/signoff/norris_ekf.early
+
+clean:
+	rm -rf build/*

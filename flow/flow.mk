@@ -1,0 +1,139 @@
+# ============================================================================
+# flow.mk : ORFS stages of the tile and the top
+# ============================================================================
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME    ?= /opt/orfs/flow
+
+include $(PROJECT_ROOT)/flow/outline.mk
+
+NUM_CORES    ?= 4
+FLOW_VARIANT ?= base
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on make's command line. Yosys
+# maps every flop to DFFHQx4 otherwise, which has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+TILE_WORK := $(PROJECT_ROOT)/build/ekf_tile
+TOP_WORK  := $(PROJECT_ROOT)/build/norris_ekf
+
+# Each stage's database is kept under a stable name, beside the variant's own
+TILE_SAVED := $(TILE_WORK)$(if $(filter base,$(FLOW_VARIANT)),,/$(FLOW_VARIANT))
+TOP_SAVED  := $(TOP_WORK)$(if $(filter base,$(FLOW_VARIANT)),,/$(FLOW_VARIANT))
+
+TILE_RESULTS := $(TILE_WORK)/results/asap7/ekf_tile/$(FLOW_VARIANT)
+TOP_RESULTS  := $(TOP_WORK)/results/asap7/norris_ekf/$(FLOW_VARIANT)
+TILE_VIEWS   := $(TILE_WORK)/views/$(FLOW_VARIANT)
+
+# Stage from which the tile's views are written
+TILE_ABSTRACT_STAGE ?= 6_final
+
+ORFS_TILE = $(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/tile/config.mk \
+  WORK_HOME=$(TILE_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+
+ORFS_TOP = $(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/top/config.mk \
+  WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+  TILE_VIEWS=$(TILE_VIEWS) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-abstract
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final
+.PHONY: check-floorplan check-floorplan-top check-floorplan-fails
+
+# ============================================================================
+# Tile
+# ============================================================================
+
+tile-synth:
+	$(ORFS_TILE) synth
+	mkdir -p $(TILE_SAVED)
+	cp $(TILE_RESULTS)/1_synth.odb $(TILE_SAVED)/synth.odb
+	cp $(TILE_RESULTS)/1_2_yosys.v $(TILE_SAVED)/synth.v
+
+tile-floorplan: tile-synth
+	$(ORFS_TILE) floorplan
+	cp $(TILE_RESULTS)/2_floorplan.odb $(TILE_SAVED)/floorplan.odb
+
+tile-place: tile-floorplan
+	$(ORFS_TILE) place
+	cp $(TILE_RESULTS)/3_place.odb $(TILE_SAVED)/placed.odb
+
+tile-cts: tile-place
+	$(ORFS_TILE) cts
+	cp $(TILE_RESULTS)/4_cts.odb $(TILE_SAVED)/cts.odb
+
+tile-route: tile-cts
+	$(ORFS_TILE) route
+	cp $(TILE_RESULTS)/5_route.odb $(TILE_SAVED)/routed.odb
+
+tile-final: tile-route
+	$(ORFS_TILE) finish
+	cp $(TILE_RESULTS)/6_final.odb $(TILE_SAVED)/final.odb
+
+# Each corner's view is written in a session of its own: with both loaded, the fast
+# view would carry the slow clock-to-output and hide hold misses at the top.
+tile-abstract:
+	mkdir -p $(TILE_VIEWS)
+	for corner in slow typical fast; do \
+	  $(ORFS_TILE) run CORNERS=$$corner RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_STAGE=$(TILE_ABSTRACT_STAGE) \
+	    ABSTRACT_VIEWS=$(TILE_VIEWS) FLOW_ABSTRACT_VIEW=1 || exit 1; \
+	done
+
+# ============================================================================
+# Top
+# ============================================================================
+
+top-synth:
+	$(ORFS_TOP) synth
+	mkdir -p $(TOP_SAVED)
+	cp $(TOP_RESULTS)/1_synth.odb $(TOP_SAVED)/synth.odb
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_SAVED)/synth.v
+
+top-floorplan: top-synth
+	$(ORFS_TOP) floorplan
+	cp $(TOP_RESULTS)/2_floorplan.odb $(TOP_SAVED)/floorplan.odb
+
+top-place: top-floorplan
+	$(ORFS_TOP) place
+	cp $(TOP_RESULTS)/3_place.odb $(TOP_SAVED)/placed.odb
+
+top-cts: top-place
+	$(ORFS_TOP) cts
+	cp $(TOP_RESULTS)/4_cts.odb $(TOP_SAVED)/cts.odb
+
+top-route: top-cts
+	$(ORFS_TOP) route
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_SAVED)/routed.odb
+
+top-final: top-route
+	$(ORFS_TOP) finish
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_SAVED)/final.odb
+
+# ============================================================================
+# Floorplan checks
+# ============================================================================
+
+CHECK_FLOORPLAN = openroad -no_init -no_splash -exit $(PROJECT_ROOT)/scripts/check_floorplan.tcl
+
+check-floorplan:
+	CHECK_DB=$(TILE_SAVED)/placed.odb CHECK_CONFIG=$(PROJECT_ROOT)/flow/tile/config.mk \
+	  CHECK_TARGETS=$(PROJECT_ROOT)/flow/tile/targets.tcl $(CHECK_FLOORPLAN)
+
+check-floorplan-top:
+	TILE_WIDTH=$(TILE_WIDTH) TILE_HEIGHT=$(TILE_HEIGHT) CHECK_DB=$(TOP_SAVED)/placed.odb CHECK_CONFIG=$(PROJECT_ROOT)/flow/top/config.mk \
+	  CHECK_TARGETS=$(PROJECT_ROOT)/flow/top/targets.tcl $(CHECK_FLOORPLAN)
+
+# The packet pins moved to the wrong edges in the targets must stop the check, and for
+# that reason rather than another.
+check-floorplan-fails:
+	@if CHECK_DB=$(TILE_SAVED)/placed.odb CHECK_CONFIG=$(PROJECT_ROOT)/flow/tile/config.mk \
+	    CHECK_TARGETS=$(PROJECT_ROOT)/tests/cases/floorplan_pin_wrong_side.tcl \
+	    $(CHECK_FLOORPLAN) > $(TILE_SAVED)/floorplan_wrong_side.log 2>&1; then \
+	  echo "check-floorplan passed a tile with its packet pins on the wrong edges"; exit 1; \
+	fi
+	@grep 'FAIL .*pins off target' $(TILE_SAVED)/floorplan_wrong_side.log || \
+	  { echo "check-floorplan failed for another reason"; cat $(TILE_SAVED)/floorplan_wrong_side.log; exit 1; }

@@ -1,0 +1,99 @@
+# ============================================================================
+# config.mk : ORFS settings of the ekf_tile partition
+# ============================================================================
+
+export PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+
+export DESIGN_NAME     = ekf_tile
+export DESIGN_NICKNAME = ekf_tile
+export PLATFORM        = asap7
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+TILE_VERILOG ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/lib/*.sv)) \
+                $(sort $(wildcard $(PROJECT_ROOT)/rtl/tile/*.sv))
+
+export VERILOG_FILES          = $(TILE_VERILOG)
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_SCRIPT           = $(PROJECT_ROOT)/flow/common/synth.tcl
+export SDC_FILE               = $(PROJECT_ROOT)/constraints/ekf_tile/func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 943
+
+export CORNER          = WC
+export ASAP7_USE_VT    = LVT RVT SLVT
+export SYNTH_DONT_USE  = *_ASAP7_75t_SL
+export ABC_AREA        = 0
+export SYNTH_ARGS      = -noabc
+export ADDER_MAP_FILE  =
+
+# Keeping the hierarchy keeps the multipliers' module in their cell names, which the
+# floorplan's placement region needs, and times better than flat on ASAP7.
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Enables of fewer flops keep their multiplexer, since a gate costs more than it saves.
+export CLOCK_GATE_MIN_FLOPS = 4
+
+# ============================================================================
+# Corners
+# ============================================================================
+
+# The typical libraries serve only the tile's typical view, which power analysis reads.
+export CORNERS            = slow fast
+export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES)
+export TYPICAL_LIB_FILES  = $(TC_NLDM_LIB_FILES)
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+include $(PROJECT_ROOT)/flow/outline.mk
+
+export DIE_AREA  = 0 0 $(TILE_WIDTH) $(TILE_HEIGHT)
+export CORE_AREA = $(TILE_MARGIN) $(TILE_MARGIN) \
+                   $(shell echo "$(TILE_WIDTH) - $(TILE_MARGIN)" | bc) \
+                   $(shell echo "$(TILE_HEIGHT) - $(TILE_MARGIN)" | bc)
+
+export FLOW_SCAN_EN_FREE   = 1
+export POST_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/tile/floorplan.tcl
+export PDN_TCL             = $(PROJECT_ROOT)/flow/tile/pdn.tcl
+
+# Pin groups and straps, shared by the floorplan and the power grid
+export TILE_PIN_PITCH      = 0.192
+export TILE_LINK_CENTRES   = 0.25 0.75
+export TILE_BAND_BOTTOM    = 0.62
+export TILE_M5_STRAP_PITCH = 5.4
+export TILE_M6_STRAP_PITCH = 5.4
+export TILE_STRAP_OFFSET   = 0.9
+
+# The multipliers get no region for now. Fenced at 50%, their products lost 270 ps on
+# the way to the slot registers, which are not registered at the multipliers' edge.
+# Name their cells here (*u_mult*) to fence them again.
+export TILE_MULTIPLIERS     =
+export TILE_MULTIPLIER_UTIL = 0.5
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY          = 0.66
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/tile/place.tcl
+export PRE_DETAIL_PLACE_TCL   = $(PROJECT_ROOT)/flow/tile/regions.tcl
+export SCAN_CHAINS            = 4
+
+# ============================================================================
+# Clock tree and repair
+# ============================================================================
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/tile/regions.tcl
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/tile/post_cts.tcl
+export FLOW_SDC               = $(SDC_FILE)
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 0

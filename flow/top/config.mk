@@ -1,0 +1,123 @@
+# ============================================================================
+# config.mk : ORFS settings of the norris_ekf top level
+# ============================================================================
+
+export PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+
+export DESIGN_NAME     = norris_ekf
+export DESIGN_NICKNAME = norris_ekf
+export PLATFORM        = asap7
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+TILE_VIEWS ?= $(PROJECT_ROOT)/build/ekf_tile/views/base
+MEMORIES    = fakeregfile_128x64 fakeram_256x64 fakeram7_256x32
+
+MEMORY_LEFS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)
+MEMORY_LIBS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
+
+# The tile is a black box in synthesis, known by its view's Liberty.
+export ADDITIONAL_LEFS = $(MEMORY_LEFS) $(TILE_VIEWS)/ekf_tile.lef
+export ADDITIONAL_LIBS = $(MEMORY_LIBS) $(TILE_VIEWS)/ekf_tile_slow.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# The SRAM models under rtl/models are for simulation only, and the macros come from
+# Liberty, as the tile does.
+TOP_VERILOG ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/lib/*.sv)) \
+               $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
+
+export VERILOG_FILES          = $(TOP_VERILOG)
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_SCRIPT           = $(PROJECT_ROOT)/flow/common/synth.tcl
+export SDC_FILE               = $(PROJECT_ROOT)/constraints/norris_ekf/func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 943
+
+export CORNER          = WC
+export ASAP7_USE_VT    = LVT RVT SLVT
+export SYNTH_DONT_USE  = *_ASAP7_75t_SL
+export ABC_AREA        = 0
+export SYNTH_ARGS      = -noabc
+export ADDER_MAP_FILE  =
+
+export SYNTH_HIERARCHICAL = 0
+
+export CLOCK_GATE_MIN_FLOPS = 4
+
+# ============================================================================
+# Corners
+# ============================================================================
+
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(TILE_VIEWS)/ekf_tile_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(TILE_VIEWS)/ekf_tile_fast.lib
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+include $(PROJECT_ROOT)/flow/outline.mk
+
+# Channels, spine and margins, each a whole number of sites and rows
+export TILE_WIDTH TILE_HEIGHT
+export CHANNEL      = 9.99
+export SPINE_HEIGHT = 52.11
+export EDGE_MARGIN  = 4.428
+export NORTH_MARGIN = 4.32
+
+DIE_WIDTH  = $(shell echo "2 * $(EDGE_MARGIN) + 4 * $(TILE_WIDTH) + 3 * $(CHANNEL)" | bc)
+DIE_HEIGHT = $(shell echo "$(SPINE_HEIGHT) + 2 * $(CHANNEL) + 2 * $(TILE_HEIGHT) + $(NORTH_MARGIN)" | bc)
+
+export DIE_AREA  = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = 1.08 1.08 $(shell echo "$(DIE_WIDTH) - 1.08" | bc) $(shell echo "$(DIE_HEIGHT) - 1.08" | bc)
+
+export FLOW_SCAN_EN_FREE  = 1
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/top/floorplan.tcl
+export PDN_TCL            = $(PROJECT_ROOT)/flow/top/pdn.tcl
+
+export TOP_PIN_PITCH      = 0.288
+export TOP_STRAP_OFFSET   = 0.9
+export TOP_M5_STRAP_PITCH = 10.8
+export TOP_M6_STRAP_PITCH = 10.8
+export TOP_M7_STRAP_PITCH = 10.8
+
+# The M9 feed points of the drop analysis in signoff/norris_ekf.toml lie on every
+# second strap of this mesh, so the two move together.
+export TOP_MESH_PITCH     = 25.0
+
+export MACRO_PLACE_HALO   = 2 2
+export MACRO_ROWS_HALO_X  = 1
+export MACRO_ROWS_HALO_Y  = 1
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY         = 0.60
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/top/place.tcl
+export SCAN_CHAINS           = 16
+
+# ============================================================================
+# Clock tree and repair
+# ============================================================================
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/top/pre_cts.tcl
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/top/post_cts.tcl
+export FLOW_SDC               = $(SDC_FILE)
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 0
+
+# ============================================================================
+# Final report
+# ============================================================================
+
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/top/final_report.tcl
