@@ -30,12 +30,17 @@ interface document (``doc/interface.rst``).
 The design is signed off at two levels. The following table gives their
 planning figures.
 
-======= ============ ====== ================== ======== ============== ===============
-Level   Module       Copies Own cells (plan)   Macros   Signal layers  Supply layers
-======= ============ ====== ================== ======== ============== ===============
-tile    ekf_tile     8      26,000             none     M1 to M6       M1 to M6
-top     norris_ekf   1      16,000             7 SRAMs  M1 to M7       M1 to M9
-======= ============ ====== ================== ======== ============== ===============
+======= ============ ====== ================== ==================== ======== ============== ===============
+Level   Module       Copies Own cells (plan)   Own cells (measured) Macros   Signal layers  Supply layers
+======= ============ ====== ================== ==================== ======== ============== ===============
+tile    ekf_tile     8      26,000             78,431 (run 010)     none     M1 to M6       M1 to M6
+top     norris_ekf   1      16,000             22,752 (run 002)     7 SRAMs  M1 to M7       M1 to M9
+======= ============ ====== ================== ==================== ======== ============== ===============
+
+The measured counts are those of the flow's synthesis. The tile holds three
+times the plan's estimate. Its register file (three slots of about 1,600 bits
+each, less the registers that all slots share), the packet pool and the six
+multipliers make up most of it.
 
 The tile's size is set by ``MULTIPLIERS``, the number of shared signed 24x18
 multipliers. A disk step always takes 48 cycles. The issue period is
@@ -52,9 +57,9 @@ MULTIPLIERS  Issue period Track slots Tracks per 80 cycles, block
 8            12           4           10.7
 ============ ============ =========== ============================
 
-The plan uses 6. The value is fixed after the first synthesis at the one
-whose tile cell count lies nearest 26,000, and the throughput goal follows
-it.
+The design uses 6. At 4 no issue table exists (the scheduler proves it),
+and 8 gives a larger tile, so 6 is the buildable value nearest the plan's
+26,000 cells (run 012). It also meets the throughput goal.
 
 3 Clocks, resets and modes
 ==========================
@@ -183,12 +188,19 @@ total, of 96                                              94
 6.1 Shared multipliers
 ----------------------
 
-Each shared multiplier takes a 24-bit A operand and an 18-bit B operand and
-is pipelined over an operand stage, two multiply stages, a rounding stage and
-an accumulate stage. A sum of k products runs on one multiplier in k
-consecutive cycles and takes its addend at the last one. Multiplier 0 also
-has an exact 48-bit accumulator for the determinant, which splits the B
-operand into its high 18 bits (b >>> 6) and its low 6 bits (b & 63).
+Each shared multiplier takes a 24-bit A operand and an 18-bit B operand.
+Its pipeline has four stages: operand selection with the radix-4 Booth
+encoding of B, the Booth rows and a carry-save tree down to two rows with the
+rounding bit folded in, the final add with the shift and the overflow test,
+and the accumulation with saturation. A product issued in cycle t can be used
+by an operation issued in cycle t + 4. A sum of k products runs on one
+multiplier in k consecutive cycles and takes its addend two cycles after its
+first term. Multipliers 1 to 4 carry a full shifter, which follows the
+step's exponents and also shifts left. Multipliers 0 and 5 select among four
+fixed right shifts each, and the scheduler gives them only such terms.
+Multiplier 0 also has an exact 48-bit accumulator for the determinant, which
+splits the B operand into its high 18 bits (b >>> 6) and its low 6 bits
+(b & 63).
 
 6.2 Reciprocal
 --------------
@@ -334,9 +346,12 @@ tiles and spine, run register to register across one channel.
 ============
 
 The tile outline is 3:2, wider than tall. It is fixed at RTL freeze from 58%
-utilisation of the placed tile. At the planning figure of 0.11 um\ :sup:`2`
-a cell, 26,000 cells need 2,860 um\ :sup:`2`, so a core of about
-4,900 um\ :sup:`2` and an outline near 87 x 58 um. The packet and track pins
+utilisation of the placed tile. The plan's figure of 26,000 cells at
+0.11 um\ :sup:`2` gave an outline near 87 x 58 um. The placed tile of run 011
+holds 10,475 um\ :sup:`2` of cells, which needs a core of 18,060 um\ :sup:`2`
+at 58%. On the site grid (0.054 um by 0.27 um) that is an outline of
+167.4 x 111.78 um (3,100 sites by 414 rows) with a 1.08 um margin, until RTL
+freeze fixes it. The packet and track pins
 sit in two groups on the south edge with their twins straight above on the
 north edge, on M5. The pass-through pins sit on M4 and M6 at equal heights
 on the west and east edges. A horizontal band carries the pass-through
@@ -345,8 +360,9 @@ feedthroughs.
 
 The top places the eight tiles unrotated in two rows of four, with 10 um
 channels between tiles and between the south row and the spine. Four tiles
-and three channels need 4 x 87 + 3 x 10 = 378 um, and the die is about
-388 x 193 um with a spine 52 um tall. The spine holds, from west to east,
+and three channels need 4 x 167.4 + 3 x 10 = 699.6 um, and with the spine
+52 um tall the die is about 710 x 300 um (the plan's estimate was
+388 x 193 um for its smaller tile). The spine holds, from west to east,
 the stub buffers near their pins, the geometry and field memories beside the
 feeder at the centre, the collector and track pins, and the register block
 with the AXI pins in the east. Each column has its packet and track
