@@ -6,7 +6,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 LEVELS := ekf_tile norris_ekf
 
-.PHONY: all ci cases docs schedule signoff signoff-ci signoff-early views clean
+.PHONY: all ci cases docs schedule signoff signoff-ci signoff-early pictures clean
 
 all: cases docs
 
@@ -49,6 +49,16 @@ signoff-early:
 signoff: tile-final tile-abstract top-final
 	$(SIGNOFF) run signoff/ekf_tile.toml -j $(NUM_CORES) --out build/signoff/ekf_tile
 	$(SIGNOFF) run signoff/norris_ekf.toml -j $(NUM_CORES) --out build/signoff/norris_ekf
+
+# ============================================================================
+# Layout pictures
+# ============================================================================
+
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
+
+pictures:
+	PICTURE_DB=build/ekf_tile/placed.odb PICTURE_WIDTH=480 PICTURE_PNG=runs/ekf_tile_placed.png $(PICTURE)
+	PICTURE_DB=build/norris_ekf/placed.odb PICTURE_WIDTH=640 PICTURE_PNG=runs/norris_ekf_placed.png $(PICTURE)
 
 # ============================================================================
 # Continuous integration

@@ -23,9 +23,10 @@ The following table lists the faults of the first review.
 ===== ============================================= ======== ================================================ ==========================================
 Case  Failing case                                  Severity Fix                                              Cover
 ===== ============================================= ======== ================================================ ==========================================
-R1    With three slots fixed, four or five          serious  The step is 48 cycles at every multiplier count, issue tables at 4, 6 and 8 multipliers
-      multipliers give 72 or 60-cycle steps and a            the tile holds 48 / period slots, and only 4, 6  (doc/generated/issue_table.rst), bench run
-      lone seed misses 280 cycles.                           and 8 are accepted.                              latency
+R1    With three slots fixed, four or five          serious  The step is 48 cycles at every multiplier count, issue tables at 6 and 8 multipliers, and
+      multipliers give 72 or 60-cycle steps and a            the tile holds 48 / period slots, and only 4, 6  the proof that none exists at 4
+      lone seed misses 280 cycles.                           and 8 are accepted. Four proved unbuildable      (doc/generated/issue_table.rst, run 012),
+                                                             (run 012).                                       bench run latency
 R2    A dense Jacobian costs about 98 products      serious  The Jacobian's zero pattern and the common tan   product count of the model (94), checked
       before propagation, over the 96 slots.                 lambda and z0 column give 94 products.           by the issue-table generator
 R3    A slot freed at its next turn misses that     serious  The feeder counts a slot open once its fifth     bench run workload
