@@ -551,11 +551,11 @@ def write_document(schedules, operations, path):
              "disk step program of the reference model. Step cycle tau 0 is the cycle of the",
              "slot's issue turn, and an operation at tau issues in cycle tau of its step on every",
              "slot. A product issued in cycle t can be used by an operation issued in cycle",
-             "t + %d, an adder result after %d cycles, the exponent unit after %d, and the" % (
+             "t + %d, an adder result after %d cycles, the exponent unit after %d, the" % (
                  ekf_schedule.MUL_LATENCY, ekf_schedule.ALU_LATENCY, ekf_schedule.EXPO_LATENCY),
-             "reciprocal and sine units after %d. A product's constant is read %d cycles after" % (
-                 ekf_schedule.RECIP_LATENCY, ekf_schedule.CONSTANT_LAG),
-             "its first term issues.", ""]
+             "reciprocal unit after %d and the sine unit after %d. A product's constant is read" % (
+                 ekf_schedule.RECIP_LATENCY, ekf_schedule.SINCOS_LATENCY),
+             "%d cycles after its first term issues." % ekf_schedule.CONSTANT_LAG, ""]
 
     lines += ["1 Summary", "=========", "",
               "The following table gives the figures of the schedule at each multiplier count.", ""]

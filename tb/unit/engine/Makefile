@@ -45,12 +45,14 @@ mult: vectors
 	grep -q '^PASS' $(BUILD)/mult.log
 
 recip: vectors
-	$(VERILATOR) --top-module ekf_recip_tb --Mdir $(BUILD)/obj_recip $(PACKAGES) $(RTL)/ekf_recip.sv ekf_recip_tb.sv
+	$(VERILATOR) --top-module ekf_recip_tb --Mdir $(BUILD)/obj_recip $(PACKAGES) $(RTL)/ekf_csa.sv $(RTL)/ekf_recip.sv \
+	    ekf_recip_tb.sv
 	$(BUILD)/obj_recip/Vekf_recip_tb +vectors=$(VECTORS)/recip.hex +count=$$(wc -l < $(VECTORS)/recip.hex) | tee $(BUILD)/recip.log
 	grep -q '^PASS' $(BUILD)/recip.log
 
 sincos: vectors
-	$(VERILATOR) --top-module ekf_sincos_tb --Mdir $(BUILD)/obj_sincos $(PACKAGES) $(RTL)/ekf_sincos.sv ekf_sincos_tb.sv
+	$(VERILATOR) --top-module ekf_sincos_tb --Mdir $(BUILD)/obj_sincos $(PACKAGES) $(RTL)/ekf_csa.sv $(RTL)/ekf_booth.sv \
+	    $(RTL)/ekf_sincos.sv ekf_sincos_tb.sv
 	$(BUILD)/obj_sincos/Vekf_sincos_tb +vectors=$(VECTORS)/sincos.hex | tee $(BUILD)/sincos.log
 	grep -q '^PASS' $(BUILD)/sincos.log
 

@@ -14,6 +14,10 @@ module ekf_recip_tb;
         logic [6:0]         shift;
     } vector_t;
 
+    // Cycles from the issue edge to the write, one less than the
+    // scheduler's latency for the unit
+    localparam int DEPTH = 4;
+
     logic       clk = 1'b0;
     vector_t    vectors [MAX_VECTORS];
     vector_t    vector;
@@ -38,6 +42,16 @@ module ekf_recip_tb;
     vector_t    expected [$];
     int         errors = 0;
     int         checked = 0;
+
+    int         cycle = 0;
+    int         issued [$];
+
+    always @(posedge clk) begin
+        cycle <= cycle + 1;
+        if (issue) begin
+            issued.push_back(cycle);
+        end
+    end
 
     initial begin
         if (!$value$plusargs("vectors=%s", file) || !$value$plusargs("count=%d", count)) begin
@@ -72,6 +86,12 @@ module ekf_recip_tb;
             vector_t want;
             want = expected.pop_front();
             checked++;
+            if (cycle - issued.pop_front() != DEPTH) begin
+                if (errors < 20) begin
+                    $display("ERROR result %0d after the wrong number of cycles", checked);
+                end
+                errors++;
+            end
             if (write_fixed !== want.fixed || write_result !== want.result || (!want.fixed && write_shift !== want.shift)) begin
                 if (errors < 20) begin
                     $display("ERROR value %0d mode %0d: gave %0d and %0d, expected %0d and %0d",

@@ -12,6 +12,10 @@ module ekf_sincos_tb;
         logic signed [17:0] sine;
     } vector_t;
 
+    // Cycles from the issue edge to the write, one less than the
+    // scheduler's latency for the unit
+    localparam int DEPTH = 5;
+
     logic       clk = 1'b0;
     vector_t    vectors [VECTORS];
     logic       issue;
@@ -33,6 +37,16 @@ module ekf_sincos_tb;
     vector_t    expected [$];
     int         errors = 0;
     int         checked = 0;
+
+    int         cycle = 0;
+    int         issued [$];
+
+    always @(posedge clk) begin
+        cycle <= cycle + 1;
+        if (issue) begin
+            issued.push_back(cycle);
+        end
+    end
 
     initial begin
         if (!$value$plusargs("vectors=%s", file)) begin
@@ -67,6 +81,12 @@ module ekf_sincos_tb;
             vector_t want;
             want = expected.pop_front();
             checked++;
+            if (cycle - issued.pop_front() != DEPTH) begin
+                if (errors < 20) begin
+                    $display("ERROR result %0d after the wrong number of cycles", checked);
+                end
+                errors++;
+            end
             if (write_cosine !== want.cosine || write_sine !== want.sine) begin
                 if (errors < 20) begin
                     $display("ERROR angle %0d: gave %0d %0d, expected %0d %0d",
