@@ -77,7 +77,9 @@
       "+test=axi_reset",
       "+test=axi_registers",
       "+test=backpressure",
-      "+test=passthrough"
+      "+test=passthrough",
+      "+test=track_stalls",
+      "+test=disk_stalls"
     ],
     "timescale": "1ns/1ps"
   },

@@ -22,8 +22,10 @@ The bench holds these parts:
 
 - five stub sources and a seed source, each sending its vector file in
   order, as fast as the block takes words or with random idle cycles, up to
-  a limit that a run can hold or raise at any word,
-- a track sink whose ready is always 1, held at 0, random or in long bursts,
+  a limit that a run can hold or raise at any word, and from a word that a
+  run can choose during a core reset,
+- a track sink whose ready is always 1, held at 0, random, in long bursts,
+  or open for a set number of tracks,
 - an AXI4-Lite master on its own master clock,
 - a random source for the barrel fitter's bus,
 - the checkers of section 4 and a watchdog in every run.
@@ -141,7 +143,11 @@ core_reset     traffic    streams stopped at different places in mid-event, then
                           eight cycles after it, reset values, kept memory
                           contents, stream readies after ``CTRL.ENABLE``, every
                           track from the first whole event after the realignment,
-                          and ``DISCARDS``
+                          and ``DISCARDS``. Then six more core resets, after each
+                          of which one stream in turn begins an event later than
+                          the other five and the sources replay earlier events.
+                          Every track of the event they meet on, ``DISCARDS`` and
+                          ``TRACKS``.
 wrap           wrap       random idle cycles and a random ``track_ready``, then a  R8
                           core reset with the seeds in event 14 and tracks in
                           flight in the tiles, so that the streams begin events on
@@ -171,6 +177,18 @@ backpressure   traffic    ``track_ready`` held at 0 for 5,000 cycles while seeds
                           every track.
 passthrough    none       random barrel traffic from power-on and through a core   R10
                           reset, checked at every edge
+track_stalls   workload   ``track_ready`` held at 0 for 1,200 cycles, then open    S2
+                          for exactly 1 to 7 tracks, in twelve rounds, then always
+                          1. Every tile, the north row included, finds its result
+                          queue full with either entry next while a track waits
+                          for its last step. Every track and ``TRACKS``.
+disk_stalls    workload   disk streams 1 to 4 stopped in turn for 800 cycles,      S1
+                          three quarters into an event (disk d in events d and
+                          d + 4), the other streams and ``track_ready`` free. Seeds of the
+                          next event arrive while that event's seeds wait on the
+                          stopped disk, and they ask for stubs on disks whose
+                          buffers still hold the older event. Every track,
+                          ``ERRORS`` and ``STATUS.ALIGNED``.
 ============== ========== ======================================================== ==============
 
 In core_reset and wrap the first whole event is found from the interface
@@ -217,8 +235,9 @@ R4    latency, seed arrival swept over 16 phases
 R5    not a bench item, flat timing at the fast corner
 R6    workload figure, measured over the event boundaries
 R7    edges
-R8    core_reset, streams in mid-event at different positions, and wrap, streams
-      on both sides of the event number wrap
+R8    core_reset, streams in mid-event at different positions and each stream
+      in turn alone on the latest event, and wrap, streams on both sides of
+      the event number wrap
 R9    core_reset and axi_reset, transfers in the last cycle before each reset
       and in the first cycle after it
 R10   passthrough and the four-state simulation
@@ -227,8 +246,9 @@ R12   axi_registers
 S1    workload and traffic, whose next event's stubs wait at every buffer, so
       a buffer freed while an earlier seed still needs its stub gives that
       seed a wrong stub and a wrong track. edges adds a last seed that skips a
-      disk.
-S2    backpressure
+      disk. disk_stalls covers the reverse, a seed that must wait for its own
+      event's stubs while the buffer still holds the older event.
+S2    backpressure and track_stalls
 S3    workload figure
 S4    not a bench item. The top's IR-drop analysis must load each tile with its
       own current, which is a matter for the power analysis.
@@ -274,15 +294,15 @@ as the sign-off reads them. Its bench entry names ``tb/norris_ekf_tb.sv``
 with the SRAM and clock gate models, the data folder ``tests/cases`` and the
 runs ``+test=workload``, ``+test=traffic``, ``+test=latency``,
 ``+test=edges``, ``+test=core_reset``, ``+test=wrap``, ``+test=axi_reset``,
-``+test=axi_registers``, ``+test=backpressure`` and ``+test=passthrough``.
-All runs together take about 3 s of simulation.
+``+test=axi_registers``, ``+test=backpressure``, ``+test=passthrough``,
+``+test=track_stalls`` and ``+test=disk_stalls``. All runs together take
+about 6 s of simulation.
 
 10 Status
 =========
 
 The runs were last made against the RTL of the design files in
-``design.json``, with ``+test=wrap`` added to its runs. The following table
-gives the results.
+``design.json``. The following table gives the results.
 
 ============== ====== ==============================================================
 Run            Result First failure
@@ -292,21 +312,17 @@ traffic        pass
 latency        pass
 edges          pass
 core_reset     pass
-wrap           fail   cycle 3498, AXI readies still 1 after the core reset was
-                      sampled at cycle 3496, an AXI edge
+wrap           pass
 axi_reset      pass
-axi_registers  fail   cycle 952, the same with the reset sampled at cycle 950
+axi_registers  pass
 backpressure   pass
-passthrough    fail   cycle 334, the same with the reset sampled at cycle 332
+passthrough    pass
+track_stalls   pass
+disk_stalls    pass
 ============== ====== ==============================================================
 
-The three failures are one fault. When ``rst_n`` is sampled low at a core
-edge that is also an AXI edge, ``axi_awready``, ``axi_wready`` and
-``axi_arready`` stay 1 until the next AXI edge, so a transfer presented there
-would be accepted during the reset. Interface section 2.2 requires them to be
-0 after the first AXI edge at or after the sampling edge. When the sampling
-edge falls between AXI edges the readies fall in time. Every track of every
-run matches the model, including the saturated chi-squares of the wrap case.
+Every track of every run matches the model, including the saturated
+chi-squares of the wrap case.
 
 The following table gives the figures of the same runs.
 
@@ -318,10 +334,65 @@ Figure                         Value    Goal
 ============================== ======== ==================
 
 The four-state simulation passes, and its self-test reports the unreset
-``seed_ready`` of the stand-in. The sign-off mutant check was run once on an
-earlier RTL, with the AXI ready rule relaxed by one core cycle so that every
-run passed. It caught 24 of 30 mutants overall and 12 of 20 in control logic,
-below the bars of 26 and 14. Most survivors sit in north-row tiles, in relay
-logic whose inputs the top ties to 0, in issue flags of single multipliers,
-and in the field memory's chip enable. The gate-level runs and coverage have
-not been run.
+``seed_ready`` of the stand-in. The gate-level runs and coverage have not
+been run.
+
+11 Mutant survivors
+===================
+
+The sign-off mutant check, run with the first ten runs, caught 26 of 30
+mutants over all modules and 12 of 20 in control logic, against bars of 26
+and 14. Control survivors 91, 93, 97, 100, 102 and 103 were then simulated
+as copies of the RTL with their one change, limited to the instance that the
+check names, and run with all twelve runs. The check names the place of 102
+only as the feeder's slot table, so its change was applied to each of the 24
+slots in turn. Survivors 104 and 108 were judged from the RTL alone. The
+following table gives the outcome. Tiles are numbered 0 to 3 in the south
+row and 4 to 7 in the north row, by column.
+
+====== ============================================== ===========================
+Mutant Change                                         Outcome
+====== ============================================== ===========================
+91     tile 7 sees its result entry 0 as free while   caught by track_stalls and
+       it is busy, so a last step can issue into a    disk_stalls, a track never
+       full queue and a waiting track is lost         arrives
+97     tile 6 issues a last step with its result      caught by track_stalls and
+       queue full, and holds other steps instead      disk_stalls, a track never
+                                                      arrives
+102    the feeder asks for a stub without comparing   caught by disk_stalls in
+       the buffer's event with the seed's, so a seed  each of the 24 slots, a
+       of the next event reads the older event's stub wrong track
+93     multiplier 2 of tile 5 writes the partial sum  not observable
+       of each two-term accumulation, one cycle
+       before the final sum to the same register
+100    the exponent unit of tile 6 writes EA and EB   not observable
+       in every cycle instead of once a step
+103    the engine of tile 4 keeps its result valid    not observable
+       through a core reset
+104,   the relay word of tiles 6 and 7 takes its      not observable
+108    second half under a changed condition
+====== ============================================== ===========================
+
+The mutants judged not observable change nothing at the ports, for these
+reasons.
+
+- 93: the static schedule reads no register in the cycle between a
+  partial sum and its final sum, and no input moves that schedule while a
+  track is in flight. The lone-seed restart is taken only with nothing in
+  flight.
+- 100: the extra writes go to the slot whose exponent turn is current.
+  Those made before that slot's step has written the shared S00 and S11 are
+  overwritten by the scheduled write before EA and EB are read, and the
+  others equal the scheduled write.
+- 103: the result valid feeds only the tile's result queue, which the same
+  reset stage clears, and no entry is reserved after a reset, so a held
+  valid fills nothing.
+- 104 and 108: the top ties ``trk_in_valid`` of every north tile to 0, so no
+  relay word is ever written or sent.
+
+Of the four survivors over all modules, 21 is now caught by core_reset. It
+drops stream i from the search for the latest stream, and the block then
+never aligns when stream i alone begins the latest event. Simulated for
+every pair of streams, it is caught for i from 1 to 5. For i = 0 the
+search falls back to stream 0's event, so nothing changes. Survivors 9, 12
+and 19 sit in the arithmetic of single units and were not simulated.

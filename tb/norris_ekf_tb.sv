@@ -36,7 +36,7 @@ module norris_ekf_tb;
   localparam logic [31:0] IDLE      = 32'h1;
   localparam logic [31:0] ALIGNED   = 32'h2;
 
-  typedef enum int {READY_ALWAYS, READY_NEVER, READY_RANDOM, READY_BURSTS} ready_mode_t;
+  typedef enum int {READY_ALWAYS, READY_NEVER, READY_RANDOM, READY_BURSTS, READY_COUNTED} ready_mode_t;
 
   // ==========================================================================
   // Clocks
@@ -257,6 +257,7 @@ module norris_ekf_tb;
 
   ready_mode_t  track_ready_mode;
   int           ready_burst;
+  int           ready_count;
   int           tracks_received;
   int           required_received;
   longint       first_track_cycle;
@@ -305,6 +306,7 @@ module norris_ekf_tb;
     track_ready       = 1'b0;
     track_ready_mode  = READY_ALWAYS;
     ready_burst       = 0;
+    ready_count       = 0;
     tracks_received   = 0;
     required_received = 0;
     first_track_cycle = 0;
@@ -448,6 +450,14 @@ module norris_ekf_tb;
       READY_ALWAYS: track_ready <= 1'b1;
       READY_NEVER:  track_ready <= 1'b0;
       READY_RANDOM: track_ready <= 1'($urandom_range(1));
+      READY_COUNTED: begin
+        if (track_valid && track_ready) begin
+          ready_count <= ready_count - 1;
+          track_ready <= ready_count > 1;
+        end else begin
+          track_ready <= ready_count > 0;
+        end
+      end
       default: begin
         if (ready_burst == 0) begin
           track_ready <= !track_ready;
@@ -1059,6 +1069,51 @@ module norris_ekf_tb;
   // Run: core reset
   // ==========================================================================
 
+  // After this core reset one stream begins an event later than the other
+  // five, so the streams meet on that stream's event. The sources restart
+  // from earlier events of the case, which the reset makes new to the block.
+  task automatic reset_one_ahead(input int ahead, input int first);
+    int aligned;
+    int discards;
+    int required;
+
+    tick_core();
+    rst_n = 1'b0;
+    tick_core();
+    tick_core();
+
+    // The sources restart with the block, so a word left waiting is withdrawn.
+    for (int s = 0; s < STREAMS; s++) begin
+      stream_valid[s] = 1'b0;
+      stream_sent[s]  = ordinal_start[s][s == ahead ? first + 1 : first];
+      stream_limit[s] = ordinal_start[s][first + 3];
+    end
+    realignment(aligned, discards);
+    if (aligned != first + 2)
+      fail($sformatf("stream %0d ahead: the bench expects event %0d, found %0d", ahead, first + 2, aligned));
+
+    required = 0;
+    for (int t = 0; t < TAGS; t++) begin
+      tag_required[t] = tag_expected[t] && tag_ordinal[t] == aligned;
+      tag_allowed[t]  = tag_required[t];
+      if (tag_required[t])
+        tag_received[t] = 1'b0;
+      required += int'(tag_required[t]);
+    end
+    required_received = 0;
+
+    repeat (6) tick_core();
+    rst_n = 1'b1;
+    repeat (12) tick_core();
+    program_registers();
+    enable_block();
+    wait_required(8000);
+    wait_cycles(100);
+    read_expect(DISCARDS, 32'(discards));
+    read_expect(TRACKS, 32'(required));
+    check_status(ALIGNED);
+  endtask
+
   task automatic run_core_reset();
     int          aligned;
     int          discards;
@@ -1206,6 +1261,10 @@ module norris_ekf_tb;
       read_expect(TRACKS, 32'(required));
     read_expect(ERRORS, 32'h0);
     check_status(ALIGNED);
+
+    // each stream once the latest
+    for (int ahead = 0; ahead < STREAMS; ahead++)
+      reset_one_ahead(ahead, 1 + ahead);
     finish_run();
   endtask
 
@@ -1619,6 +1678,132 @@ module norris_ekf_tb;
   endtask
 
   // ==========================================================================
+  // Run: track port stalls
+  // ==========================================================================
+
+  // After each stall the port takes a set number of tracks, one to seven,
+  // and closes again. Both odd and even numbers occur, so that every tile,
+  // the north row included, finds its result queue full with either entry next.
+  task automatic run_track_stalls();
+    int stall_cycles;
+    int rounds;
+
+    watchdog_cycles = 80000;
+    load_case("workload");
+    stall_cycles = 1200;
+    rounds       = 12;
+    track_ready_mode = READY_COUNTED;
+    power_on();
+    program_registers();
+    program_memories();
+    release_streams();
+    enable_block();
+
+    for (int round = 0; round < rounds; round++) begin
+      int taken_earlier;
+      int edges;
+      wait_cycles(stall_cycles);
+      if (!track_valid)
+        fail($sformatf("no track waiting after stall %0d", round));
+      taken_earlier = tracks_received;
+      ready_count = 1 + round % 7;
+      edges       = 0;
+      while (ready_count > 0 && edges < 2000) begin
+        tick_core();
+        edges++;
+      end
+      if (ready_count > 0)
+        fail($sformatf("stall %0d: %0d tracks taken of %0d", round, tracks_received - taken_earlier,
+                       1 + round % 7));
+    end
+    $display("track stalls: %0d tracks taken in %0d stalls of %0d cycles",
+             tracks_received, rounds, stall_cycles);
+
+    track_ready_mode = READY_ALWAYS;
+    wait_required(30000);
+    wait_cycles(200);
+    check_counters(case_tracks, case_errors);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: disk stream stalls
+  // ==========================================================================
+
+  // A stop comes three quarters into the event, so that the buffer holds
+  // most of its stubs and most addresses of the next event lie below its count.
+  function automatic int hold_point(input int disk, input int ordinal);
+    return ordinal_start[disk][ordinal]
+           + (ordinal_start[disk][ordinal + 1] - ordinal_start[disk][ordinal]) * 3 / 4;
+  endfunction
+
+  // Disks 1 to 4 stop in turn inside an event. The event's seeds then wait
+  // on that disk while the next event's seeds arrive and ask for stubs on
+  // disks whose buffers still hold the older event.
+  task automatic run_disk_stalls();
+    int     hold_cycles;
+    int     hold_word  [DISKS];
+    int     hold_event [DISKS];
+    longint held_since [DISKS];
+    int     holds_done;
+    int     edges;
+
+    watchdog_cycles = 80000;
+    load_case("workload");
+    hold_cycles = 800;
+    power_on();
+    program_registers();
+    program_memories();
+    release_streams();
+
+    // disk d stops first in event d, then in event d + 4
+    for (int d = 0; d < DISKS; d++) begin
+      hold_event[d] = d;
+      hold_word[d]  = 0;
+      held_since[d] = 0;
+      if (hold_event[d] != 0) begin
+        hold_word[d]    = hold_point(d, hold_event[d]);
+        stream_limit[d] = hold_word[d];
+      end
+    end
+    enable_block();
+
+    holds_done = 0;
+    edges      = 0;
+    while (required_received < case_tracks && edges < 40000) begin
+      tick_core();
+      edges++;
+      for (int d = 1; d < DISKS; d++) begin
+        if (hold_event[d] == 0)
+          continue;
+        if (stream_sent[d] == hold_word[d] && held_since[d] == 0)
+          held_since[d] = cycle;
+        if (held_since[d] != 0 && cycle - held_since[d] >= hold_cycles) begin
+          $display("disk %0d held in event %0d at word %0d for %0d cycles from cycle %0d",
+                   d, hold_event[d], hold_word[d], hold_cycles, held_since[d]);
+          holds_done++;
+          held_since[d] = 0;
+          if (hold_event[d] + 4 <= case_events) begin
+            hold_event[d]   = hold_event[d] + 4;
+            hold_word[d]    = hold_point(d, hold_event[d]);
+            stream_limit[d] = hold_word[d];
+          end else begin
+            hold_event[d]   = 0;
+            stream_limit[d] = stream_count[d];
+          end
+        end
+      end
+    end
+    if (holds_done < DISKS - 1)
+      fail($sformatf("only %0d disk holds made", holds_done));
+    wait_required(20000);
+    wait_cycles(200);
+    check_counters(case_tracks, case_errors);
+    check_status(ALIGNED);
+    finish_run();
+  endtask
+
+  // ==========================================================================
   // Run: pass-through
   // ==========================================================================
 
@@ -1654,6 +1839,8 @@ module norris_ekf_tb;
       "axi_registers": run_axi_registers();
       "backpressure":  run_backpressure();
       "passthrough":   run_passthrough();
+      "track_stalls":  run_track_stalls();
+      "disk_stalls":   run_disk_stalls();
       default: begin
         $display("BENCH FAIL unknown test '%s'", test_name);
         $finish(0);

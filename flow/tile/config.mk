@@ -36,6 +36,10 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 # Enables of fewer flops keep their multiplexer, since a gate costs more than it saves.
 export CLOCK_GATE_MIN_FLOPS = 4
 
+# The sine and cosine unit's residual tables (512 entries of 18 bits) are constant
+# arrays, which Yosys counts as memories before it maps them to logic.
+export SYNTH_MEMORY_MAX_BITS = 16384
+
 # ============================================================================
 # Corners
 # ============================================================================
