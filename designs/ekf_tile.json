@@ -62,7 +62,18 @@
     "seconds": 40,
     "instance": "dut.u_tile_r0_c0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=edges",
+      "+test=traffic",
+      "+test=core_reset",
+      "+test=wrap",
+      "+test=axi_reset",
+      "+test=axi_registers",
+      "+test=backpressure",
+      "+test=passthrough",
+      "+test=track_stalls",
+      "+test=disk_stalls"
     ],
     "timescale": "1ns/1ps"
   },
