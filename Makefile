@@ -36,7 +36,7 @@ fit-quality:
 # Function checks on the sources only, each level in its own folder
 signoff-ci:
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(NUM_CORES) --only lock,design,bench \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(NUM_CORES) --only lock,design,bench,mutants \
 	    --out build/signoff/$$level.function || exit 1; \
 	done
 
