@@ -61,3 +61,44 @@ The reciprocal and sine/cosine units were re-pipelined (commit after
 5371b68), which takes the first three rows out. The multiplier's final add
 and shift stage and its path into the slot registers remain. They are the
 next change, and the tile is being placed again on the new units.
+
+Run 015
+=======
+
+The tile was placed again with the re-pipelined units (``make tile-place``,
+the base variant, 6 threads). The function units no longer appear among the
+misses.
+
+.. code-block:: text
+
+   Design area 10599 um^2 59% utilization.
+   detailed place report_wns  wns max -126.43
+   detailed place report_tns  tns max -21851.78
+
+================================================= ========= =========
+From, to                                          Endpoints Worst (ps)
+================================================= ========= =========
+multiplier carry-save rows to the accumulate reg  117       -126.4
+multiplier accumulate to the slot registers       276       -54.3
+multiplier control to the slot registers          7         -17.9
+================================================= ========= =========
+
+The following table compares the tile's placements.
+
+=========================== ========== ========== ==========
+Figure                      Run 013    Run 015    Target
+=========================== ========== ========== ==========
+WNS at placement (ps)       -205.0     -126.4     -47
+TNS at placement (ns)       -35.5      -21.9
+utilisation                 57.1%      59%        58% +- 5
+synthesised cells           78,298     82,116
+=========================== ========== ========== ==========
+
+Every stage of the multiplier is now near the period: the operand select
+with Booth encoding, the rows and carry-save tree, the final add with the
+shifter, and the accumulation. The multiplier's latency of four cycles
+cannot grow, because the state loop of a step then has no schedule. The
+next change is to move the shift ahead of the final add, which the
+scheduler's fixed-shift multipliers already allow, and to register the
+product before the slot registers' write multiplexers. Neither was tried in
+this session.
