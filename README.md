@@ -2,39 +2,49 @@
 
 Norris-EKF is the extended-Kalman track fitter of an endcap track-trigger ASIC. It takes stubs for five disks and seeds from a track finder, fits each seed's helix through the five tilted disk planes with a fixed-point Kalman filter, and returns the fitted state, covariance diagonal and chi-square. The block `norris_ekf` holds eight hardened copies of the tile `ekf_tile` above a spine with seven SRAMs, built in ASAP7 with OpenROAD-flow-scripts for 1.06 GHz (943 ps).
 
-Layout picture: not yet made (see the status below).
+![The top placed: eight tile abstracts in two rows above the spine with its seven SRAMs (run 014)](runs/norris_ekf_placed.png)
 
-**Status: not signed off.** Both levels have been synthesised and placed on the planned floorplan. Clock trees, routing, GDS and the full sign-off run are the next work. Every open item is listed in `signoff/pending`.
+**Status: not signed off.** Both levels are synthesised and placed on the planned floorplan, and the testbench passes every run bit for bit against the reference model. Clock trees, routing, GDS and the full sign-off run have not been run yet. The tile misses its placement timing target in the shared multipliers. Every open item is listed with its figure in `signoff/pending`.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 943 ps at SS, 0.63 V, 100 C | see runs/runs.csv | |
-| Track interval, sustained workload | at most 10 cycles | 9.70 cycles | bench `+test=workload`, 1b6c5d4 |
-| Fit latency, lone seed | at most 280 cycles | 268 cycles | bench `+test=latency`, 1b6c5d4 |
-| Products per disk step | at most 96 | 94 | model/ekf_step.py |
-| Tile cells | plan 26,000, bar 78,000 logic cells | 85,031 | run 004 |
-| Top cells (own) | plan 16,000, bar 48,000 logic cells | 22,752 | run 002 |
+| Track interval, sustained workload | at most 10 cycles | 9.70 cycles | bench `+test=workload`, 4324730 |
+| Fit latency, lone seed | at most 280 cycles | 268 cycles | bench `+test=latency`, 4324730 |
+| Products per disk step | at most 96 | 94 | `model/ekf_step.py` |
+| Tile setup slack at placement, SS | within 5% of 943 ps (-47 ps) | -126 ps, TNS -21.9 ns | run 015, 4324730 |
+| Top setup slack at placement, SS | within 5% of 943 ps (-47 ps) | -5.7 ps, TNS -11 ps | run 014, 5371b68 (tile views of run 013) |
+| Tile outline | 3:2 at 58% of the placed tile | 167.4 x 111.78 um, 59% | run 015 |
+| Top die | eight tiles, 10 um channels, spine on the south edge | 708.43 x 299.97 um, all 13 floorplan targets met | run 014 |
+| SLVT share | at most 28% per level | tile 3.8%, top 0% | runs 013, 014 |
+| Tile cells | plan 26,000 | 82,116 synthesised | run 015 |
+| Top cells, own | plan 16,000 | 22,852 synthesised | run 014 |
+| Testbench | every run passes | 12 of 12 | `signoff run --only lock,design,bench,coverage,mutants`, 4324730 |
+| Coverage | 90% of lines and branches | passes | same run |
+| Mutants | 26 of 30 and 14 of 20 | pass at both levels | same run, and the tile's own |
+| Clock insertion, skew, hold, IR drop, DRC, LVS | see the specification | not run | clock trees and routing come next |
+
+The tile holds three times the plan's estimate of cells. Six multipliers is the smallest count with an issue table (the scheduler proves that four has none), and the tile's outline follows the measured size (run 012, run 013). The die grows with it from the plan's 388 x 193 um.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of the tile (`rtl/tile`), the spine (`rtl/top`), shared wrappers (`rtl/lib`) and behavioural models of the SRAMs and the clock-gate cell (`rtl/models`, simulation only) |
-| `model/` | bit-exact reference model, the vector generator and the fit-quality check |
+| `model/` | bit-exact reference model, the vector generator, the program table and the fit-quality check |
 | `tb/` | self-checking top-level testbench, four-state reset simulation, unit benches |
 | `tests/cases/` | vectors and bad inputs written by the project |
 | `constraints/` | SDC of each level and mode |
 | `flow/` | OpenROAD-flow-scripts configuration and Tcl hooks of each level |
-| `scripts/` | issue-table scheduler and the floorplan check |
+| `scripts/` | issue-table scheduler, floorplan check and layout picture |
 | `signoff/` | sign-off configurations, the specification's locked limits, pending items |
 | `doc/` | specification, interface, design review, verification plan, integration notes |
-| `runs/` | table of runs and the record of each deciding run |
+| `runs/` | table of runs, the record of each deciding run and the layout pictures |
 
 ## Tools
 
-The project needs the tools of this machine: OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosys (with `read_slang`), OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and the `signoff` command, which is the project's sign-off. Only a run of `signoff` that ends in SIGNOFF PASS at both levels signs the design off. The issue-table generator also needs OR-Tools (`pip install -r requirements.txt`).
+The project needs the tools of this machine: OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosys (with `read_slang`), OpenROAD, OpenSTA, Verilator, Icarus Verilog, Python 3, and the `signoff` command, which is the project's sign-off. Only a run of `signoff` that ends in SIGNOFF PASS at both levels signs the design off. The issue-table generator and the fit-quality check also need OR-Tools and NumPy (`pip install -r requirements.txt`).
 
 ## Use
 
@@ -44,6 +54,7 @@ make bench              # all testbench runs
 make fourstate          # four-state reset simulation
 make tile-place         # tile through global and detailed placement
 make top-place          # top through placement, on the tile's views
+make pictures           # layout pictures of both placed levels into runs/
 make signoff            # every level from a clean checkout to GDS, then the sign-off
 ```
 
