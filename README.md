@@ -15,9 +15,9 @@ Norris-EKF is the extended-Kalman track fitter of an endcap track-trigger ASIC. 
 | Products per disk step | at most 96 | 94 | `model/ekf_step.py` |
 | Tile setup slack at placement, SS | within 5% of 943 ps (-47 ps) | -126 ps, TNS -21.9 ns | run 015, 4324730 |
 | Top setup slack at placement, SS | within 5% of 943 ps (-47 ps) | -5.2 ps, TNS -5.2 ps | run 016, 4324730 (tile views of run 015) |
-| Tile outline | 3:2 at 58% of the placed tile | 167.4 x 111.78 um, 59% | run 015 |
+| Tile outline | 3:2 at 58% of the placed tile | 167.4 x 111.78 um, 58.2%, all 12 floorplan targets met | run 015 |
 | Top die | eight tiles, 10 um channels, spine on the south edge | 708.43 x 299.97 um, all 13 floorplan targets met | run 016 |
-| SLVT share | at most 28% per level | tile 3.8% (run 013), top 0% (run 016) | floorplan check |
+| SLVT share | at most 28% per level | tile 6 of 75,432 cells (run 015), top 0 (run 016) | floorplan check |
 | Tile cells | plan 26,000 | 82,116 synthesised | run 015 |
 | Top cells, own | plan 16,000 | 22,852 synthesised | run 016 |
 | Testbench | every run passes | 12 of 12 | `signoff run --only lock,design,bench,coverage,mutants`, 4324730 |
