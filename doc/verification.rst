@@ -334,8 +334,11 @@ Figure                         Value    Goal
 ============================== ======== ==================
 
 The four-state simulation passes, and its self-test reports the unreset
-``seed_ready`` of the stand-in. The gate-level runs and coverage have not
-been run.
+``seed_ready`` of the stand-in. In the sign-off run of commit 4324730
+(``--only lock,design,bench,coverage,mutants``) coverage passed its bars of
+90% of lines and branches, and the mutant check passed at both levels with
+all twelve runs. The gate-level runs have not been run, since they need the
+final netlists.
 
 11 Mutant survivors
 ===================
