@@ -4,7 +4,7 @@ Norris-EKF is the extended-Kalman track fitter of an endcap track-trigger ASIC. 
 
 ![The top placed: eight tile abstracts in two rows above the spine with its seven SRAMs (run 016)](runs/norris_ekf_placed.png)
 
-**Status: not signed off.** Both levels are synthesised and placed on the planned floorplan, and the testbench passes every run bit for bit against the reference model. Clock trees, routing, GDS and the full sign-off run have not been run yet. The tile misses its placement timing target in the shared multipliers. Every open item is listed with its figure in `signoff/pending`.
+**Status: not signed off.** Both levels are synthesised and placed on the planned floorplan with setup slack within 5% of the period at the slow corner, and the testbench passes every run bit for bit against the reference model. Clock trees, routing, GDS and the full sign-off run have not been run yet. Every open item is listed with its figure in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -13,12 +13,12 @@ Norris-EKF is the extended-Kalman track fitter of an endcap track-trigger ASIC. 
 | Track interval, sustained workload | at most 10 cycles | 9.70 cycles | bench `+test=workload`, 4324730 |
 | Fit latency, lone seed | at most 280 cycles | 268 cycles | bench `+test=latency`, 4324730 |
 | Products per disk step | at most 96 | 94 | `model/ekf_step.py` |
-| Tile setup slack at placement, SS | within 5% of 943 ps (-47 ps) | -126 ps, TNS -21.9 ns | run 015, 4324730 |
+| Tile setup slack at placement, SS | within 5% of 943 ps (-47 ps) | -3.0 ps, TNS -21 ps | run 018 |
 | Top setup slack at placement, SS | within 5% of 943 ps (-47 ps) | -5.2 ps, TNS -5.2 ps | run 016, 4324730 (tile views of run 015) |
-| Tile outline | 3:2 at 58% of the placed tile | 167.4 x 111.78 um, 58.2%, all 12 floorplan targets met | run 015 |
+| Tile outline | 3:2 at 58% of the placed tile | 167.4 x 111.78 um, 58.3%, all 12 floorplan targets met | run 018 |
 | Top die | eight tiles, 10 um channels, spine on the south edge | 708.43 x 299.97 um, all 13 floorplan targets met | run 016 |
-| SLVT share | at most 28% per level | tile 6 of 75,432 cells (run 015), top 0 (run 016) | floorplan check |
-| Tile cells | plan 26,000 | 82,116 synthesised | run 015 |
+| SLVT share | at most 28% per level | tile 227 of 75,599 cells (run 018), top 0 (run 016) | floorplan check |
+| Tile cells | plan 26,000 | 82,116 synthesised | run 018 |
 | Top cells, own | plan 16,000 | 22,852 synthesised | run 016 |
 | Testbench | every run passes | 12 of 12 | `signoff run --only lock,design,bench,coverage,mutants`, 4324730 |
 | Coverage | 90% of lines and branches | passes | same run |
