@@ -18,4 +18,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,no
 015,4324730,tile,place,-126.4,-21852,,,,10599,82116,re-pipelined reciprocal and sine/cosine; 59% used; misses only in the multipliers' final add and accumulate
 016,4324730,top,place,-5.2,-5,,,,156385,22852,tile views of run 015; floorplan check 13 of 13; one miss, register block into the field SRAM's data pins
 017,4324730,tile,multiplier alone,,,,,,,,shift before the final add: no gain on the full shifter; not kept
-018,c7c7ec0-dirty,tile,place,-3.0,-21,,,,10612,82116,setup repair after global placement; 58.3% used; SLVT 0.3%; floorplan check 12 of 12
+018,c4fbb14,tile,place,-3.0,-21,,,,10612,82116,setup repair after global placement; 58.3% used; SLVT 0.3%; floorplan check 12 of 12
