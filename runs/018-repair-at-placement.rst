@@ -51,3 +51,11 @@ multiplier's accumulator into the slot registers.
 Not checked here: hold, which waits for the clock tree, and congestion,
 which waits for global routing (routability-driven placement reported a
 weighted congestion of 0.93).
+
+Run 019
+=======
+
+The top was placed again on the views of run 018 (``make tile-abstract
+TILE_ABSTRACT_STAGE=3_place``, then ``make top-place``). Its figures did not
+move: WNS -5.22 ps and TNS -5.22 ps, one endpoint, from the register block
+into the field SRAM's data pins, and all 13 floorplan targets met.

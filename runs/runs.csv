@@ -19,3 +19,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,no
 016,4324730,top,place,-5.2,-5,,,,156385,22852,tile views of run 015; floorplan check 13 of 13; one miss, register block into the field SRAM's data pins
 017,4324730,tile,multiplier alone,,,,,,,,shift before the final add: no gain on the full shifter; not kept
 018,c4fbb14,tile,place,-3.0,-21,,,,10612,82116,setup repair after global placement; 58.3% used; SLVT 0.3%; floorplan check 12 of 12
+019,c7cf5a1,top,place,-5.2,-5,,,,156385,22852,tile views of run 018; floorplan check 13 of 13; one miss, register block into the field SRAM's data pins

@@ -2,7 +2,7 @@
 
 Norris-EKF is the extended-Kalman track fitter of an endcap track-trigger ASIC. It takes stubs for five disks and seeds from a track finder, fits each seed's helix through the five tilted disk planes with a fixed-point Kalman filter, and returns the fitted state, covariance diagonal and chi-square. The block `norris_ekf` holds eight hardened copies of the tile `ekf_tile` above a spine with seven SRAMs, built in ASAP7 with OpenROAD-flow-scripts for 1.06 GHz (943 ps).
 
-![The top placed: eight tile abstracts in two rows above the spine with its seven SRAMs (run 016)](runs/norris_ekf_placed.png)
+![The top placed: eight tile abstracts in two rows above the spine with its seven SRAMs (run 019)](runs/norris_ekf_placed.png)
 
 **Status: not signed off.** Both levels are synthesised and placed on the planned floorplan with setup slack within 5% of the period at the slow corner, and the testbench passes every run bit for bit against the reference model. Clock trees, routing, GDS and the full sign-off run have not been run yet. Every open item is listed with its figure in `signoff/pending`.
 
@@ -14,13 +14,14 @@ Norris-EKF is the extended-Kalman track fitter of an endcap track-trigger ASIC. 
 | Fit latency, lone seed | at most 280 cycles | 268 cycles | bench `+test=latency`, 4324730 |
 | Products per disk step | at most 96 | 94 | `model/ekf_step.py` |
 | Tile setup slack at placement, SS | within 5% of 943 ps (-47 ps) | -3.0 ps, TNS -21 ps | run 018 |
-| Top setup slack at placement, SS | within 5% of 943 ps (-47 ps) | -5.2 ps, TNS -5.2 ps | run 016, 4324730 (tile views of run 015) |
+| Top setup slack at placement, SS | within 5% of 943 ps (-47 ps) | -5.2 ps, TNS -5.2 ps | run 019 (tile views of run 018) |
 | Tile outline | 3:2 at 58% of the placed tile | 167.4 x 111.78 um, 58.3%, all 12 floorplan targets met | run 018 |
-| Top die | eight tiles, 10 um channels, spine on the south edge | 708.43 x 299.97 um, all 13 floorplan targets met | run 016 |
-| SLVT share | at most 28% per level | tile 227 of 75,599 cells (run 018), top 0 (run 016) | floorplan check |
+| Top die | eight tiles, 10 um channels, spine on the south edge | 708.43 x 299.97 um, all 13 floorplan targets met | run 019 |
+| SLVT share | at most 28% per level | tile 227 of 75,599 cells (run 018), top 0 (run 019) | floorplan check |
 | Tile cells | plan 26,000 | 82,116 synthesised | run 018 |
-| Top cells, own | plan 16,000 | 22,852 synthesised | run 016 |
+| Top cells, own | plan 16,000 | 22,852 synthesised | run 019 |
 | Testbench | every run passes | 12 of 12 | `signoff run --only lock,design,bench,coverage,mutants`, 4324730 |
+| CI | `make ci` passes from a clean clone | 9 of 9 steps, about 35 minutes | `.ci/run`, c7c7ec0 |
 | Coverage | 90% of lines and branches | passes | same run |
 | Mutants | 26 of 30 and 14 of 20 | pass at both levels | same run, and the tile's own |
 | Clock insertion, skew, hold, IR drop, DRC, LVS | see the specification | not run | clock trees and routing come next |
