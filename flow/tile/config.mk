@@ -87,6 +87,10 @@ export MAX_ROUTING_LAYER = M6
 # ============================================================================
 
 export PLACE_DENSITY          = 0.66
+# Density screen over the engine's control during global placement (floorplan.tcl),
+# from the route's hotspot in run 037
+export TILE_SCREEN            = 76 36 94 74
+export TILE_SCREEN_DENSITY    = 70
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/tile/place.tcl
 export PRE_DETAIL_PLACE_TCL   = $(PROJECT_ROOT)/flow/tile/regions.tcl
 export SCAN_CHAINS            = 4
@@ -107,4 +111,9 @@ export SETUP_SLACK_MARGIN     = 0
 # Routing
 # ============================================================================
 
+export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT_ROOT)/flow/tile/pre_grt.tcl
+export TILE_M2_ADJUSTMENT     = 0.4
+# The detailed route stops after 20 iterations, so that a run ends in bounded time; a
+# violation left then stands in sign-off's DRC. Run 037 was at 91 after iteration 12.
+export DETAILED_ROUTE_END_ITERATION = 20
 export PRE_FILLCELL_TCL = $(PROJECT_ROOT)/flow/common/route_cleanup.tcl

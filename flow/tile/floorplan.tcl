@@ -126,3 +126,18 @@ if {$::env(TILE_MULTIPLIERS) eq ""} {
     fence multipliers $boxes $multiplier_cells
   }
 }
+
+# ============================================================================
+# Density screen over the engine's control
+# ============================================================================
+
+# The engine's control logic (about 1,300 cells), slot 0's register file and the
+# slots' gated-clock roots met at the tile's centre, filled 76 to 80% of each 10 um
+# bin there, and left the detailed route with over 90 violations in that window after
+# twelve iterations (run 037). A partial blockage caps the global placer's density in
+# the window; place.tcl removes it again before legalisation, since the detailed
+# placer takes any blockage as hard and empties the window.
+if {$::env(TILE_SCREEN) ne ""} {
+  create_blockage -region $::env(TILE_SCREEN) -max_density $::env(TILE_SCREEN_DENSITY)
+  utl::info FLW 915 "Floorplan: density screen of $::env(TILE_SCREEN_DENSITY)% over {$::env(TILE_SCREEN)} um."
+}
