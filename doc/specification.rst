@@ -392,6 +392,14 @@ tile's constraints give its inputs a minimum input delay that leaves 30 ps
 for neighbour skew and derates, so that each tile pads its own input
 registers.
 
+The tile's global placement sees a partial placement blockage of 70% over
+the engine's control logic at the tile's centre (x 76 to 94 um, y 36 to
+74 um), where the control, slot 0's register file and the slots' gated-clock
+roots met at 76 to 80% of each bin and left the detailed route with its
+last violations (run 037). The blockage is removed before legalisation,
+since the detailed placer would take it as hard. Global route keeps 40% of
+M2 in reserve for pin access, against 25% on the other layers.
+
 The tile's tree is built by the stock tree builder from SLVT ``BUFx12f``
 buffers, with clock wires estimated on M5 (19.3 ohm/um) rather than the
 platform's 51 ohm/um, which would add levels that the routed tree does not
@@ -425,6 +433,29 @@ gates on the tiles' macro tree and pads them by hundreds of picoseconds.
    pins' mean arrival plus the tile's own insertion. That insertion is the
    middle of the shortest and the longest clock-tree path in the tile's
    slow view.
+
+The routed top then goes through a scripted ECO (``flow/top/eco.tcl``),
+which reads sign-off's own extraction of the routed top (one file a corner,
+``make top-eco-parasitics``) and makes the changes below. It then gives the
+touched nets new global routes and routes every signal net again in detail
+from its global route, since rerouting only the touched nets left an
+untouched pin beside the new cells without an access point (run 040).
+
+5. The port registers, the registers that meet a data port through
+   combinational cells only, are balanced to their own mean arrival: each
+   leaf net whose port registers arrive more than 25 ps before that mean
+   gets whole delay buffers ahead of its registers, in up to four rounds,
+   since sign-off bounds each port register to within 5% of the period of
+   the mean that the port budgets count from.
+6. A clock gate that drives more than eight register clock pins straight
+   from its output gets a tree buffer on it, and the tree builder's clone
+   of the AXI clock gate is merged into the original.
+7. Each ``scan_in`` port gets a port buffer, since the chains are stitched
+   after the flow buffers its ports.
+8. Slew, setup and hold are repaired at both corners. Hold repair leaves the
+   AXI clock's paths alone, since with both corners loaded its latency at
+   the fast corner takes the slow corner's delays up to its gate; sign-off,
+   one corner at a time, judges them.
 
 Each tile's origin lies on a grid of 0.576 by 0.192 um, on which the top's
 tracks of every routing layer coincide with the tile's own, so that every

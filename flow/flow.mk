@@ -40,7 +40,7 @@ ORFS_TOP = $(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-abstract
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-do-eco top-final
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-eco-parasitics top-do-eco top-final
 .PHONY: tile-gds top-gds
 
 # A single stage from the saved database before it, with no rebuild of earlier stages
@@ -116,15 +116,23 @@ top-cts: top-place
 
 top-route: top-cts
 	$(ORFS_TOP) route
-	cp $(TOP_RESULTS)/5_route.odb $(TOP_SAVED)/routed.odb
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_SAVED)/routed_pre_eco.odb
 
-# The routed top is repaired by a scripted ECO before the final stage.
+# The routed top is repaired by a scripted ECO before the final stage. The ECO reads
+# sign-off's extraction of the routed top, made from a final database before the ECO.
 top-eco: top-route
+	$(MAKE) top-eco-parasitics
 	$(MAKE) top-do-eco
 
-# The ECO alone, on the routed database in place
+top-eco-parasitics:
+	$(ORFS_TOP) do-finish
+	signoff run $(PROJECT_ROOT)/signoff/norris_ekf.toml --only parasitics \
+	  --out $(PROJECT_ROOT)/build/signoff/norris_ekf.preeco -j $(NUM_CORES)
+
+# The ECO alone, from the routed database before it
 top-do-eco:
-	$(ORFS_TOP) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS_TOP) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_INPUT=$(TOP_SAVED)/routed_pre_eco.odb
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_SAVED)/routed.odb
 
 top-final: top-eco

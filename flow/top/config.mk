@@ -129,6 +129,10 @@ export SETUP_SLACK_MARGIN     = 0
 # Routing
 # ============================================================================
 
+# The ECO stage (eco.tcl) reads sign-off's extraction of the routed top before it, and
+# delays the clock of port registers that arrive more than this many ps before their mean
+export ECO_SPEF_DIR     = $(PROJECT_ROOT)/build/signoff/norris_ekf.preeco/parasitics
+export PORT_SKEW_TARGET = 25
 export PRE_FILLCELL_TCL = $(PROJECT_ROOT)/flow/common/route_cleanup.tcl
 
 # ============================================================================

@@ -9,11 +9,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # times, in the clock network and in the arrival seeding).
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_route.odb
+read_db $::env(ECO_INPUT)
 
 set block [ord::get_db_block]
 
-# Master and connections of every instance, to find what the ECO touches
+# Master and connections of every instance, to find the cells that the ECO changes
 proc signature {inst} {
   set pins [[$inst getMaster] getName]
   foreach iterm [$inst getITerms] {
@@ -25,8 +25,22 @@ proc signature {inst} {
   return $pins
 }
 
+# Pins of every net, to find the nets whose connections the ECO changes. A cell's changed
+# signature alone would reroute every net of a tile whose one pin moved to a new net.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
 foreach inst [$block getInsts] {
   set before([$inst getName]) [signature $inst]
+  set place_before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+foreach net [$block getNets] {
+  set pins_before([$net getName]) [net_pins $net]
 }
 set touched {}
 
@@ -91,15 +105,107 @@ global_route -end_incremental
 global_route -start_incremental
 
 # ============================================================================
+# Parasitics
+# ============================================================================
+
+# Sign-off's extraction of this routed database, one file a corner, so that repair sees
+# the slews and delays that sign-off reports. The placement estimate that stood here
+# left 133 pins over the slew limit at SS that repair had not seen (run 036). Nets that
+# the ECO adds have no parasitics until sign-off extracts them again.
+set spef_dir $::env(ECO_SPEF_DIR)
+foreach {corner file} {slow SS.spef fast FF.spef} {
+  if {![file exists $spef_dir/$file]} {
+    utl::error FLW 963 "ECO: no parasitics $spef_dir/$file; run 'make top-eco-parasitics' first."
+  }
+  read_spef -corner $corner $spef_dir/$file
+}
+
+# ============================================================================
+# Scan input port buffers
+# ============================================================================
+
+# The chains are stitched after the flow buffers its ports, so each scan_in port met its
+# first tile's scan_in pin with no buffer between (run 036, 15 ports).
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_in\[*} [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_R \
+    -location [list $x $y] -buffer_name scan_in_buffer_$port_buffers
+  incr port_buffers
+}
+utl::info FLW 964 "ECO: $port_buffers scan_in ports buffered."
+
+# ============================================================================
+# Clock gates that drive registers unbuffered
+# ============================================================================
+
+# The tree builder's clone of an AXI write-data clock gate drove 25 registers straight from
+# its ICGx1, and their clock pins saw 121 ps of slew at TT against 60 (run 036). Each
+# clock gate with more than eight register clock pins on its output gets a tree buffer.
+set gate_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set sinks 0
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      incr sinks
+    }
+  }
+  if {$sinks > 8} {
+    lassign [$inst getLocation] x y
+    insert_buffer -net [get_nets [$gated getName]] -buffer_cell BUFx12f_ASAP7_75t_SL \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clk_gate_buffer_$gate_buffers
+    incr gate_buffers
+  }
+}
+utl::info FLW 965 "ECO: $gate_buffers clock gates' outputs buffered."
+
+# ============================================================================
+# Port registers' clock arrival
+# ============================================================================
+
+source $::env(PROJECT_ROOT)/flow/top/port_registers.tcl
+balance_port_registers clk $::env(PORT_SKEW_TARGET) 14.5
+
+# ============================================================================
 # Timing repair
 # ============================================================================
 
-# Placement estimates: from the routed database's guides, one hold buffer's net had a route
-# to only one of its two pins (RSZ-0074, run 036).
-estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_gate_cloning
+
+# With both corners loaded, axi_clk's latency at the fast corner takes the slow corner's
+# delays up to its gate, so its paths show hold misses that sign-off, one corner at a
+# time, does not see; repairing them put about 2,000 buffers on the AXI paths (run 038).
+# Hold repair leaves those paths alone, and the exclusion is taken off again before the
+# constraints are written: sign-off's hold check judges them.
+set axi [get_clocks axi_clk]
+set_false_path -hold -from $axi
+set_false_path -hold -to $axi
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal
+unset_path_exceptions -hold -from $axi
+unset_path_exceptions -hold -to $axi
 
 # Only new and changed cells move in legalisation.
 set locked {}
@@ -115,10 +221,12 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
+# Nets to reroute: those whose pins changed, and every net of a cell that is new, resized
+# or moved.
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists before($name)] && $before($name) eq [signature $inst]} {
+  if {[info exists place_before($name)] && $place_before($name) eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
     continue
   }
   incr changed
@@ -129,18 +237,39 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
+    lappend touched $net
+  }
+}
 foreach net [lsort -unique $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 961 "ECO: $changed cells new or changed, [llength [lsort -unique $touched]] nets rerouted."
+utl::info FLW 961 "ECO: $changed cells new or changed, [llength [lsort -unique $touched]] nets with new global routes."
 
 # ============================================================================
 # Routing
 # ============================================================================
 
 global_route -end_incremental
+
+# The detailed route starts again from every net's global route. Rerouting only the
+# touched nets stopped in its third iteration at DRT-1231 (a scan enable pin of an
+# untouched register left without an access point beside the new cells, run 040).
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+utl::info FLW 970 "ECO: the wires of $rerouted further nets removed; every signal net is routed again."
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
 filler_placement $::env(FILL_CELLS)
 check_placement
