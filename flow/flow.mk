@@ -39,7 +39,7 @@ ORFS_TOP = $(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   TILE_VIEWS=$(TILE_VIEWS) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-abstract
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-do-eco tile-final tile-abstract
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-eco-parasitics top-do-eco top-final
 .PHONY: tile-gds top-gds
 
@@ -79,8 +79,19 @@ tile-route: tile-cts
 	cp $(TILE_RESULTS)/5_route.odb $(TILE_SAVED)/routed.odb
 
 tile-final: tile-route
+	$(MAKE) tile-do-eco
 	$(ORFS_TILE) finish
 	cp $(TILE_RESULTS)/6_final.odb $(TILE_SAVED)/final.odb
+
+# The routed tile's setup and slew repair, from the saved routed database and the flow's
+# extraction of it
+tile-do-eco:
+	cp $(TILE_RESULTS)/5_route.odb $(TILE_SAVED)/routed_pre_eco.odb
+	$(ORFS_TILE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	cp $(TILE_RESULTS)/6_final.spef $(TILE_SAVED)/routed_pre_eco.spef
+	$(ORFS_TILE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tile/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_INPUT=$(TILE_SAVED)/routed_pre_eco.odb ECO_SPEF=$(TILE_SAVED)/routed_pre_eco.spef
+	cp $(TILE_RESULTS)/5_route.odb $(TILE_SAVED)/routed.odb
 
 # Each corner's view is written in a session of its own: with both loaded, the fast
 # view would carry the slow clock-to-output and hide hold misses at the top.
@@ -131,7 +142,7 @@ top-eco-parasitics:
 
 # The ECO alone, from the routed database before it
 top-do-eco:
-	$(ORFS_TOP) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	$(ORFS_TOP) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco$(ECO_LOG_SUFFIX) \
 	  ECO_INPUT=$(TOP_SAVED)/routed_pre_eco.odb
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_SAVED)/routed.odb
 

@@ -65,3 +65,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chains and the clock gates' test enables are added by the physical flow"
+
+# ============================================================================
+# Allowed structures
+# ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["pkt_out_credit[1]"]
+reason = "bit 1 of the north link's credits counts the north tile's forward queue; the north tile never forwards, so the receiver reads only bit 0 (interface, link credits)"

@@ -25,23 +25,12 @@ proc signature {inst} {
   return $pins
 }
 
-# Pins of every net, to find the nets whose connections the ECO changes. A cell's changed
-# signature alone would reroute every net of a tile whose one pin moved to a new net.
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return [lsort $pins]
-}
+source $::env(PROJECT_ROOT)/flow/common/eco.tcl
 
 foreach inst [$block getInsts] {
   set before([$inst getName]) [signature $inst]
-  set place_before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
-foreach net [$block getNets] {
-  set pins_before([$net getName]) [net_pins $net]
-}
+eco_snapshot place_before pins_before
 set touched {}
 
 remove_fillers
@@ -208,50 +197,19 @@ unset_path_exceptions -hold -from $axi
 unset_path_exceptions -hold -to $axi
 
 # Only new and changed cells move in legalisation.
-set locked {}
-foreach inst [$block getInsts] {
+proc unchanged_cell {inst} {
   set name [$inst getName]
-  if {[info exists before($name)] && $before($name) eq [signature $inst] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+  return [expr {[info exists ::before($name)] && $::before($name) eq [signature $inst]}]
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+eco_legalise unchanged_cell
 
-# Nets to reroute: those whose pins changed, and every net of a cell that is new, resized
-# or moved.
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists place_before($name)] && $place_before($name) eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
-      lappend touched $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set name [$net getName]
-  if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
-    lappend touched $net
-  }
-}
-foreach net [lsort -unique $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-utl::info FLW 961 "ECO: $changed cells new or changed, [llength [lsort -unique $touched]] nets with new global routes."
+# Nets to reroute: those whose pins changed, and every net of a cell that is new,
+# resized or moved
+lassign [eco_touched_nets place_before pins_before] changed eco_nets
+lappend touched {*}$eco_nets
+set touched [lsort -unique $touched]
+eco_destroy_wires $touched
+utl::info FLW 961 "ECO: $changed cells new or changed, [llength $touched] nets with new global routes."
 
 # ============================================================================
 # Routing

@@ -1,0 +1,59 @@
+# ============================================================================
+# eco.tcl : ekf_tile setup and slew repair on the routed tile
+# ============================================================================
+
+# Run 039's routed tile misses setup by about 100 ps on the engine's operand selects,
+# whose high-fanout nets the density screen at the tile's centre made long. The routed
+# database is repaired with the flow's own extraction of it, and only the nets that the
+# repair touches are routed again.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_INPUT)
+set block [ord::get_db_block]
+
+# Placement of every cell and pins of every net, before any change
+source $::env(PROJECT_ROOT)/flow/common/eco.tcl
+eco_snapshot place_before pins_before
+
+remove_fillers
+global_route -start_incremental
+
+read_sdc $::env(RESULTS_DIR)/5_route.sdc
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+
+# The flow's extraction of the routed tile, one rule set for both corners
+if {![file exists $::env(ECO_SPEF)]} {
+  utl::error FLW 980 "Tile ECO: no parasitics $::env(ECO_SPEF)."
+}
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
+
+repair_design
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal
+
+# Only new and changed cells move in legalisation.
+proc unchanged_cell {inst} {
+  set name [$inst getName]
+  return [expr {[info exists ::place_before($name)] && $::place_before($name) eq [eco_placement $inst]}]
+}
+source $::env(PROJECT_ROOT)/flow/tile/regions.tcl
+eco_legalise unchanged_cell
+
+lassign [eco_touched_nets place_before pins_before] changed touched
+eco_destroy_wires $touched
+utl::info FLW 981 "Tile ECO: $changed cells new or changed, [llength $touched] nets routed again."
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 20 -verbose 1
+filler_placement $::env(FILL_CELLS)
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
