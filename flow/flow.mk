@@ -39,7 +39,7 @@ ORFS_TOP = $(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   TILE_VIEWS=$(TILE_VIEWS) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-do-eco tile-final tile-abstract
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-do-eco tile-eco-parasitics tile-final tile-abstract
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-eco-parasitics top-do-eco top-final
 .PHONY: tile-gds top-gds
 
@@ -83,15 +83,19 @@ tile-final: tile-route
 	$(ORFS_TILE) finish
 	cp $(TILE_RESULTS)/6_final.odb $(TILE_SAVED)/final.odb
 
-# The routed tile's setup and slew repair, from the saved routed database and the flow's
-# extraction of it
+# The routed tile's setup and slew repair, from the saved routed database and sign-off's
+# extraction of it, made from a final database before the ECO
 tile-do-eco:
 	cp $(TILE_RESULTS)/5_route.odb $(TILE_SAVED)/routed_pre_eco.odb
-	$(ORFS_TILE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
-	cp $(TILE_RESULTS)/6_final.spef $(TILE_SAVED)/routed_pre_eco.spef
+	$(MAKE) tile-eco-parasitics
 	$(ORFS_TILE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tile/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_INPUT=$(TILE_SAVED)/routed_pre_eco.odb ECO_SPEF=$(TILE_SAVED)/routed_pre_eco.spef
+	  ECO_INPUT=$(TILE_SAVED)/routed_pre_eco.odb
 	cp $(TILE_RESULTS)/5_route.odb $(TILE_SAVED)/routed.odb
+
+tile-eco-parasitics:
+	$(ORFS_TILE) do-finish
+	signoff run $(PROJECT_ROOT)/signoff/ekf_tile.toml --only parasitics \
+	  --out $(PROJECT_ROOT)/build/signoff/ekf_tile.preeco -j $(NUM_CORES)
 
 # Each corner's view is written in a session of its own: with both loaded, the fast
 # view would carry the slow clock-to-output and hide hold misses at the top.

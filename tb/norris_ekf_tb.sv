@@ -469,8 +469,12 @@ module norris_ekf_tb;
     endcase
   end
 
+  // At power-on the collector's registers hold whatever they came up with until the
+  // reset reaches them: track_valid is defined only from the third rising edge after the
+  // edge that samples rst_n low (interface, core reset). A track before that is not
+  // judged. Gate-level runs from random and all-ones initial states showed it (run 039).
   always @(posedge clk) begin
-    if (track_valid && track_ready) begin
+    if (track_valid && track_ready && cycle >= 4) begin
       logic [13:0] tag;
       tag = track_data[191:178];
       if (!tag_allowed[tag])

@@ -116,6 +116,8 @@ export TILE_M2_ADJUSTMENT     = 0.4
 # The detailed route stops after 20 iterations, so that a run ends in bounded time; a
 # violation left then stands in sign-off's DRC. Run 037 was at 91 after iteration 12.
 export DETAILED_ROUTE_END_ITERATION = 20
-# Setup margin of the routed tile's ECO (eco.tcl), in ps
+# The routed tile's ECO (eco.tcl): sign-off's extraction before it, and its setup margin
+# in ps
+export ECO_SPEF_DIR     = $(PROJECT_ROOT)/build/signoff/ekf_tile.preeco/parasitics
 export ECO_SETUP_MARGIN = 10
 export PRE_FILLCELL_TCL = $(PROJECT_ROOT)/flow/common/route_cleanup.tcl

@@ -4,7 +4,7 @@
 
 # Run 039's routed tile misses setup by about 100 ps on the engine's operand selects,
 # whose high-fanout nets the density screen at the tile's centre made long. The routed
-# database is repaired with the flow's own extraction of it, and only the nets that the
+# database is repaired with sign-off's extraction of it, and only the nets that the
 # repair touches are routed again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -27,12 +27,16 @@ if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 
-# The flow's extraction of the routed tile, one rule set for both corners
-if {![file exists $::env(ECO_SPEF)]} {
-  utl::error FLW 980 "Tile ECO: no parasitics $::env(ECO_SPEF)."
+# Sign-off's extraction of the routed tile, one file a corner, so that repair sees the
+# slews and delays that sign-off reports. With the flow's own extraction, repair found 18
+# slew violations where sign-off counts over 100 (run 039).
+set spef_dir $::env(ECO_SPEF_DIR)
+foreach {corner file} {slow SS.spef fast FF.spef} {
+  if {![file exists $spef_dir/$file]} {
+    utl::error FLW 980 "Tile ECO: no parasitics $spef_dir/$file; run 'make tile-eco-parasitics' first."
+  }
+  read_spef -corner $corner $spef_dir/$file
 }
-read_spef -corner slow $::env(ECO_SPEF)
-read_spef -corner fast $::env(ECO_SPEF)
 
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
