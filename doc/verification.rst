@@ -85,7 +85,11 @@ The following checks are active in every run.
 Check                        Rule
 ============================ =====================================================
 track word                   each track's tag is expected in the run, arrives
-                             once, and its word equals the model's
+                             once, and its word equals the model's; tracks are
+                             judged from the fourth core cycle, since
+                             ``track_valid`` is undefined until the third edge
+                             after power-on reset is sampled (gate-level runs
+                             from random initial states, run 039)
 missing tracks               every track required by the run has arrived when
                              the run ends
 track hold                   ``track_valid`` and ``track_data`` stay unchanged

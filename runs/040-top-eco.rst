@@ -1,0 +1,68 @@
+.. ============================================================================
+.. 040-top-eco.rst : the top's ECO stage with sign-off's parasitics
+.. ============================================================================
+
+==================================================
+Run 040: the top's ECO with sign-off's parasitics
+==================================================
+
+Input
+=====
+
+Run 036's routed top before the ECO (``build/norris_ekf/routed_pre_eco.odb``,
+no router violation), the tile's views from run 037's tree, and sign-off's
+extraction of run 036's final database (``make top-eco-parasitics``:
+``signoff run signoff/norris_ekf.toml --only parasitics --out
+build/signoff/norris_ekf.preeco``, which itself fails on the 329 hand-built
+clock nets named as their buffers; their parasitics are missing from the
+files). 4 threads, beside the tile's route (run 039).
+
+Changes to the ECO (commit 7dd575b)
+===================================
+
+Each one answers a miss of run 036's layout checks (record
+``runs/038-top-eco.rst``):
+
+- repair reads sign-off's SPEF of each corner instead of placement
+  estimates, which had not shown 133 pins over the slew limit at SS;
+- each ``scan_in`` port gets a ``BUFx4`` port buffer (``port_buffers``);
+- a clock gate that drives more than eight register clock pins from its
+  output gets a ``BUFx12f`` (the AXI write-data gate's clone drove 25 from
+  an ``ICGx1``: clock slew 121 ps at TT against 60);
+- port registers are found by connection (684 on ``clk``, as sign-off
+  counts) and each leaf net whose port registers arrive more than 25 ps
+  before their mean gets delay buffers ahead of its registers
+  (``flow/top/port_registers.tcl``; port skew 98 ps against 47);
+- hold repair leaves the AXI clock's paths alone (``set_false_path -hold``
+  during the repair, ``unset_path_exceptions`` after it), since the
+  two-corner session mixes the slow corner's delays into that generated
+  clock's fast latency; run 038 put 2,484 buffers there.
+
+Attempts
+========
+
+1. A bracket in the ``scan_in`` test: Tcl syntax error.
+2. ``reset_path`` is not an OpenROAD command; ``unset_path_exceptions`` is.
+3. The first port-register balance delayed 20 leaf nets with 63 buffers but
+   left the earliest registers (360 ps) alone, because their leaf net also
+   feeds a clock gate; the balance now delays only a leaf's registers.
+4. Repair ran through; the detailed route of the touched nets alone:
+
+   .. code-block:: text
+
+      port registers on clk   684, mean 488.8 ps, 360.0 to 544.4 ps (SS, sign-off's SPEF)
+        after 2 rounds        mean 505.3 ps, 481.2 to 544.4 ps; 30 leaf nets, 105 delay buffers
+      scan_in port buffers    12 (four ports already had one)
+      clock gate buffers      1
+      repair_design           104 slew violations; 49 resized, 18 buffers
+      setup                   9 endpoints, -75.9 ps to +2.1 ps (AXI read data, two-corner view)
+      hold (AXI left out)     1214 endpoints, -63.5 ps to +15.0 ps, 748 buffers
+      changed                 1043 cells, 1814 nets
+      detailed route          iteration 0: 4731 violations (35 min), iteration 1: 648 (30 min)
+
+   In iteration 2 the router stopped with ``DRT-1231 Pin
+   u_feeder.packet_data[181]$_DFFE_PP_/SE does not have access point``, on a
+   register the ECO did not touch, next to the new cells.
+5. Every signal net's wire is removed after the incremental global route,
+   so that the detailed route starts again from all global routes, as the
+   first route did (run 036: no violation after 1 h 35 min on 4 threads).
