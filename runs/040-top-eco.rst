@@ -66,3 +66,34 @@ Attempts
 5. Every signal net's wire is removed after the incremental global route,
    so that the detailed route starts again from all global routes, as the
    first route did (run 036: no violation after 1 h 35 min on 4 threads).
+6. The same stage with every signal net routed again ran on 4 threads with
+   the tile views of run 037's tree until its first iteration (11,819
+   violations after iteration 0); it was stopped once the routed tile's
+   views (run 039) were written, and the stage ran again on them, on 6
+   threads (commit 7dd575b):
+
+   .. code-block:: text
+
+      clone merge            1 clock gate clone
+      scan_in port buffers   12
+      clock gate buffers     1
+      port registers         684 on clk, mean 488.8 ps, 360.0 to 544.4 ps
+                             -> mean 505.3 ps, 481.2 to 544.4 ps; 30 leaf nets, 105 delay buffers
+      repair_design          108 slew violations; 51 resized, 18 buffers
+      setup                  9 endpoints, -75.9 ps to +2.1 ps (AXI read data, two-corner view)
+      hold (AXI left out)    1559 endpoints, -107.2 ps to -11.4 ps (scan_lockup_3/D), 1098 buffers
+      changed                1413 cells, 2343 nets with new global routes; 41,749 further nets'
+                             wires removed
+      detailed route         11886 / 1469 / 983 / 24 / 0 violations after iterations 0 to 4
+                             (20, 24, 11, 5 and 1 min); 1 h 1 min in all
+      net names              329 renamed apart from their instances
+
+   The routed tile's views move its registers' clock 40 to 50 ps earlier
+   than the views from its tree did, so the tile-to-collector paths missed
+   hold by up to 107 ps in the ECO's view, and the stage took 1098 hold
+   buffers against 748 with the older views. The top's tree was balanced to
+   the older views; it was not built again.
+
+   The flow's final report (two-corner view, scan enable free) gives -386 ps
+   of setup and -6058 ps of TNS; its worst paths start at ``scan_en`` and
+   ``rst_n``. Sign-off judges each mode at each corner.

@@ -54,6 +54,15 @@ lassign [eco_touched_nets place_before pins_before] changed touched
 eco_destroy_wires $touched
 utl::info FLW 981 "Tile ECO: $changed cells new or changed, [llength $touched] nets routed again."
 
+# Access points again for every pin, as the flow computes them before global route. With
+# the stored ones, the router stopped at DRT-1231 on an untouched register beside the new
+# cells (run 041, u_track_sender/relay_word[0][150]/D).
+set access_args {}
+append_env_var access_args dbProcessNode -db_process_node 1
+append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+pin_access {*}$access_args
+
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 20 -verbose 1
 filler_placement $::env(FILL_CELLS)
