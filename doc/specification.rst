@@ -400,12 +400,15 @@ last violations (run 037). The blockage is removed before legalisation,
 since the detailed placer would take it as hard. Global route keeps 40% of
 M2 in reserve for pin access, against 25% on the other layers.
 
-The routed tile goes through a scripted ECO (``flow/tile/eco.tcl``), which
-reads sign-off's extraction of the routed tile (``make
+A scripted ECO stage for the routed tile (``flow/tile/eco.tcl``, ``make
+tile-do-eco``) reads sign-off's extraction of the routed tile (``make
 tile-eco-parasitics``), repairs slew, setup with a margin of 10 ps and hold
 at both corners, legalises only new and changed cells and reroutes the nets
 that they touch. Run 039's route missed setup by 103 ps at SS on the
 engine's operand selects, whose high-fanout nets the screen had made long.
+The stage has not yet been taken to the end of its reroute (run 041), so it
+is not part of ``make tile-final``, and the tile signed off is the flow's
+own.
 
 The tile's tree is built by the stock tree builder from SLVT ``BUFx12f``
 buffers, with clock wires estimated on M5 (19.3 ohm/um) rather than the
