@@ -38,3 +38,8 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,no
 037,f2ebdc8,tile,global-route,-21.9,-1561,13.4,0,,11776,90073,same WNS and TNS as run 032 (the flow repeats on 8 threads); synthesis to placement 12 min; tree 7 min; global route 14 min; M2 58.8% used
 037,f2ebdc8,tile,detailed-route-unfinished,,,,0,91,,,10 threads beside the top; 34470 / 7973 / 6345 / 992 / 649 / 483 / 377 / 327 / 297 / 276 / 137 / 118 / 91 violations after iterations 0 to 12; about 10 min an iteration from iteration 4; nearly all in one window at the tile centre; not finished when this record was written
 038,e82469f,top,eco-route-unfinished,,,,,9419,,,ECO on run 036's routed top after six crashed or stopped attempts; flow two-corner view: setup -112 ps and hold -349 ps after repair; 2484 hold and 113 setup buffers; 5880 cells and 9225 nets changed; 9419 violations after iteration 0 of the reroute; stopped with the session
+039,2ec4ec8,tile,placement,-4.3,-27,-2.5,,,10620,,70% density screen over the engine's control during global placement only; 10 min on 8 threads
+039,2ec4ec8,tile,global-route,-81.3,-1468,2.8,0,,,,M2 reserve 0.4 (M2 65.6% of its reduced resource; demand 223918 against 257854); flow two-corner view; worst path through place9921 with 97.5 ps of wire
+039,2ec4ec8,tile,detailed-route,,,,0,0,,,11 threads; 29849 / 5731 / 4716 / 232 / 13 / 1 / 1 / 0 violations after iterations 0 to 7; 1 h 33 min; peak 29.5 GB; 546318 um of wire
+039,a5a433f,tile,signoff,-102.8,-6911,6.8,0,0,11739,,whole signoff run SIGNOFF FAIL: 22 passed; failed rtl (3838 registers' next states) slack (setup func SS; output setup -10.3 ps) clocks (clock slew 67 ps TT) electrical (166 slew pins SS); DRC LVS IR (0.33%) gatesim bench coverage mutants pass; an earlier whole run at 7dd575b also failed gatesim (bench judged tracks during power-on reset) and structure (unread pkt_out_credit[1])
+041,a5a433f,tile,eco-route-stopped,,,,,30342,,,tile ECO: setup +10.1 ps and hold +13.5 ps in its own view (211 resized; 244 hold buffers; 427 cells; 999 nets); reroute stopped at DRT-1231 and then with every access point recomputed at 30342 violations after iteration 0; stopped for time

@@ -87,3 +87,13 @@ reason = "scan flops, chains, lockup latches and the clock gates' test enables a
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "a lockup latch where each scan chain leaves a tile for the top's flops, so that shift holds across the two clock trees"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "the registers are 32-bit words, so address bits 1:0 are ignored (interface, AXI4-Lite ports)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers OKAY (0) or SLVERR (2) only, so bit 0 of each response is 0 (interface, AXI4-Lite ports)"
