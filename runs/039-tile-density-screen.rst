@@ -136,3 +136,18 @@ initial state (seeds 1 and 2, tests ``passthrough`` and ``latency``) passes
 with it. The setup miss is on the engine's operand selects (a 63-load and a
 51-load buffer with 119 ps and 81 ps of wire), which the density screen made
 long; the tile's ECO stage (``flow/tile/eco.tcl``) answers it.
+
+Whole sign-off again, with the bench change and the allowed input
+=================================================================
+
+The same final database, ``signoff run signoff/ekf_tile.toml -j 4 --record
+--out build/signoff/ekf_tile`` at commit a5a433f: SIGNOFF FAIL, 22 checks
+passed, 26 min. ``structure`` now passes (``pkt_out_credit[1]`` under
+``[[allow]]``) and ``gatesim`` passes 24 of 24 (every test from seeds 1 to 3
+and the all-ones state, on the synthesis and the final netlist). ``rtl``,
+``slack``, ``clocks`` and ``electrical`` fail with the same figures as above.
+The recorded figures went to ``runs/signoff.csv``.
+
+The project's own checks on this database: the scan flush passes on the
+final netlist (4 chains, 165 s); the SLVT share is 2.64% (2330 of 88259
+standard cells).

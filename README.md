@@ -2,9 +2,11 @@
 
 Norris-EKF is the extended-Kalman track fitter of an endcap track-trigger ASIC. It takes stubs for five disks and seeds from a track finder, fits each seed's helix through the five tilted disk planes with a fixed-point Kalman filter, and returns the fitted state, covariance diagonal and chi-square. The block `norris_ekf` holds eight hardened copies of the tile `ekf_tile` above a spine with seven SRAMs, built in ASAP7 with OpenROAD-flow-scripts for 1.06 GHz (943 ps).
 
-![The top routed: eight tile abstracts in two rows above the spine's wires and its seven SRAMs (run 036, before the ECO)](runs/norris_ekf_routed.png)
+![The top routed after its ECO: eight tile abstracts in two rows above the spine's wires and its seven SRAMs (run 040)](runs/norris_ekf_routed.png)
 
-**Status: not signed off.** The top is routed with no router violation and no antenna violation and taken through the flow's final stage (run 036, commit f29abee), once every SRAM's pin edge was set between two M5 tracks (record `runs/034-top-sram-pin-access.rst`). Its layout checks, run with `signoff run --only` on that database and the tile's views from the tile's tree, meet setup in every mode and corner (+25.6 ps at SS) and miss hold by up to 58 ps, slew at 133 pins and the clock skew bars; the scripted ECO stage that repairs them (`flow/top/eco.tcl`) ran through its repair for the first time in run 038 but its detailed route did not finish in the session (record `runs/038-top-eco.rst`). The tile's detailed route was still converging when the session ended (91 violations after iteration 12, nearly all in one window at the tile's centre; run 037, record `runs/037-tile-detailed-route.rst`), so neither level has a GDS, and no whole `signoff run`, flat timing or routed clock report exists yet. The scan shift simulation passes on both levels' netlists from global route. The RTL is frozen at commit 51134a6 (specification, section 13), with the tile outline 167.4 x 111.78 um (run 018) and the die 708.426 x 299.97 um (run 024). Every open item is listed with its figure in `signoff/pending`.
+![The tile routed (run 039)](runs/ekf_tile_routed.png)
+
+**Status: not signed off.** Both levels are routed with no router violation, have a GDS and have been through a whole `signoff run` (SIGNOFF FAIL at both). The tile routes clean in 1 h 33 min once a density screen spreads the engine's control at its centre during global placement and global route keeps 40% of M2 for pin access (run 039, commit 2ec4ec8, record `runs/039-tile-density-screen.rst`); its sign-off passes DRC, LVS (traced), IR drop, hold, power, the bench, coverage and mutants, and misses setup by 103 ps on the engine's operand selects, slew at 166 pins and clock slew at 2. The top went through its scripted ECO on the routed tile's views, with sign-off's own extraction (run 040, record `runs/040-top-eco.rst`): scan_in port buffers, port registers' clock balanced from their early side, 1098 hold buffers and a full reroute with no violation; its sign-off passes DRC-free routing, LVS, the gate-level bench and functional hold at SS and TT, and misses setup (-136 ps on one reset path behind an ECO buffer), shift-mode hold on the AXI paths, slew, port skew and IR drop (6.8% at a stub buffer SRAM). The tile's own ECO stage stopped in its reroute (run 041). The gate-level runs found that the bench judged tracks during the first edges of power-on reset, which the interface leaves undefined; the bench now judges them from the fourth cycle (commit 4bf4eb8). The RTL is frozen at commit 51134a6 (specification, section 13), with the tile outline 167.4 x 111.78 um (run 018) and the die 708.426 x 299.97 um (run 024). Every open item is listed with its figure in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -17,21 +19,30 @@ Norris-EKF is the extended-Kalman track fitter of an endcap track-trigger ASIC. 
 | Top setup slack at placement, SS | within 5% of 943 ps (-47 ps) | -5.2 ps, TNS -5.2 ps | run 019 (tile views of run 018) |
 | Tile outline | 3:2 at 58% of the placed tile | 167.4 x 111.78 um, 58.3%, all 12 floorplan targets met | run 018 |
 | Top die | eight tiles, 10 um channels, spine on the south edge | 708.43 x 299.97 um, all 13 floorplan targets met | run 019 |
-| SLVT share | at most 28% per level | tile 227 of 75,599 cells (run 018), top 0 (run 019) | floorplan check |
 | Tile cells | plan 26,000 | 82,116 synthesised | run 018 |
 | Top cells, own | plan 16,000 | 22,852 synthesised | run 019 |
-| Testbench | every run passes | 12 of 12 | `signoff run --only lock,design,bench,coverage,mutants`, 4324730 |
+| Testbench | every run passes | 15 of 15; the gate-level bench passes at both levels (24 of 24) | whole `signoff run` of runs 039 and 040 |
 | CI | `make ci` passes from a clean clone | failed at a7a2d10 after 11 s (the levels script's `LEVELS` replaced the Makefile's list); fixed at f2ebdc8, where `make signoff-ci` passes at both levels; the whole `make ci` not rerun here | `.ci/run` |
-| Coverage | 90% of lines and branches | passes | same run |
-| Mutants | 26 of 30 and 14 of 20 | pass at both levels | same run, and the tile's own |
-| Tile setup slack at global route, SS | within 5% of 943 ps | -21.9 ps, TNS -1561 ps, no overflow | runs 032 (0466a05) and 037 (f2ebdc8) |
+| Coverage | 90% of lines and branches | passes | whole `signoff run` of runs 039 and 040 |
+| Mutants | 26 of 30 and 14 of 20 | pass at both levels | whole `signoff run` of runs 039 and 040 |
+| Tile setup slack at global route, SS | within 5% of 943 ps | -81.3 ps, TNS -1468 ps, no overflow (flow two-corner view) | run 039, 2ec4ec8 |
+| Tile detailed route | no violation | 0 violations after 8 iterations, 1 h 33 min on 11 threads | run 039, 2ec4ec8 |
+| Tile setup slack, routed, every mode and corner | at least 0 | -102.8 ps (func SS), 248 endpoints; output setup -10.3 ps | run 039, whole `signoff run`, a5a433f |
+| Tile hold slack, routed | at least 0 | +6.8 ps (FF) | same run |
+| Tile DRC, LVS, IR drop | clean; drop at most 1% | DRC pass (258 rules), LVS pass (traced; the kit has no deck), 0.33% | same run |
+| Tile slew | at most 320 ps | 166 pins over at SS, worst 384 ps | same run |
+| Tile whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 pass; rtl, slack, clocks, electrical fail | same run |
 | Top setup slack at global route | within 5% of 943 ps | -105.4 ps, TNS -1901 ps (flow two-corner view, scan-shift paths at the core period), no overflow | run 036, f29abee |
-| Top detailed route | no violation | 0 violations, 0 antenna violations, 468,238 um of wire | run 036, f29abee |
-| Top setup slack, routed, every mode and corner | at least 0 | +25.6 ps (func SS) | run 036 before the ECO, `signoff run --only`, tile views of run 037's tree |
-| Top hold slack, routed | at least 0 | -57.8 ps (shift FF), -42.9 ps (func SS) | same run |
-| Tile detailed route | no violation | 91 violations after iteration 12 (34,470 after iteration 0), unfinished | run 037, f2ebdc8 |
-| Scan shift simulation | every chain shifts | 4 tile chains and 16 top chains pass | netlists of runs 036 and 037 at global route |
-| Clock insertion, skew, IR drop, DRC, LVS | see the specification | not run | the tile's route is unfinished (run 037) |
+| Top detailed route after the ECO | no violation | 0 violations after 5 iterations, 1 h 1 min on 6 threads | run 040, 7dd575b |
+| Top setup slack, routed, every mode and corner | at least 0 | -135.6 ps (func SS, rst_n to core_open_axi), 56 endpoints | run 040, whole `signoff run`, 3c49de3 |
+| Top hold slack, routed | at least 0 | func: SS and TT met, FF -4.0 ps (3 endpoints); shift: -227 ps (SS) on the AXI paths | same run |
+| Top port skew (port registers' clock from their mean) | at most 47 ps | 67 ps at SS (98 ps before the ECO) | same run |
+| Top IR drop | at most 2% | 6.78% (VDD), at a stub buffer SRAM | same run |
+| Top whole sign-off | SIGNOFF PASS | TOP_VERDICT | same run |
+| Scan shift simulation | every chain shifts | 4 tile chains and 16 top chains pass on the final netlists | runs 039 and 040 |
+| Flat timing, both levels | setup at SS and hold at FF at least 0 | setup -248.7 ps (shift paths in the func SDC), hold -14.1 ps (tile-to-tile relay), 90 endpoints | `make flat-timing`, runs 039 and 040 |
+| Clock tree (own report) | tile insertion at most 200 ps, tile pins within 10 ps, skew at most 100 ps | 257 ps, 62 ps, 191.5 ps at slow | `make clock-report`, same sessions |
+| SLVT share, routed | at most 28% per level | tile 2.64%, top 3.64% | `make slvt-share`, runs 039 and 040 |
 
 The tile holds three times the plan's estimate of cells. Six multipliers is the smallest count with an issue table (the scheduler proves that four has none), and the tile's outline follows the measured size (run 012, run 013). The die grows with it from the plan's 388 x 193 um.
 
