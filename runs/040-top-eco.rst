@@ -97,3 +97,46 @@ Attempts
    The flow's final report (two-corner view, scan enable free) gives -386 ps
    of setup and -6058 ps of TNS; its worst paths start at ``scan_en`` and
    ``rst_n``. Sign-off judges each mode at each corner.
+
+Whole sign-off after the ECO
+============================
+
+``signoff run signoff/norris_ekf.toml -j 5 --record --out
+build/signoff/norris_ekf`` on the final database after the ECO, with the
+routed tile's views and GDS (run 039), at commit 3c49de3: SIGNOFF FAIL, 21
+checks passed, 1 h 13 min (the DRC deck alone took most of it, on 426 of the
+die's 2130 windows).
+
+.. code-block:: text
+
+   PASS  lock, design, size, placement, grid, crossings, parasitics (no net left without),
+         corners, bench (15), power (218.8 mW), coverage, exceptions, constrained, sdc, macros,
+         routing, gatesim (24 of 24), lvs, mutants, drc, goals
+   FAIL  slack       setup/func/SS -135.6 ps, rst_n to core_open_axi (56 endpoints; before the ECO +25.6 ps);
+                     output_setup/func/SS -19.3 ps at stub4_ready;
+                     hold: func SS and TT met (before: -42.9 ps), func FF -4.0 ps (3 endpoints),
+                     shift SS -227 ps, TT -143 ps, FF -111 ps on the AXI paths
+   FAIL  electrical  slew: 130 pins over at SS (before: 133), worst 808 ps at core_open_axi D behind
+                     wire23907, a repair buffer of the ECO that drives 30.9 fF (limit 23.04)
+   FAIL  clocks      port skew 67 ps at SS against 47 (125 of 684; before: 98 ps, 224), now on the
+                     late side (u_feeder.seed); clock pin slew 64.6 ps at TT at 6 pins (before: 121 ps)
+   FAIL  ir          6.78% on VDD, 5.81% on VSS at g_disk[3]'s stub buffer SRAM, against 2%
+   FAIL  structure   2 constant AXI response bits and 4 unread AXI address bits, by design: now
+                     under [[allow]], not run again
+   FAIL  equiv, rtl  32 and 37 of 3528 tile inputs (the tiles' scan_in pins, which the chains drive)
+                     differ; rtl: 602 of 5340 registers' next states differ from the RTL
+   FAIL  levels      the tile's own report says FAIL
+
+``port_buffers`` now passes (the 12 new buffers and four that stood), and
+the 329 renamed clock nets give the structure, power and IR checks a
+netlist they can read. The setup miss and the worst slew are the ECO's own:
+``repair_design`` put ``wire23907`` on the reset net to ``core_open_axi``,
+and the ECO's timer had no parasitics for that new net. The shift-mode hold
+misses are on the AXI paths that the ECO's hold repair was told to leave
+alone; sign-off, which times the AXI clock one corner at a time, does miss
+them, so the exclusion was too wide.
+
+Own checks on these databases: the scan flush passes (16 chains, 791 s);
+flat timing, the clock report and the SLVT share ran and their figures are
+in ``signoff/pending`` (``make flat-timing``, ``make clock-report``, ``make
+slvt-share``; top 3.64%, tile 2.64%).

@@ -43,3 +43,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,no
 039,2ec4ec8,tile,detailed-route,,,,0,0,,,11 threads; 29849 / 5731 / 4716 / 232 / 13 / 1 / 1 / 0 violations after iterations 0 to 7; 1 h 33 min; peak 29.5 GB; 546318 um of wire
 039,a5a433f,tile,signoff,-102.8,-6911,6.8,0,0,11739,,whole signoff run SIGNOFF FAIL: 22 passed; failed rtl (3838 registers' next states) slack (setup func SS; output setup -10.3 ps) clocks (clock slew 67 ps TT) electrical (166 slew pins SS); DRC LVS IR (0.33%) gatesim bench coverage mutants pass; an earlier whole run at 7dd575b also failed gatesim (bench judged tracks during power-on reset) and structure (unread pkt_out_credit[1])
 041,a5a433f,tile,eco-route-stopped,,,,,30342,,,tile ECO: setup +10.1 ps and hold +13.5 ps in its own view (211 resized; 244 hold buffers; 427 cells; 999 nets); reroute stopped at DRT-1231 and then with every access point recomputed at 30342 violations after iteration 0; stopped for time
+040,7dd575b,top,eco-route,,,,0,0,,,ECO on the routed tile's views with sign-off's parasitics: 12 scan_in buffers; 105 port-register delay buffers; 1098 hold buffers (AXI left out); 1413 cells; every signal net routed again: 11886 / 1469 / 983 / 24 / 0 violations; 1 h 1 min on 6 threads
+040,3c49de3,top,signoff,-135.6,-2998,-227.0,0,0,5263,,whole signoff run SIGNOFF FAIL: 21 passed; failed equiv rtl structure ir (6.78%) slack (setup rst_n to core_open_axi; shift hold on AXI paths) clocks (port skew 67 ps) electrical (130 slew pins) levels; DRC on 426 of 2130 windows; gatesim 24 of 24

@@ -6,7 +6,7 @@ Norris-EKF is the extended-Kalman track fitter of an endcap track-trigger ASIC. 
 
 ![The tile routed (run 039)](runs/ekf_tile_routed.png)
 
-**Status: not signed off.** Both levels are routed with no router violation, have a GDS and have been through a whole `signoff run` (SIGNOFF FAIL at both). The tile routes clean in 1 h 33 min once a density screen spreads the engine's control at its centre during global placement and global route keeps 40% of M2 for pin access (run 039, commit 2ec4ec8, record `runs/039-tile-density-screen.rst`); its sign-off passes DRC, LVS (traced), IR drop, hold, power, the bench, coverage and mutants, and misses setup by 103 ps on the engine's operand selects, slew at 166 pins and clock slew at 2. The top went through its scripted ECO on the routed tile's views, with sign-off's own extraction (run 040, record `runs/040-top-eco.rst`): scan_in port buffers, port registers' clock balanced from their early side, 1098 hold buffers and a full reroute with no violation; its sign-off passes DRC-free routing, LVS, the gate-level bench and functional hold at SS and TT, and misses setup (-136 ps on one reset path behind an ECO buffer), shift-mode hold on the AXI paths, slew, port skew and IR drop (6.8% at a stub buffer SRAM). The tile's own ECO stage stopped in its reroute (run 041). The gate-level runs found that the bench judged tracks during the first edges of power-on reset, which the interface leaves undefined; the bench now judges them from the fourth cycle (commit 4bf4eb8). The RTL is frozen at commit 51134a6 (specification, section 13), with the tile outline 167.4 x 111.78 um (run 018) and the die 708.426 x 299.97 um (run 024). Every open item is listed with its figure in `signoff/pending`.
+**Status: not signed off.** Both levels are routed with no router violation, have a GDS and have been through a whole `signoff run` (SIGNOFF FAIL at both). The tile routes clean in 1 h 33 min once a density screen spreads the engine's control at its centre during global placement and global route keeps 40% of M2 for pin access (run 039, commit 2ec4ec8, record `runs/039-tile-density-screen.rst`); its sign-off passes DRC, LVS (traced), IR drop, hold, power, the bench, coverage and mutants, and misses setup by 103 ps on the engine's operand selects, slew at 166 pins and clock slew at 2. The top went through its scripted ECO on the routed tile's views, with sign-off's own extraction (run 040, record `runs/040-top-eco.rst`): scan_in port buffers, port registers' clock balanced from their early side, 1098 hold buffers and a full reroute with no violation; its sign-off passes DRC, LVS, the gate-level bench, port buffers and functional hold at SS and TT, and misses setup (-136 ps on one reset path behind an ECO buffer), shift-mode hold on the AXI paths, slew, port skew and IR drop (6.8% at a stub buffer SRAM). The tile's own ECO stage stopped in its reroute (run 041). The gate-level runs found that the bench judged tracks during the first edges of power-on reset, which the interface leaves undefined; the bench now judges them from the fourth cycle (commit 4bf4eb8). The RTL is frozen at commit 51134a6 (specification, section 13), with the tile outline 167.4 x 111.78 um (run 018) and the die 708.426 x 299.97 um (run 024). Every open item is listed with its figure in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -38,7 +38,7 @@ Norris-EKF is the extended-Kalman track fitter of an endcap track-trigger ASIC. 
 | Top hold slack, routed | at least 0 | func: SS and TT met, FF -4.0 ps (3 endpoints); shift: -227 ps (SS) on the AXI paths | same run |
 | Top port skew (port registers' clock from their mean) | at most 47 ps | 67 ps at SS (98 ps before the ECO) | same run |
 | Top IR drop | at most 2% | 6.78% (VDD), at a stub buffer SRAM | same run |
-| Top whole sign-off | SIGNOFF PASS | TOP_VERDICT | same run |
+| Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 pass (DRC, LVS, gatesim among them); equiv, rtl, structure, ir, slack, clocks, electrical, levels fail | same run |
 | Scan shift simulation | every chain shifts | 4 tile chains and 16 top chains pass on the final netlists | runs 039 and 040 |
 | Flat timing, both levels | setup at SS and hold at FF at least 0 | setup -248.7 ps (shift paths in the func SDC), hold -14.1 ps (tile-to-tile relay), 90 endpoints | `make flat-timing`, runs 039 and 040 |
 | Clock tree (own report) | tile insertion at most 200 ps, tile pins within 10 ps, skew at most 100 ps | 257 ps, 62 ps, 191.5 ps at slow | `make clock-report`, same sessions |
