@@ -6,7 +6,7 @@ Norris-EKF is the extended-Kalman track fitter of an endcap track-trigger ASIC. 
 
 ![The tile routed (run 039)](runs/ekf_tile_routed.png)
 
-**Status: not signed off.** Both levels are routed with no router violation, have a GDS and have been through a whole `signoff run` (SIGNOFF FAIL at both). The tile routes clean in 1 h 33 min once a density screen spreads the engine's control at its centre during global placement and global route keeps 40% of M2 for pin access (run 039, commit 2ec4ec8, record `runs/039-tile-density-screen.rst`); its sign-off passes DRC, LVS (traced), IR drop, hold, power, the bench, coverage and mutants, and misses setup by 103 ps on the engine's operand selects, slew at 166 pins and clock slew at 2. The top went through its scripted ECO on the routed tile's views, with sign-off's own extraction (run 040, record `runs/040-top-eco.rst`): scan_in port buffers, port registers' clock balanced from their early side, 1098 hold buffers and a full reroute with no violation; its sign-off passes DRC, LVS, the gate-level bench, port buffers and functional hold at SS and TT, and misses setup (-136 ps on one reset path behind an ECO buffer), shift-mode hold on the AXI paths, slew, port skew and IR drop (6.8% at a stub buffer SRAM). The tile's own ECO stage stopped in its reroute (run 041). The gate-level runs found that the bench judged tracks during the first edges of power-on reset, which the interface leaves undefined; the bench now judges them from the fourth cycle (commit 4bf4eb8). The RTL is frozen at commit 51134a6 (specification, section 13), with the tile outline 167.4 x 111.78 um (run 018) and the die 708.426 x 299.97 um (run 024). Every open item is listed with its figure in `signoff/pending`.
+**Status: not signed off.** `make signoff` has not been run end to end from a clean checkout; its stages were run one by one this time. Both levels are routed with no router violation, have a GDS and have been through a whole `signoff run` (SIGNOFF FAIL at both). The tile routes clean in 1 h 33 min once a density screen spreads the engine's control at its centre during global placement and global route keeps 40% of M2 for pin access (run 039, commit 2ec4ec8, record `runs/039-tile-density-screen.rst`); its sign-off passes DRC, LVS (traced), IR drop, hold, power, the bench, coverage and mutants, and misses setup by 103 ps on the engine's operand selects, slew at 166 pins and clock slew at 2. The top went through its scripted ECO on the routed tile's views, with sign-off's own extraction (run 040, record `runs/040-top-eco.rst`): scan_in port buffers, port registers' clock balanced from their early side, 1098 hold buffers and a full reroute with no violation; its sign-off passes DRC, LVS, the gate-level bench, port buffers and functional hold at SS and TT, and misses setup (-136 ps on one reset path behind an ECO buffer), shift-mode hold on the AXI paths, slew, port skew and IR drop (6.8% at a stub buffer SRAM). The tile's own ECO stage stopped in its reroute (run 041). The gate-level runs found that the bench judged tracks during the first edges of power-on reset, which the interface leaves undefined; the bench now judges them from the fourth cycle (commit 4bf4eb8). The RTL is frozen at commit 51134a6 (specification, section 13), with the tile outline 167.4 x 111.78 um (run 018) and the die 708.426 x 299.97 um (run 024). Every open item is listed with its figure in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -73,6 +73,9 @@ make bench              # all testbench runs
 make fourstate          # four-state reset simulation
 make tile-place         # tile through global and detailed placement
 make top-place          # top through placement, on the tile's views
+make top-eco            # the top's ECO on its routed database, after sign-off's extraction of it (top-eco-parasitics)
+make tile-do-eco        # the tile's ECO stage (not yet in make tile-final: run 041)
+make flat-timing        # flat timing of both final netlists with each copy's SPEF; clock-report, slvt-share
 make pictures           # layout pictures of both routed levels into runs/ (pictures-placed: placed)
 make signoff            # every level from a clean checkout to GDS, then the sign-off
 ```
