@@ -40,7 +40,7 @@ ORFS_TOP = $(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-do-eco tile-do-eco-buffers tile-eco-parasitics tile-final tile-abstract
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-detail top-eco top-eco-parasitics top-do-eco top-final
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-detail top-net-names top-eco top-eco-parasitics top-do-eco top-final
 .PHONY: tile-gds top-gds
 
 # A single stage from the saved database before it, with no rebuild of earlier stages
@@ -142,12 +142,18 @@ top-cts: top-place
 
 top-route: top-cts
 	$(ORFS_TOP) route
+	$(MAKE) top-net-names
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_SAVED)/routed_pre_eco.odb
 
 # Detailed route alone, from the saved global route
 top-detail:
 	$(ORFS_TOP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(MAKE) top-net-names
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_SAVED)/routed_pre_eco.odb
+
+# The hand-built clock nets take names apart from their buffers' before extraction
+top-net-names:
+	$(ORFS_TOP) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/net_names.tcl RUN_LOG_NAME_STEM=5_3_net_names
 
 # The routed top is repaired by a scripted ECO before the final stage. The ECO reads
 # sign-off's extraction of the routed top, made from a final database before the ECO.

@@ -192,3 +192,24 @@ proc eco_spread_nets {limit span_um} {
   }
   return $nets
 }
+
+# The clock buffers that flow/top/post_cts.tcl builds by hand name their output nets as
+# themselves, which Verilog does not allow in one module (Verilator stopped on
+# clk_free_delay_0_0 in the scan flush of run 036's top), and which left 323 nets without
+# parasitics in sign-off's extraction of run 045's top. Each such net takes a suffix.
+proc rename_clashing_nets {block} {
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} {
+      continue
+    }
+    set new_name "${name}_net"
+    for {set index 1} {[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"} {incr index} {
+      set new_name "${name}_net$index"
+    }
+    $net rename $new_name
+    incr renamed
+  }
+  return $renamed
+}

@@ -64,27 +64,8 @@ check_placement
 # Net names
 # ============================================================================
 
-# The clock buffers that flow/top/post_cts.tcl builds by hand name their output nets as
-# themselves, which Verilog does not allow in one module (Verilator stopped on
-# clk_free_delay_0_0 in the scan flush of run 036's top). Each such net takes a suffix.
-# The rename comes last: made while the timer was live, it crashed the timer's clock
-# network (run 036, signal 11 twice).
-proc rename_clashing_nets {block} {
-  set renamed 0
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] eq "NULL"} {
-      continue
-    }
-    set new_name "${name}_net"
-    for {set index 1} {[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"} {incr index} {
-      set new_name "${name}_net$index"
-    }
-    $net rename $new_name
-    incr renamed
-  }
-  return $renamed
-}
+# The ECO's own nets are kept apart from instance names too. The rename comes last: made
+# while the timer was live, it crashed the timer's clock network (run 036, signal 11 twice).
 utl::info FLW 962 "ECO: [rename_clashing_nets $block] nets renamed apart from the instances of their names."
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
