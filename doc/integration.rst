@@ -55,8 +55,8 @@ its generator as ``doc/generated/pin_order_norris_ekf.csv`` and
 direction, edge and layer, and the offset of its centre from the die's
 lower left corner along that edge. The rows run edge by edge (south, east,
 north, west) and along each edge from the corner. Supply pins are left out.
-The committed tables come from the final databases of run 040 (top) and run
-039 (tile), and must be generated again whenever a final database changes.
+The committed tables come from the final databases of run 046 (top) and run
+044 (tile), and must be generated again whenever a final database changes.
 
 The block's 1,321 signal pins are summarised in the following table. The
 north edge has no pin.
@@ -114,9 +114,11 @@ sit between x = 81.900 and 85.164 um on the south edge. The pass-through
 pins lie between y = 69.324 and 98.704 um.
 
 ``make pin-offset`` (``scripts/handoff/pin_offset.tcl``, record
-``runs/pin_offset.txt``) judged the 1,562 tile-to-tile links of run 040's
-top. All 1,562 are at zero offset. Of these, 1,348 cross their channel
-straight and 214 jog inside it.
+``runs/pin_offset.txt``) judged the 1,562 tile-to-tile links of run 046's
+top. All 1,562 are at zero offset. Of these, 1,349 cross their channel
+straight and 213 jog inside it, which the requirements do not allow. The
+router changes layer inside the channel, and the flow has no straight
+pre-route of the links yet.
 
 2 Supplies and power grid
 =========================
@@ -148,12 +150,11 @@ top SRAMs   M6, M7    0.288, 0.544 4.05, 4.18    straps over each SRAM, added
 
 The SRAMs' supply pins are M4 bars across their width. In run 040 each SRAM
 was joined to the grid only by M5 straps of its own over those bars, and the
-mesh pitch was 25 um. The grid over the SRAMs is being redesigned in
-``flow/top/pdn.tcl``. In the current version each SRAM also gets M6 and M7
-straps and a via stack to every M8 strap above it, and the mesh pitch
-(``TOP_MESH_PITCH`` in ``flow/top/config.mk``) is 5 um, with the M8 pairs
-placed across the feed rows so that each feed point sits on an M8 to M9 via
-array.
+mesh pitch was 25 um. Since run 045 (``flow/top/pdn.tcl``) each SRAM also
+gets M6 and M7 straps and a via stack to every M8 strap above it, and the
+mesh pitch (``TOP_MESH_PITCH`` in ``flow/top/config.mk``) is 5 um, with the
+M8 pairs placed across the feed rows so that each feed point sits on an M8 to
+M9 via array.
 
 The drop analysis feeds each net at points on the M9 straps, 50 um apart in
 both directions, where the chip's bumps are expected to meet the block
@@ -181,8 +182,8 @@ tile's analysis measures it from those pins to its cells. The limit is
 therefore split as 1% in the tile and 2% in the top (specification, section
 11), and each level's locked limits hold its share.
 
-In the top's analysis each tile draws its own workload power, 18.97 mW from
-run 039, at its M6 supply pins, and each SRAM draws 3 mW.
+In the top's analysis each tile draws its own workload power, 19.31 mW from
+run 044, at its M6 supply pins, and each SRAM draws 3 mW.
 
 The drop measured by sign-off's IR check at each level is given in the
 following table. Figures of the top rest on the tile's abstract and on fixed
@@ -191,17 +192,17 @@ SRAM power, and are estimates.
 ============================ ===== ============== ============== ============= ======
 Level                        Limit VDD            VSS            Run           Result
 ============================ ===== ============== ============== ============= ======
-ekf_tile                     1%    0.33%          0.31%          039           met
+ekf_tile                     1%    0.32%          0.33%          044           met
 norris_ekf, grid of run 040  2%    6.78%          5.81%          040           missed
-norris_ekf, new SRAM grid    2%    to be measured to be measured next sign-off open
-tile and top added           3%    7.11%          6.12%          039 and 040   missed
+norris_ekf, grid of run 045  2%    3.13%          2.49%          046           missed
+tile and top added           3%    3.45%          2.83%          044 and 046   missed
 ============================ ===== ============== ============== ============= ======
 
 The top's peak drop in run 040 lay at the stub buffer SRAM of disk 3
 (``g_disk[3]``), whose current reached the mesh only through its M5 straps.
-The top's grid over the SRAMs is being redesigned in ``flow/top/pdn.tcl``
-(section 2). The new grid has not been through sign-off, so its drop is not
-measured yet. The figure will be given by the next sign-off run of the top.
+With the straps and via stacks over the SRAMs (section 2) the peak moved to
+the spine's port-register clock delay buffers at (395, 48) um, 3.13% on VDD
+in run 046, still over the top's 2%.
 
 4 Clocks, resets, scan and modes
 ================================
@@ -304,10 +305,10 @@ unread and ``scan_out`` is 0. The chains are given in the following table.
 =========== ====== ===================== ============================================= =====
 Level       Chains Ports                 Length                                        Run
 =========== ====== ===================== ============================================= =====
-ekf_tile    4      ``scan_in[3:0]``,     2,463 or 2,464 flops, of 9,854 scan flops     039
+ekf_tile    4      ``scan_in[3:0]``,     2,463 or 2,464 flops, of 9,854 scan flops     044
                    ``scan_out[3:0]``
-norris_ekf  16     ``scan_in[15:0]``,    two tile chains (4,927 flops), one lockup     040
-                   ``scan_out[15:0]``    latch and one sixteenth of the top's flops
+norris_ekf  16     ``scan_in[15:0]``,    5,278 flops: two tile chains (4,927), one     046
+                   ``scan_out[15:0]``    lockup latch and 351 of the top's flops
 =========== ====== ===================== ============================================= =====
 
 The tile's flops are cut by x into four strips of equal count, one a chain,
@@ -316,13 +317,11 @@ enters at ``scan_in[c]`` and runs through tile ``u_tile_r<r>_c<k>`` with
 k = c / 4 and r = (c / 2) mod 2, row 0 being the south row. It takes that
 tile's chains 0 and 1 for even c and chains 2 and 3 for odd c. A lockup latch
 (``scan_lockup_<c>``, open while the tile's clock is low) then feeds a
-strip of the top's flops, and the last of them drives ``scan_out[c]``. The
-number of the top's flops in run 040 is not recorded, so the exact length of
-the top's chains is not given here.
+strip of the top's flops, and the last of them drives ``scan_out[c]``.
 
 The scan shift simulation (``scripts/scan_flush.mk``) passed on the final
-netlists through the 4 chains of run 039's tile and the 16 chains of run
-040's top. It holds ``scan_en``, ``rst_n`` and ``axi_aresetn`` at 1 and
+netlists through the 4 chains of run 044's tile and the 16 chains of run
+046's top. It holds ``scan_en``, ``rst_n`` and ``axi_aresetn`` at 1 and
 ``axi_clk_en`` at 0.
 
 4.4 Modes
@@ -403,14 +402,14 @@ following table.
 ============================ ========= ========================================== =====
 Level                        Power     Counted in it                              Run
 ============================ ========= ========================================== =====
-ekf_tile, one copy           18.97 mW  the tile's cells and clock tree            039
-norris_ekf, estimate         218.8 mW  the spine, eight tiles at 18.97 mW and     040
+ekf_tile, one copy           19.31 mW  the tile's cells and clock tree            044
+norris_ekf, estimate         222.3 mW  the spine, eight tiles at 19.31 mW and     046
                                        seven SRAMs at 3 mW
 ============================ ========= ========================================== =====
 
 The top's figure is an estimate, because the SRAM views are typical only and
 the SRAMs are counted at the fixed 3 mW of the requirements (Targets). By
-that count the spine's cells draw 218.8 - 8 x 18.97 - 7 x 3 = 46.0 mW.
+that count the spine's cells draw 222.3 - 8 x 19.31 - 7 x 3 = 46.8 mW.
 Power at the slow and fast corners has not been measured, and neither has
 the split into leakage, clock and logic.
 
@@ -453,57 +452,49 @@ hand-off views. The SDC files source ``/opt/signoff/sdc.tcl`` and read only
 where it is installed. The manifest gives each file's size, SHA-256,
 sources, the sources' modification times and the commit.
 
-Both GDS files passed sign-off's DRC and LVS, the tile in run 039 and the
-top in run 040. LVS traced metal and vias to the cells' pins, since the kit
-has no LVS deck. No run of ``make handoff`` is recorded in ``runs/``, and
-the pin order tables are the only hand-off files in the repository.
+Both GDS files passed sign-off's DRC and LVS, the tile in run 044 and the
+top in run 046. LVS traced metal and vias to the cells' pins, since the kit
+has no LVS deck, and the top's DRC ran on 426 of the die's 2,130 windows.
+``make handoff`` wrote the views of run 044's tile and run 046's top (24
+files, ``runs/handoff_manifest.txt``). The pin order tables are the only
+hand-off files in the repository.
 
 8 Open items
 ============
 
-The design is not signed off. Both levels ended their last whole sign-off
-run in SIGNOFF FAIL (runs 039 and 040). The items that stay open are listed
-in ``signoff/pending`` with their figures and summarised in the following
-table. Every top-level figure rests on the tile's abstract views and on the
-SRAMs' typical-only views and is an estimate in that sense.
+The design is not signed off. The tile's last whole sign-off run (run 044)
+and the top's (run 046) ended in SIGNOFF FAIL. The items that stay open are
+listed in ``signoff/pending`` with their figures and causes and summarised
+in the following table. Every top-level figure rests on the tile's abstract
+views and on the SRAMs' typical-only views and is an estimate in that sense.
 
-==================== ========================================================================= ==================
-Item                 State                                                                     Source
-==================== ========================================================================= ==================
-``fit_quality``      21 of 1,000 simulated tracks saturate an intermediate result and 52 end   ``make
-                     more than one standard deviation from a floating-point fit                fit-quality``,
-                                                                                               seed 7
-``reload_interval``  11.06 cycles per track across a stub buffer reload at an event boundary,  bench run
-                     against 10 (the sustained workload gives 9.70)                            ``reload``
-``tile_setup``       setup -102.8 ps at func SS on the engine's operand selects, and output    run 039
-                     setup -10.3 ps at four pass-through outputs
-``tile_slew``        166 pins over the 320 ps slew limit at SS, and clock pin slew 67 ps at    run 039
-                     two pins against 60 ps
-``tile_rtl``         sign-off's rtl check finds 3,838 of 9,713 registers' next states          run 039
-                     different from the RTL, cause not traced
-``tile_eco``         the buffer ECO's reroute stopped in both attempts. The ECO that ``make    runs 041 and 042
-                     tile-final`` now runs swaps thresholds only and has not been run yet
-``top_setup``        setup -135.6 ps at func SS from ``rst_n`` to ``core_open_axi`` behind an  run 040
-                     ECO buffer, and output setup -19.3 ps at ``stub4_ready``
-``top_hold``         hold -4.0 ps at func FF at three endpoints, and -111 to -227 ps in shift  run 040
-                     mode on the AXI paths
-``top_slew``         130 pins over the slew limit at SS, worst 808 ps, and one pin over the    run 040
-                     capacitance limit
-``top_clocks``       port registers' clock up to 67 ps after their mean against 47 ps, and     run 040
-                     clock pin slew 64.6 ps at six pins against 60 ps
-``top_ir``           static drop 6.78% on VDD and 5.81% on VSS against 2%, grid over the       run 040
-                     SRAMs being redesigned (section 3)
-``top_equiv``        the tiles' ``scan_in`` pins differ between netlist and RTL, and 602 of    run 040
-                     5,340 top registers' next states differ, cause not traced
-``top_structure``    six AXI response and address bits that are constant or unread by design,  run 040
-                     now allowed with their reasons and not yet run again
-``top_tree_views``   the top's tree was balanced to older tile views and answered with 1,098   run 040
-                     hold buffers, not rebuilt
-``flat_timing``      flat setup -248.7 ps on shift paths timed at the core period, and flat    runs 039 and 040
-                     hold -14.1 ps at 90 endpoints on a tile-to-tile relay
-``clock_tree``       tile clock pins within 62 ps against 10 ps, skew 191.5 ps against         runs 039 and 040
-                     100 ps, AXI clock insertion 811.6 ps against 714 ps. The tile's 257 ps
-                     of insertion missed the plan's 200 ps and is within the 260 ps that the
-                     specification (section 11) now gives the tile
-``levels``           the top's levels check fails while the tile's whole run fails             run 040
-==================== ========================================================================= ==================
+======================================== ========================================================================= ==================
+Item                                     State                                                                     Source
+======================================== ========================================================================= ==================
+``fit_quality``                          21 of 1,000 simulated tracks saturate an intermediate result and 52 end   ``make
+                                         more than one standard deviation from a floating-point fit                fit-quality``, seed 7
+``reload_interval``                      11.06 cycles per track across a stub buffer reload at an event boundary,  bench run
+                                         against 10 (the sustained workload gives 9.70)                            ``reload``
+``hold_buffers``                         10,043 hold buffers in the tile after its tree, 8,730 of them on scan     run 044
+                                         hops between clock branches
+``ekf_tile:rtl``                         sign-off's rtl check pairs registers by name, and synthesis renames the   run 044
+                                         packet pool's array, so 3,840 registers differ
+``ekf_tile:clocks``                      clock pin slew 95.2 ps at one register placed 50 um from its leaf,        run 044
+                                         against 60 ps
+``ekf_tile:electrical``                  4 pins over the 320 ps slew limit at SS, worst 348 ps                     run 044
+``norris_ekf:slack``                     setup -276.4 ps at the collector's port registers behind delay cells of   run 046
+                                         the fast-corner hold repair, and shift hold -203.8 ps at the AXI clock
+                                         gates' enables
+``norris_ekf:electrical``                45 pins over the slew limit, worst 670 ps on the merged AXI clock gate's  run 046
+                                         253 um output wire, 40 at the feeder's outputs
+``norris_ekf:clocks``                    port registers' clock up to 133.6 ps after their mean against 47 ps, and  run 046
+                                         clock pin slew 92.1 ps at two lockup latches
+``norris_ekf:ir``                        static drop 3.13% on VDD and 2.49% on VSS against 2% (section 3)          run 046
+``norris_ekf:equiv``, ``norris_ekf:rtl`` the tiles' ``scan_in`` pins differ between netlist and RTL, and 602 of    run 046
+                                         5,340 registers differ because synthesis does not keep the flops' names
+``norris_ekf:routing``                   one M4 end-of-line keep-out at stub buffer 2's ``read_data[60]``          run 046
+``norris_ekf:levels``                    the top's levels check fails while the tile's own run fails               run 046
+``pin_offset``                           213 of 1,562 links jog in their channel, all at zero offset               run 046
+``flat_timing``                          flat setup and hold by path class across the tile boundaries, see       run 046
+                                         ``runs/flat_timing.txt``
+======================================== ========================================================================= ==================

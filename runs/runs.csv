@@ -65,3 +65,7 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,no
 045,0b370a9,top,detailed-route,,,,0,1,,,5 threads beside the tile's route; 12679 / 1613 / 1235 / 72 / 7 / 4 / 1 violations after iterations 0 to 6, then 1 left to iteration 64 (M4 end-of-line keep-out); 1 h 39 min; 14.8 GB
 045,0b370a9,top,final-before-eco,,,,0,1,,,top finish and GDS with run 044's final tile; flow's IR estimate 3.39% on VDD; check-floorplan-top and slvt-share pass; pin-offset fails (12 scan_in port links, 225 jogs); flat-timing stopped on unread SPEF lines; the whole sign-off was started with --release and --record together, which signoff refuses, and not run again in this session
 045,3221581,top,signoff-stopped,,,,,,,,whole signoff run (without --release) started at the end of the session and stopped with it before any check finished
+046,06dd06c,top,extraction-before-eco,,,,,,,,sign-off's parasitics of run 045's routed top: first attempt failed (323 hand-built clock nets named as their buffers had no parasitics); after make top-net-names (324 nets renamed) 3 of 3 passed
+046,06dd06c,top,eco,-89.0,-2063,15.0,,1,,,ECO on run 044's final tile views, 8 threads: clone merge, 12 scan_in port buffers, tile clock pins 288.1 to 293.3 ps (20 buffers), 175 port-register delay buffers, 117 repair buffers, 1342 + 23 + shift hold buffers, 4977 cells changed; full reroute 1 h 5 min, 18.3 GB peak, 1 violation left (M4 end-of-line keep-out at stub buffer 2's read_data[60]); slack in the ECO's own view
+046,06dd06c,top,signoff,-276.4,-16860,-203.8,0,1,5709,,whole signoff run --record SIGNOFF FAIL: 21 passed; failed slack (setup -276.4 ps collector track_data; shift hold -203.8 ps AXI gate enables) electrical (45 pins, 670 ps) clocks (port skew 133.6 ps; clock slew 92.1 ps) ir (3.13% VDD) equiv rtl (scan_in pins; 602 registers) routing (1 EOL) levels; lvs drc gatesim bench coverage mutants power pass; 48 min on 10 threads
+046,06dd06c,both,own-checks,,,,,,,,scan-flush-tile PASS (4 chains) and scan-flush-top PASS (16 chains) on the final netlists; fourstate PASS; slvt-share PASS (tile 3.61%, top 5.54%); pin-offset FAIL: 1562 of 1562 links at zero offset, 213 jog

@@ -34,8 +34,15 @@ levels_liberty = $(filter-out %/ekf_tile_$(1).lib, \
 # Flat sessions
 # ============================================================================
 
-LEVELS_FLAT = LEVELS_TILE_NETLIST=$(LEVELS_TILE).v LEVELS_TILE_SPEF=$(LEVELS_TILE).spef \
-  LEVELS_TOP_NETLIST=$(LEVELS_TOP).v LEVELS_TOP_SPEF=$(LEVELS_TOP).spef \
+# Sign-off's extraction of each level, the slow file for setup and the fast one for hold.
+# The flow's own SPEF is a single corner's.
+LEVELS_TILE_PARASITICS = $(PROJECT_ROOT)/build/signoff/ekf_tile/parasitics
+LEVELS_TOP_PARASITICS  = $(PROJECT_ROOT)/build/signoff/norris_ekf/parasitics
+levels_spef            = $(if $(filter slow,$(1)),SS,FF)
+
+# Flat session at one corner
+levels_flat = LEVELS_TILE_NETLIST=$(LEVELS_TILE).v LEVELS_TILE_SPEF=$(LEVELS_TILE_PARASITICS)/$(call levels_spef,$(1)).spef \
+  LEVELS_TOP_NETLIST=$(LEVELS_TOP).v LEVELS_TOP_SPEF=$(LEVELS_TOP_PARASITICS)/$(call levels_spef,$(1)).spef \
   LEVELS_WORK=$(LEVELS_OUT)/liberty \
   sta -no_splash -threads $(LEVELS_THREADS) -exit $(PROJECT_ROOT)/scripts/flat_timing.tcl
 
@@ -49,13 +56,14 @@ LEVELS_SESSIONS = func_slow func_fast shift_slow shift_fast
 levels_mode   = $(word 1,$(subst _, ,$(1)))
 levels_corner = $(word 2,$(subst _, ,$(1)))
 
-$(LEVELS_OUT)/flat_%.log: $(LEVELS_TILE).v $(LEVELS_TILE).spef $(LEVELS_TOP).v $(LEVELS_TOP).spef \
+$(LEVELS_OUT)/flat_%.log: $(LEVELS_TILE).v $(LEVELS_TOP).v \
+                          $(foreach corner,SS FF,$(LEVELS_TILE_PARASITICS)/$(corner).spef $(LEVELS_TOP_PARASITICS)/$(corner).spef) \
                           $(LEVELS_CONSTRAINTS)/func.sdc $(LEVELS_CONSTRAINTS)/shift.sdc \
                           $(PROJECT_ROOT)/scripts/flat_timing.tcl
 	$(LEVELS) run --timeout $(LEVELS_TIMEOUT) --log $@ -- \
 	  env LEVELS_MODE=$(call levels_mode,$*) LEVELS_CORNER=$(call levels_corner,$*) \
 	  LEVELS_SDC=$(LEVELS_CONSTRAINTS)/$(call levels_mode,$*).sdc \
-	  LEVELS_LIBERTY="$(call levels_liberty,$(call levels_corner,$*))" $(LEVELS_FLAT)
+	  LEVELS_LIBERTY="$(call levels_liberty,$(call levels_corner,$*))" $(call levels_flat,$(call levels_corner,$*))
 
 # Each session holds about 10 GB, so the sessions run one after the other even under -j
 $(LEVELS_OUT)/flat_func_fast.log:   | $(LEVELS_OUT)/flat_func_slow.log
@@ -102,7 +110,7 @@ LEVELS_FUNC_FAST  = LEVELS_MODE=func LEVELS_CORNER=fast LEVELS_SDC=$(LEVELS_CONS
 levels-fails:
 	@mkdir -p $(LEVELS_OUT)
 	@if $(LEVELS) run --timeout 600 --log $(LEVELS_OUT)/fails_no_spef.log -- \
-	    env $(LEVELS_FUNC_FAST) $(subst $(LEVELS_TILE).spef,$(LEVELS_OUT)/absent.spef,$(LEVELS_FLAT)) \
+	    env $(LEVELS_FUNC_FAST) $(subst $(LEVELS_TILE_PARASITICS)/FF.spef,$(LEVELS_OUT)/absent.spef,$(call levels_flat,fast)) \
 	    > $(LEVELS_OUT)/fails_no_spef.out 2>&1; then \
 	  echo "flat_timing.tcl ran without the tile's SPEF"; exit 1; \
 	fi
@@ -145,7 +153,7 @@ levels-fails:
 	@echo "PASS slvt_share.tcl fails a bar of 0%"
 	@if LEVELS_BARS=$(LEVELS_WRONG_BARS) $(LEVELS) run --timeout $(LEVELS_TIMEOUT) \
 	    --log $(LEVELS_OUT)/fails_bars.log --judge inputs,timing,clocks -- \
-	    env $(LEVELS_FUNC_FAST) $(LEVELS_FLAT) \
+	    env $(LEVELS_FUNC_FAST) $(call levels_flat,fast) \
 	    > $(LEVELS_OUT)/fails_bars.out 2>&1; then \
 	  echo "flat_timing.tcl passed the wrong bars"; exit 1; \
 	fi
