@@ -213,3 +213,53 @@ proc rename_clashing_nets {block} {
   }
   return $renamed
 }
+
+# Repeaters on a clock net's long branches. Each load farther than $reach_um from the
+# driver gets buffers spaced evenly on the straight line back to the driver, inserted from
+# the load's side. Repair leaves clock nets alone.
+proc eco_clock_repeaters {net_name reach_um buffer_cell prefix} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set net [[ord::get_db_block] findNet $net_name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    utl::error FLW 979 "Clock repeaters: $net_name has no driver."
+  }
+  lassign [$driver getAvgXY] found dx dy
+  set inserted 0
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found lx ly
+    set distance [expr {(abs($lx - $dx) + abs($ly - $dy)) / double($dbu)}]
+    set count [expr {int(ceil($distance / $reach_um)) - 1}]
+    # insert_buffer appends a number to the name, so the next load is found by connection
+    set load $iterm
+    for {set index 1} {$index <= $count} {incr index} {
+      set fraction [expr {double($index) / ($count + 1)}]
+      set x [expr {($lx + ($dx - $lx) * $fraction) / $dbu}]
+      set y [expr {($ly + ($dy - $ly) * $fraction) / $dbu}]
+      set name ${prefix}_$inserted
+      set load_pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      insert_buffer -load_pins $load_pin -buffer_cell $buffer_cell \
+        -location [list $x $y] -buffer_name $name -net_name ${name}_net
+      set buffer ""
+      foreach other [[$load getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set buffer [$other getInst]
+        }
+      }
+      if {$buffer eq "" || [[$buffer getMaster] getName] ne $buffer_cell} {
+        utl::error FLW 978 "Clock repeaters: no buffer found ahead of [[$load getInst] getName]."
+      }
+      set load [$buffer findITerm A]
+      incr inserted
+    }
+  }
+  return $inserted
+}

@@ -81,6 +81,13 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 960 "ECO: $merged clock gate clones merged into their originals."
 
+# The merge hung the clone's branch, 253 um away, on the gate's ICGx1: 670 ps of slew at
+# its root and 224 ps through the gate at SS (run 046).
+if {$merged} {
+  set repeaters [eco_clock_repeaters $output_name 60 BUFx12f_ASAP7_75t_SL axi_clock_repeater]
+  utl::info FLW 977 "ECO: $repeaters repeaters on the merged clock gate's output."
+}
+
 # The flow's constraints, read once the clone is gone: its pin drops out of axi_clk.
 read_sdc $::env(RESULTS_DIR)/5_route.sdc
 if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {

@@ -3,9 +3,9 @@
 # ============================================================================
 
 # Sign-off bounds each port register's clock arrival to within 5% of the period of the
-# port registers' mean, since the port budgets count from that mean (specification,
-# section 7). The tree builder balanced the registers against the tiles' mean as a whole,
-# and left port registers up to 98 ps early at SS (run 036).
+# mean arrival over every register on the clock, since the port budgets count from that
+# mean (specification, section 7). The port registers' own mean sat 27 ps after it at SS
+# before the ECO, and the ECO that balanced to it left 274 of them late.
 
 proc is_register {inst} {
   set master [[$inst getMaster] getName]
@@ -76,6 +76,26 @@ proc port_register_arrivals {clock} {
   return $arrivals
 }
 
+# Mean arrival (slowest corner) over every register on one clock, tiles and clock gates
+# aside. The late arrival stands in for sign-off's midpoint of early and late, which at SS
+# is 0.93 of it to within 3 ps; with both corners loaded the early arrival is the fast one.
+proc clock_mean_arrival {clock} {
+  set total 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_register $inst]} {
+      continue
+    }
+    set pin [get_pins -quiet "[$inst getName]/CLK"]
+    if {$pin eq "" || [lsearch -exact [get_full_name [get_property $pin clocks]] $clock] < 0} {
+      continue
+    }
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
 proc arrival_summary {arrivals} {
   set values [lmap entry $arrivals {lindex $entry 1}]
   set mean [expr {[tcl::mathfunc::double [expr [join $values +]]] / [llength $values]}]
@@ -90,9 +110,10 @@ proc balance_port_registers {clock target step} {
   if {![llength $arrivals]} {
     utl::error FLW 966 "Port registers: none found on $clock."
   }
-  lassign [arrival_summary $arrivals] mean low high
-  utl::info FLW 967 [format "Port registers: %d on %s at %.1f ps mean, %.1f to %.1f ps." \
-    [llength $arrivals] $clock $mean $low $high]
+  lassign [arrival_summary $arrivals] own low high
+  set mean [clock_mean_arrival $clock]
+  utl::info FLW 967 [format "Port registers: %d on %s at %.1f ps mean, %.1f to %.1f ps, against %.1f ps over all its registers." \
+    [llength $arrivals] $clock $own $low $high $mean]
 
   set delayed 0
   set buffers 0
@@ -130,12 +151,27 @@ proc balance_port_registers {clock target step} {
       incr delayed
     }
     set arrivals [port_register_arrivals $clock]
-    lassign [arrival_summary $arrivals] mean low high
-    utl::info FLW 968 [format "Port registers: round %d, %d buffers; now %.1f ps mean, %.1f to %.1f ps." \
-      $round $added $mean $low $high]
+    lassign [arrival_summary $arrivals] own low high
+    set mean [clock_mean_arrival $clock]
+    utl::info FLW 968 [format "Port registers: round %d, %d buffers; now %.1f ps mean, %.1f to %.1f ps, against %.1f ps." \
+      $round $added $own $low $high $mean]
     if {!$added} {
       break
     }
   }
   utl::info FLW 969 "Port registers: $delayed leaf nets delayed by $buffers buffers in all."
+
+  # Delay buffers only make registers later, so those late by more than sign-off's 5% of
+  # the period are reported and left to the tree.
+  set bound [expr {0.05 * [get_property [get_clocks $clock] period]}]
+  set late 0
+  foreach entry $arrivals {
+    if {[lindex $entry 1] - $mean > $bound} {
+      incr late
+    }
+  }
+  if {$late} {
+    utl::warn FLW 976 [format "Port registers: %d arrive more than %.1f ps after the mean, up to %.1f ps." \
+      $late $bound [expr {$high - $mean}]]
+  }
 }

@@ -95,7 +95,6 @@ proc balance_top_to_tiles {step view} {
   }
   set added 0
   for {set round 0} {$round < 3} {incr round} {
-    estimate_parasitics -placement
     set offset [expr {[mean_pin_arrival $registers] - [mean_pin_arrival $tiles] - $insertion}]
     set count [expr {int(round($offset / $step))}]
     utl::info FLW 956 [format "Tile clock: top registers %.1f ps from the tile pins plus the tile's %.1f ps, %d delay buffers." \
