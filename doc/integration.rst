@@ -311,8 +311,12 @@ norris_ekf  16     ``scan_in[15:0]``,    5,278 flops: two tile chains (4,927), o
                    ``scan_out[15:0]``    lockup latch and 351 of the top's flops
 =========== ====== ===================== ============================================= =====
 
-The tile's flops are cut by x into four strips of equal count, one a chain,
-and each strip is walked row by row in alternate directions. Top chain c
+The tile's flops are cut by x into four strips of equal count, one a chain.
+Within a strip the flops of each clock gate, and those of the free clock, are
+walked together in horizontal bands in alternate directions, and each group
+is joined to the one whose end lies nearest. A hop then stays on one branch
+of the clock tree except where a group ends, since the tree does not balance
+one gate's branch against another's. Top chain c
 enters at ``scan_in[c]`` and runs through tile ``u_tile_r<r>_c<k>`` with
 k = c / 4 and r = (c / 2) mod 2, row 0 being the south row. It takes that
 tile's chains 0 and 1 for even c and chains 2 and 3 for odd c. A lockup latch

@@ -417,7 +417,10 @@ own.
 The tile's tree is built by the stock tree builder from SLVT ``BUFx12f``
 buffers, with clock wires estimated on M5 (19.3 ohm/um) rather than the
 platform's 51 ohm/um, which would add levels that the routed tree does not
-need.
+need. The tree builder clusters no clock net of fewer than 200 sinks, so a
+flop placed apart from the rest of its clock gate's register can hang on a
+distant leaf buffer. Every flop more than 30 um from its leaf buffer
+therefore gets a tree buffer beside it after the tree is built.
 
 At the top, the stock tree builder clocks only the top's own registers and
 clock gates. The SRAM and tile clock pins are held out of it, because its

@@ -117,8 +117,82 @@ proc scan_assert_no_plain_flops {} {
 # Stitching
 # ============================================================================
 
-# Flops are cut into equal vertical strips by x, one a chain, and each strip is walked
-# row by row in alternate directions so that every hop is short.
+# The clock gate or clock port behind a flop's clock pin, whose branch of the tree the
+# flop will hang on
+proc scan_clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach bterm [$net getBTerms] {
+    return [$bterm getName]
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return [$net getName]
+}
+
+# Flops of one clock root in horizontal bands, each band walked by x in alternate
+# directions. The band height suits the group's spread and count.
+proc scan_walk {entries} {
+  set row_height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
+  set xs [lmap entry $entries {lindex $entry 0}]
+  set ys [lmap entry $entries {lindex $entry 1}]
+  set width  [expr {max($row_height, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
+  set height [expr {max($row_height, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  set band   [expr {max($row_height, int(sqrt(2.0 * $width * $height / [llength $entries])))}]
+
+  set bands [dict create]
+  foreach entry $entries {
+    dict lappend bands [expr {[lindex $entry 1] / $band}] $entry
+  }
+  set walk {}
+  set reverse 0
+  foreach index [lsort -integer [dict keys $bands]] {
+    set row [lsort -integer -index 0 [dict get $bands $index]]
+    if {$reverse} {
+      set row [lreverse $row]
+    }
+    lappend walk {*}$row
+    set reverse [expr {!$reverse}]
+  }
+  return $walk
+}
+
+# Walks joined from the point x y, each time to the walk with the nearest end, entered
+# from that end
+proc scan_join_walks {walks x y} {
+  set order {}
+  while {[llength $walks]} {
+    set nearest -1
+    set index 0
+    foreach walk $walks {
+      foreach end {0 end} {
+        lassign [lindex $walk $end] end_x end_y
+        set distance [expr {abs($end_x - $x) + abs($end_y - $y)}]
+        if {$nearest < 0 || $distance < $nearest_distance} {
+          set nearest $index
+          set nearest_distance $distance
+          set reverse [expr {$end eq "end"}]
+        }
+      }
+      incr index
+    }
+    set walk [lindex $walks $nearest]
+    if {$reverse} {
+      set walk [lreverse $walk]
+    }
+    lappend order {*}$walk
+    lassign [lindex $walk end] x y
+    set walks [lreplace $walks $nearest $nearest]
+  }
+  return $order
+}
+
+# Flops are cut into equal vertical strips by x, one a chain. In each strip the flops
+# of one clock gate, or of the free clock, are walked together, because the tree
+# balances no gate's branch against another's and a hop between branches needs hold
+# buffers (8,730 after the tree of run 044, whose chains ignored the clock).
 proc scan_order {flops chains} {
   set by_x {}
   foreach inst $flops {
@@ -134,23 +208,13 @@ proc scan_order {flops chains} {
     set last  [expr {($chain + 1) * $total / $chains - 1}]
     set strip [lrange $by_x $first $last]
 
-    set rows [dict create]
+    set groups [dict create]
     foreach entry $strip {
-      dict lappend rows [lindex $entry 1] $entry
+      dict lappend groups [scan_clock_root [lindex $entry 2]] $entry
     }
-    set order {}
-    set reverse 0
-    foreach y [lsort -integer [dict keys $rows]] {
-      set row [lsort -integer -index 0 [dict get $rows $y]]
-      if {$reverse} {
-        set row [lreverse $row]
-      }
-      foreach entry $row {
-        lappend order [lindex $entry 2]
-      }
-      set reverse [expr {!$reverse}]
-    }
-    lappend orders $order
+    set walks [lmap group [dict values $groups] {scan_walk $group}]
+    set order [scan_join_walks $walks [lindex $strip 0 0] 0]
+    lappend orders [lmap entry $order {lindex $entry 2}]
   }
   return $orders
 }

@@ -103,6 +103,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/tile/pre_cts.tcl
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_SL
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/tile/post_cts.tcl
+# A flop farther than this from its leaf buffer after the tree (um) gets a buffer of its
+# own (post_cts.tcl). The remote flop of run 044 failed the clock slew limit at 60 um.
+export TILE_CLOCK_REACH       = 30
 export FLOW_SDC               = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 15
 # Sign-off's extraction of run 039's routed tile read -102.8 ps where the flow's view at

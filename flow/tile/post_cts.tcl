@@ -7,6 +7,68 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# ============================================================================
+# Remote clock sinks
+# ============================================================================
+
+# The tree builder clusters no clock net of fewer than 200 sinks, so a clock gate's
+# H-tree can leave a flop that is placed apart from its register on a distant leaf
+# buffer (run 044: g_slot[0] g_register[20] value[16], 60 um away, read 95.2 ps of
+# clock slew at TT against 60). Such flops get a tree buffer beside them, one for each
+# cluster of them on a net.
+set dbu          [[ord::get_db_block] getDbUnitsPerMicron]
+set reach        [expr {$::env(TILE_CLOCK_REACH) * $dbu}]
+set clock_buffer [lindex $::env(CTS_BUF_LIST) 0]
+set clock_pins   [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == CLK"]
+set clock_nets   [lsort -unique [lmap net [get_nets -of_objects $clock_pins] {get_full_name $net}]]
+
+set remote_buffers 0
+set remote_sinks   0
+foreach net_name $clock_nets {
+  set driver [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == output"]
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [[[sta::sta_to_db_pin $driver] getInst] getLocation] driver_x driver_y
+
+  set clusters {}
+  foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    lassign [$inst getLocation] x y
+    if {![string match SDFH* [[$inst getMaster] getName]] || abs($x - $driver_x) + abs($y - $driver_y) <= $reach} {
+      continue
+    }
+    set joined 0
+    for {set index 0} {$index < [llength $clusters]} {incr index} {
+      lassign [lindex $clusters $index 0] first_pin first_x first_y
+      if {abs($x - $first_x) + abs($y - $first_y) <= $reach / 2} {
+        lset clusters $index end+1 [list $pin $x $y]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend clusters [list [list $pin $x $y]]
+    }
+  }
+
+  foreach cluster $clusters {
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $cluster {lindex $sink 1}]] / double([llength $cluster] * $dbu)}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $cluster {lindex $sink 2}]] / double([llength $cluster] * $dbu)}]
+    insert_buffer -load_pins [lmap sink $cluster {lindex $sink 0}] -buffer_cell $clock_buffer \
+      -location [list $x $y] -buffer_name clock_reach_$remote_buffers -net_name clock_reach_${remote_buffers}_net
+    [[sta::sta_to_db_pin [lindex $cluster 0 0]] getNet] setSigType CLOCK
+    incr remote_buffers
+    incr remote_sinks [llength $cluster]
+  }
+}
+utl::info FLW 918 "Tile tree: $remote_buffers buffers beside $remote_sinks clock sinks over $::env(TILE_CLOCK_REACH) um from their driver."
+estimate_parasitics -placement
+
+# ============================================================================
+# Spread nets
+# ============================================================================
+
 # Nets of many loads spread across the tile are split by location, one buffer for each
 # group of at most SPLIT_GROUP_LOADS loads, before repair. Run 039 missed setup by
 # 102.8 ps at sign-off on two such operand-select nets, and sign-off read 166 load pins
@@ -22,6 +84,10 @@ foreach net [eco_spread_nets $::env(SPLIT_GROUP_LOADS) $::env(SPLIT_MIN_SPAN)] {
 }
 utl::info FLW 986 "Tile tree: $split buffers split the loads of $split_nets spread nets."
 estimate_parasitics -placement
+
+# ============================================================================
+# Repair
+# ============================================================================
 
 repair_design_helper
 repair_timing_helper
