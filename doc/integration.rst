@@ -247,7 +247,7 @@ stay within 100 ps (requirements, Targets).
 
 The port budgets of the functional constraints are given in the following
 table. Each is the part of the period that the chip may use outside the
-block, counted from the mean clock arrival at the block's port registers
+block, counted from the mean clock arrival over every register on ``clk``
 rather than from the ``clk`` pin (``at_mean_arrival`` of sign-off's
 ``/opt/signoff/sdc.tcl``, which every SDC sources). Every minimum delay is
 0 ps. Each input is driven by a ``BUFx4_ASAP7_75t_L`` and each output drives

@@ -459,14 +459,21 @@ from its global route, since rerouting only the touched nets left an
 untouched pin beside the new cells without an access point (run 040).
 
 5. The port registers, the registers that meet a data port through
-   combinational cells only, are balanced to their own mean arrival: each
-   leaf net whose port registers arrive more than 25 ps before that mean
-   gets whole delay buffers ahead of its registers, in up to four rounds,
-   since sign-off bounds each port register to within 5% of the period of
-   the mean that the port budgets count from.
+   combinational cells only, are balanced to the mean arrival over every
+   register on ``clk``, which the port budgets count from: each leaf net
+   whose port registers arrive more than 25 ps before that mean gets whole
+   delay buffers ahead of its registers, in up to four rounds, since
+   sign-off bounds each port register to within 5% of the period of that
+   mean. Arrivals are taken from sign-off's extraction. Delay buffers
+   cannot move a late register, so those are reported (run 046's ECO
+   balanced to the port registers' own mean on placement estimates and
+   left 274 late).
 6. A clock gate that drives more than eight register clock pins straight
    from its output gets a tree buffer on it, and the tree builder's clone
-   of the AXI clock gate is merged into the original.
+   of the AXI clock gate is merged into the original. The merged gate's
+   output then gets a repeater every 60 um towards each load farther away,
+   since the clone's branch lay 253 um from the gate (670 ps of slew in run
+   046).
 7. Each ``scan_in`` port gets a port buffer, since the chains are stitched
    after the flow buffers its ports.
 8. Slew, setup and hold are repaired at both corners. Hold repair leaves the

@@ -29,7 +29,7 @@ This table stood in the README until release 1.0. Each figure names the run and 
 | Top detailed route after the ECO | no violation | 0 violations after 5 iterations, 1 h 1 min on 6 threads | run 040, 7dd575b |
 | Top setup slack, routed, every mode and corner | at least 0 | -135.6 ps (func SS, rst_n to core_open_axi), 56 endpoints | run 040, whole `signoff run`, 3c49de3 |
 | Top hold slack, routed | at least 0 | func: SS and TT met, FF -4.0 ps (3 endpoints); shift: -227 ps (SS) on the AXI paths | same run |
-| Top port skew (port registers' clock from their mean) | at most 47 ps | 67 ps at SS (98 ps before the ECO) | same run |
+| Top port skew (port registers' clock from the mean over all registers) | at most 47 ps | 67 ps at SS (98 ps before the ECO) | same run |
 | Top IR drop | at most 2% | 6.78% (VDD), at a stub buffer SRAM | same run |
 | Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 pass (DRC, LVS, gatesim among them); equiv, rtl, structure, ir, slack, clocks, electrical, levels fail | same run |
 | Scan shift simulation | every chain shifts | 4 tile chains and 16 top chains pass on the final netlists | runs 039 and 040 |
