@@ -83,6 +83,7 @@ export CORE_AREA = 1.08 1.08 $(shell echo "$(DIE_WIDTH) - 1.08" | bc) $(shell ec
 export FLOW_SCAN_EN_FREE  = 1
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/top/floorplan.tcl
 export PDN_TCL            = $(PROJECT_ROOT)/flow/top/pdn.tcl
+export POST_PDN_TCL       = $(PROJECT_ROOT)/flow/top/post_pdn.tcl
 
 export TOP_PIN_PITCH      = 0.288
 export TOP_STRAP_OFFSET   = 0.9
