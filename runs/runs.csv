@@ -70,4 +70,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,no
 046,06dd06c,top,signoff,-276.4,-16860,-203.8,0,1,5709,,whole signoff run --record SIGNOFF FAIL: 21 passed; failed slack (setup -276.4 ps collector track_data; shift hold -203.8 ps AXI gate enables) electrical (45 pins, 670 ps) clocks (port skew 133.6 ps; clock slew 92.1 ps) ir (3.13% VDD) equiv rtl (scan_in pins; 602 registers) routing (1 EOL) levels; lvs drc gatesim bench coverage mutants power pass; 48 min on 10 threads
 046,06dd06c,both,own-checks,,,,,,,,scan-flush-tile PASS (4 chains) and scan-flush-top PASS (16 chains) on the final netlists; fourstate PASS; slvt-share PASS (tile 3.61%, top 5.54%); pin-offset FAIL: 1562 of 1562 links at zero offset, 213 jog
 047,ea080a3,tile,global-route,23.9,0,15.0,0,,11274,82465,next build (synthesis keeps flop names by word; scan chains ordered by clock gate; buffers beside flops over 30 um from their clock driver) from RTL to global route on 4 threads: hold buffers after the tree 10043 -> 2847 (scan hops 8730 -> 1561); wire length 683.4 -> 574.5 mm; rtl check on the placed tile 3840 -> 2614 registers (merged registers left without partner); not routed
-048,90cfe04+,top,floorplan,,,,,,,,straight links: 196 of 213 jogs traced to the top's grid on the link's layer (M4 via pads, M5 straps, M6 strap pieces); keep-outs along the 1562 links during pdngen and band rows removed; on a copy of run 046's top all straight paths clear supply shapes by 72 nm; next build's top synthesis and floorplan pass with them (684 band rows removed); not placed or routed
+048,239c07e,top,floorplan,,,,,,,,straight links: 196 of 213 jogs traced to the top's grid on the link's layer (M4 via pads, M5 straps, M6 strap pieces); keep-outs along the 1562 links during pdngen and band rows removed; on a copy of run 046's top all straight paths clear supply shapes by 72 nm; next build's top synthesis and floorplan pass with them (684 band rows removed); not placed or routed
