@@ -71,3 +71,6 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,no
 046,06dd06c,both,own-checks,,,,,,,,scan-flush-tile PASS (4 chains) and scan-flush-top PASS (16 chains) on the final netlists; fourstate PASS; slvt-share PASS (tile 3.61%, top 5.54%); pin-offset FAIL: 1562 of 1562 links at zero offset, 213 jog
 047,ea080a3,tile,global-route,23.9,0,15.0,0,,11274,82465,next build (synthesis keeps flop names by word; scan chains ordered by clock gate; buffers beside flops over 30 um from their clock driver) from RTL to global route on 4 threads: hold buffers after the tree 10043 -> 2847 (scan hops 8730 -> 1561); wire length 683.4 -> 574.5 mm; rtl check on the placed tile 3840 -> 2614 registers (merged registers left without partner); not routed
 048,239c07e,top,floorplan,,,,,,,,straight links: 196 of 213 jogs traced to the top's grid on the link's layer (M4 via pads, M5 straps, M6 strap pieces); keep-outs along the 1562 links during pdngen and band rows removed; on a copy of run 046's top all straight paths clear supply shapes by 72 nm; next build's top synthesis and floorplan pass with them (684 band rows removed); not placed or routed
+049,00de026,top,eco-stopped,-138.7,,15.0,,,,,ECO again on run 045's route with the port balance against the all-register mean on sign-off's extraction and 4 AXI clock repeaters: 15 port delay buffers (175 in run 046), 153 port registers late by up to 73.3 ps, 5 + 9 hold buffers (1342 + 23), 515 cells changed (4977); detailed route killed by the out-of-memory killer in iteration 2 (17.1 GB beside the release sign-off); no final database
+046,7964f1e,top,signoff-release-stopped,,,,,,,,first signoff run --release of the top killed by the out-of-memory killer after 15 min (python at 10.2 GB beside the tile's release run, the flat timing and the ECO rerun); run again from a worktree of 7964f1e
+046,7964f1e,tile,signoff-release,17.4,0,8.0,0,0,11867,,signoff run --release at the release commit on run 044's databases: SIGNOFF FAIL, 25 passed; rtl clocks electrical fail
