@@ -74,3 +74,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,no
 049,00de026,top,eco-stopped,-138.7,,15.0,,,,,ECO again on run 045's route with the port balance against the all-register mean on sign-off's extraction and 4 AXI clock repeaters: 15 port delay buffers (175 in run 046), 153 port registers late by up to 73.3 ps, 5 + 9 hold buffers (1342 + 23), 515 cells changed (4977); detailed route killed by the out-of-memory killer in iteration 2 (17.1 GB beside the release sign-off); no final database
 046,7964f1e,top,signoff-release-stopped,,,,,,,,first signoff run --release of the top killed by the out-of-memory killer after 15 min (python at 10.2 GB beside the tile's release run, the flat timing and the ECO rerun); run again from a worktree of 7964f1e
 046,7964f1e,tile,signoff-release,17.4,0,8.0,0,0,11867,,signoff run --release at the release commit on run 044's databases: SIGNOFF FAIL, 25 passed; rtl clocks electrical fail
+046,7964f1e,top,signoff-release,-276.4,-16860,-203.8,0,1,5709,,signoff run --release at the release commit (worktree of 7964f1e) on run 046's databases: SIGNOFF FAIL, 22 passed; equiv rtl routing ir slack clocks electrical levels fail; 79 min on 6 threads beside the flat timing

@@ -4,7 +4,7 @@ Norris-EKF is the extended-Kalman track fitter of an endcap track-trigger ASIC. 
 
 ![The top routed after its ECO: eight tiles in two rows above the spine and its seven SRAMs (run 046)](runs/norris_ekf_routed.png)
 
-**Release 1.0 is not marked yet: the design is not signed off.** Both levels' `signoff run --release` runs are being made on the final databases of runs 044 and 046.
+**Release 1.0 is commit 7964f1e, and it is not signed off.** `signoff run --release` at that commit gave SIGNOFF FAIL at both levels: `ekf_tile` 25 passed (rtl, clocks and electrical fail), `norris_ekf` 22 passed (equiv, rtl, routing, ir, slack, clocks, electrical and levels fail). The hand-off views of the release were made with `make handoff` from run 044's tile and run 046's top (`runs/handoff_manifest.txt`).
 
 Both levels are placed, clocked, routed and repaired at full size, with a GDS each. The tile (run 044) passes 24 of sign-off's checks, setup and hold in every mode and corner among them, and fails rtl, clocks and electrical. The top (run 046, its ECO on the routed tile's views) passes 21, LVS, DRC, the gate-level bench and power among them, and fails slack, electrical, clocks, IR drop, equiv, rtl, routing and levels. The stages were run one by one from the committed scripts, not as one `make signoff` from an empty `build/`. Every open item is listed in `signoff/pending` with its figure and cause.
 
@@ -33,16 +33,19 @@ Each figure names the run and commit that made it. Earlier figures are in `runs/
 | Top power, workload | reported | 222.3 mW | same |
 | Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 pass; slack, electrical, clocks, ir, equiv, rtl, routing, levels fail | same |
 | Channels: pin offset | zero on every link, straight | 1562 of 1562 links at zero offset; 213 jog | `make pin-offset` on run 046, 06dd06c |
-| Tile clock pins at the top | within 10 ps | 288.1 to 293.3 ps at slow in the ECO's view | run 046 ECO |
 | SLVT share | at most 28% per level | tile 3.61%, top 5.54% | `make slvt-share`, runs 044 and 046, 06dd06c |
 | Scan flush, four-state reset | every chain; pass | 4 tile and 16 top chains pass; pass | `make scan-flush-tile scan-flush-top fourstate`, runs 044 and 046, 06dd06c |
 | Floorplan checks | all targets | pass at both levels | `make check-floorplan`, `check-floorplan-top`, runs 044 and 045, 9bbfa42 |
-| Flat timing, func SS | setup met across tile boundaries | tile to tile +395.3 ps, tile to spine +112.9 ps, spine to tile -49.4 ps (core reset to u_tile_r1_c2), within tiles +22.7 ps | `make flat-timing`, runs 044 and 046, b2dec11 |
+| Flat timing, func SS | setup met across tile boundaries | tile to tile +395.3 ps, tile to spine +112.9 ps, spine to tile -49.4 ps (core reset to u_tile_r1_c2), within tiles +22.7 ps | `make flat-timing`, runs 044 and 046, b2dec11 (func) and 874f7af (shift) |
+| Flat timing, func FF | hold met across tile boundaries | tile to tile +2.7 ps, tile to spine -0.4 ps (1 endpoint), spine to tile +25.6 ps, within spine -2.7 ps, within tiles +9.8 ps | same |
+| Flat timing, shift | setup at SS, hold at FF | setup met (+4613.9 ps at 10 ns); hold -96.0 ps at FF on the AXI inputs (75 endpoints in the spine), tile to spine -0.4 ps | same |
 | Clock insertion and skew, slow | 595 ps (714 ps AXI), skew 100 ps, tile pins within 10 ps | top registers 655.9 ps, tiles 503.3 to 542.4 ps, SRAMs 582.2 ps; AXI 874.4 ps; skew 231.3 ps; tile pins 259.8 to 298.2 ps (37.0 ps) | same |
 
 ## Closed and open
 
 Closed: the tile's setup and hold, the top's pre-ECO extraction (hand-built clock nets renamed), LVS and DRC at both levels, pin offset on every link, the scan flush of every chain, the four-state run and the SLVT share. Open, each in `signoff/pending` with its figure and cause: the tile's rtl, clock slew and slew items; the top's setup and hold (delay cells from the fast-corner hold repair, the merged AXI clock gate), slew, port-register skew, IR drop, rtl and equiv (flop names lost in synthesis, the tiles' scan_in pins), one router violation and the levels check; straight crossing of 213 links; flat timing; hold buffers on scan hops; the reload interval and the fit-quality item.
+
+The commits after release 1.0 prepare the next build and are not part of the release. The tile taken to global route with synthesis keeping the flops' names, scan chains ordered by clock gate and buffers beside remote clock sinks (run 047) has 2,847 hold buffers after its tree instead of 10,043, meets setup at global route (+23.9 ps), and its rtl check falls from 3,840 to 2,614 registers. The top's grid now keeps the tile links' tracks clear (run 048, to the floorplan only). The top's ECO with the port balance corrected (run 049) needs 15 port delay buffers instead of 175 and 14 hold buffers instead of 1,365, but its route was ended by the out-of-memory killer and has no sign-off.
 
 ## Tools
 
