@@ -148,12 +148,13 @@ foreach inst [$block getInsts] {
 # Each keep-out is the link's wire widened by the 72 nm that the layers ask beside
 # wide metal. pdngen cuts straps and drops via stacks that meet one.
 set keepout_spacing [expr {round(0.072 * $dbu)}]
+set ::link_keepouts {}
 foreach link $links {
   lassign $link layer x0 y0 x1 y1
   if {[$layer getDirection] eq "HORIZONTAL"} {
-    odb::dbObstruction_create $block $layer $x0 [expr {$y0 - $keepout_spacing}] $x1 [expr {$y1 + $keepout_spacing}]
+    lappend ::link_keepouts [odb::dbObstruction_create $block $layer $x0 [expr {$y0 - $keepout_spacing}] $x1 [expr {$y1 + $keepout_spacing}]]
   } else {
-    odb::dbObstruction_create $block $layer [expr {$x0 - $keepout_spacing}] $y0 [expr {$x1 + $keepout_spacing}] $y1
+    lappend ::link_keepouts [odb::dbObstruction_create $block $layer [expr {$x0 - $keepout_spacing}] $y0 [expr {$x1 + $keepout_spacing}] $y1]
   }
 }
 

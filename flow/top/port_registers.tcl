@@ -63,15 +63,23 @@ proc port_registers {skip} {
   return [dict keys $found]
 }
 
+# A register's clock pin if the given clock reaches it, else an empty string
+proc register_clock_pin {name clock} {
+  set pin [get_pins -quiet "$name/CLK"]
+  if {$pin eq "" || [lsearch -exact [get_full_name [get_property $pin clocks]] $clock] < 0} {
+    return ""
+  }
+  return $pin
+}
+
 # Clock pins of the port registers on one clock, each with its arrival (slowest corner)
 proc port_register_arrivals {clock} {
   set arrivals {}
   foreach name [port_registers {clk axi_clk axi_clk_en rst_n scan_en test_mode}] {
-    set pin [get_pins -quiet "$name/CLK"]
-    if {$pin eq "" || [lsearch -exact [get_full_name [get_property $pin clocks]] $clock] < 0} {
-      continue
+    set pin [register_clock_pin $name $clock]
+    if {$pin ne ""} {
+      lappend arrivals [list $pin [get_property $pin arrival_max_rise]]
     }
-    lappend arrivals [list $pin [get_property $pin arrival_max_rise]]
   }
   return $arrivals
 }
@@ -86,8 +94,8 @@ proc clock_mean_arrival {clock} {
     if {![is_register $inst]} {
       continue
     }
-    set pin [get_pins -quiet "[$inst getName]/CLK"]
-    if {$pin eq "" || [lsearch -exact [get_full_name [get_property $pin clocks]] $clock] < 0} {
+    set pin [register_clock_pin [$inst getName] $clock]
+    if {$pin eq ""} {
       continue
     }
     set total [expr {$total + [get_property $pin arrival_max_rise]}]

@@ -2,14 +2,8 @@
 # post_pdn.tcl : lift the tile link keep-outs before placement
 # ============================================================================
 
-# Only the link keep-outs of pdn.tcl are routing obstructions on M4 to M6 at this
-# stage, so all of them go.
-set lifted 0
-foreach obstruction [[ord::get_db_block] getObstructions] {
-  set box [$obstruction getBBox]
-  if {[[$box getTechLayer] getName] in {M4 M5 M6}} {
-    odb::dbObstruction_destroy $obstruction
-    incr lifted
-  }
+# The keep-outs that link_keepouts.tcl made in this session, and no other obstruction
+foreach obstruction $::link_keepouts {
+  odb::dbObstruction_destroy $obstruction
 }
-utl::info FLW 925 "Link keep-outs: $lifted lifted."
+utl::info FLW 925 "Link keep-outs: [llength $::link_keepouts] lifted."
