@@ -75,3 +75,7 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,no
 046,7964f1e,top,signoff-release-stopped,,,,,,,,first signoff run --release of the top killed by the out-of-memory killer after 15 min (python at 10.2 GB beside the tile's release run, the flat timing and the ECO rerun); run again from a worktree of 7964f1e
 046,7964f1e,tile,signoff-release,17.4,0,8.0,0,0,11867,,signoff run --release at the release commit on run 044's databases: SIGNOFF FAIL, 25 passed; rtl clocks electrical fail
 046,7964f1e,top,signoff-release,-276.4,-16860,-203.8,0,1,5709,,signoff run --release at the release commit (worktree of 7964f1e) on run 046's databases: SIGNOFF FAIL, 22 passed; equiv rtl routing ir slack clocks electrical levels fail; 79 min on 6 threads beside the flat timing
+046,b2dec11,both,flat-timing,-276.4,,-96.0,,,,,make flat-timing on sign-off's extraction: func SS and FF sessions done (13.6 and 14.4 min, 9.6 and 9.9 GB); the first shift SS session was ended by the out-of-memory killer (sta exited with -9, reported as a failure) and both shift sessions were run again at 874f7af; FAIL, 9 of 40 figures miss (runs/flat_timing.txt)
+046,06dd06c,both,handoff,,,,,,,,make handoff from run 044's tile and run 046's top: 24 files and a manifest (runs/handoff_manifest.txt); pin order tables unchanged
+046,00de026,top,diagnosis,,,,,,,,port-register arrivals traced in read-only sessions: the tile balance's estimate_parasitics put placement estimates over sign-off's extraction (collector registers 66 ps, gated groups 120 to 127 ps too late in the ECO's view) and the balance used the port registers' own mean, not the all-register mean that sign-off uses (478.7 ps, equal to sign-off's 478.8)
+049,874f7af,both,early-checks,,,,,,,,signoff --early on the next build's placed tile (run 047) and synthesised top (FLOW_VARIANT=next): SIGNOFF PARTIAL, 5 and 4 passed, the CI steps ci-tile-early and ci-top-early on the changed synthesis and scan order

@@ -21,7 +21,7 @@ Each figure names the run and commit that made it. Earlier figures are in `runs/
 | Tile clock pin slew | at most 60 ps | 95.2 ps at TT at 1 pin | same |
 | Tile DRC, LVS, IR drop | clean; 1% of the 3% | pass | same |
 | Tile power, workload | reported | 19.3 mW | same |
-| Tile clock insertion | at most 260 ps (split of 595 ps) | 158.8 to 235.1 ps at slow | run 044 slow view |
+| Tile clock insertion | at most 260 ps (split of 595 ps) | 158.8 to 235.1 ps at slow | run 044 slow view, 9bbfa42 |
 | Tile whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 pass; rtl, clocks, electrical fail | run 044, 9bbfa42 |
 | Top setup, SS | 943 ps | -276.4 ps, 301 endpoints (collector track_data, behind hold delay cells) | run 046, whole sign-off, 06dd06c |
 | Top hold | met in every mode and corner | func -2.7 ps at FF (1 endpoint); shift -203.8 ps at SS (AXI clock gates' enables) | same |
