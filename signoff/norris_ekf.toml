@@ -78,10 +78,10 @@ VSS = [
 # ============================================================================
 
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_tile_*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops, chains, lockup latches and the clock gates' test enables are added by the physical flow"
+reason = "scan flops, chains, lockup latches and the clock gates' test enables are added by the physical flow; the chains drive the tiles' scan_in pins, which the RTL ties to 0, and a tile reads them only while scan_en is 1 (the tile's own rtl check, with scan_en held at 0, matches an RTL in which scan_in has no reader), so in functional mode they are held at the RTL's value"
 
 [[allow]]
 what   = "latch"
