@@ -131,6 +131,7 @@ export SLEW_MARGIN            = 20
 export SKIP_BUFFER_REMOVAL    = 1
 export SPLIT_GROUP_LOADS      = 16
 export SPLIT_MIN_SPAN         = 60
+export TOP_MAX_WIRE_LENGTH    = 120
 
 # ============================================================================
 # Routing

@@ -210,7 +210,7 @@ foreach net [eco_slew_nets $::env(REPORTS_DIR)/5_eco_slew_before.rpt] {
 }
 utl::info FLW 971 "ECO: $split buffers split the loads of the nets over the slew limit."
 
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -max_wire_length $::env(TOP_MAX_WIRE_LENGTH)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -skip_gate_cloning
 
 # With both corners loaded, axi_clk's latency at the fast corner takes the slow corner's

@@ -330,7 +330,11 @@ foreach net [eco_spread_nets $::env(SPLIT_GROUP_LOADS) $::env(SPLIT_MIN_SPAN)] {
 }
 utl::info FLW 986 "Top tree: $split buffers split the loads of $split_nets spread nets."
 estimate_parasitics -placement
-repair_design_helper
+
+# Sign-off read 40 feeder outputs at 320 to 451 ps of slew at SS in run 046, each an
+# inverter driving a tile pin up to 220 um away that the flow's estimate passed. Nets
+# longer than TOP_MAX_WIRE_LENGTH are buffered whatever their estimated slew.
+repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -max_wire_length $::env(TOP_MAX_WIRE_LENGTH)
 
 source $::env(PROJECT_ROOT)/flow/common/post_cts.tcl
 
