@@ -4,8 +4,10 @@
 
 # With both corners loaded, axi_clk's latency at the fast corner takes the slow corner's
 # delays up to its gate, so eco.tcl repairs func hold with the AXI paths left out. This
-# session loads the fast corner alone, as sign-off times it, and repairs func hold on
-# every path, the AXI paths among them.
+# session loads the fast corner alone, as sign-off times it, and repairs func hold on the
+# paths from or to axi_clk. Paths within clk were repaired in eco.tcl, where the slow
+# corner's setup guards them. Repaired here as well, blind to that corner, the collector's
+# track_data inputs took four HB4xp67 delay cells in run 046 and missed setup by 276 ps.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -40,8 +42,13 @@ set_case_analysis 0 [get_ports scan_en]
 utl::info FLW 974 "ECO hold: $changed cells and [llength $changed_nets] nets changed by the ECO so far."
 report_worst_slack -min
 
+set core_clock [get_clocks clk]
+set_false_path -hold -from $core_clock -to $core_clock
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal
 report_worst_slack -min
+unset_path_exceptions -hold -from $core_clock -to $core_clock
+utl::info FLW 990 [format "ECO hold: worst hold within clk at the fast corner %.1f ps, left to eco.tcl's repair." \
+  [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 proc unchanged_cell {inst} {
   set name [$inst getName]
