@@ -79,3 +79,17 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,no
 046,06dd06c,both,handoff,,,,,,,,make handoff from run 044's tile and run 046's top: 24 files and a manifest (runs/handoff_manifest.txt); pin order tables unchanged
 046,00de026,top,diagnosis,,,,,,,,port-register arrivals traced in read-only sessions: the tile balance's estimate_parasitics put placement estimates over sign-off's extraction (collector registers 66 ps, gated groups 120 to 127 ps too late in the ECO's view) and the balance used the port registers' own mean, not the all-register mean that sign-off uses (478.7 ps, equal to sign-off's 478.8)
 049,874f7af,both,early-checks,,,,,,,,signoff --early on the next build's placed tile (run 047) and synthesised top (FLOW_VARIANT=next): SIGNOFF PARTIAL, 5 and 4 passed, the CI steps ci-tile-early and ci-top-early on the changed synthesis and scan order
+050,d94d648,tile,synth-check,,,,,,,,signoff --only rtl on the synthesised netlist: PASS 5 of 5 (2614 of 9908 registers unmatched with plain opt and with -nofsm); 10002 flops
+050,d94d648,tile,place,-3.5,-8.6,-1.8,,,10761,78537,8 threads
+050,d94d648,tile,cts,25.1,0,15.0,,,11147,80309,repair after the tree; 3061 hold buffers after the tree (make hold-classes: 1592 scan hops; 919 link inputs; 548 free registers)
+050,d94d648,tile,grt,23.0,0,15.0,0,,11498,84457,global route 589 mm; 79 setup and 198 hold buffers
+051,d146c0d,top,synth-check,,,,,,,,signoff --only rtl on the synthesised netlist with the tiles' scan_in pins held at 0: PASS 6 of 6
+051,d146c0d,top,place,-91.8,-408.8,-58.0,,,4229,38252,on the tile's placed views
+051,d146c0d,top,cts,-47.5,-6224.4,,,,4472,39365,on the tile's views after its tree (insertion 168.8 to 247.1 ps at SS); 622 buffers on 392 nets over 120 um; 2265 hold buffers; port registers 490.0 to 732.4 ps against an all-register mean of 580.5 (placement estimate)
+051,d146c0d-dirty,top,cts-trial,,,,,,,,stopped (RSZ-0060): late port-register gates joined to the top's delay chain moved the all-register mean by 48 ps and hold repair reached its buffer limit (8071)
+051,d146c0d-dirty,top,cts-trial,,,,,,,,stopped (RSZ-0060): late gates moved up their own tree through a buffer brought the port registers to 274.2 to 404.0 ps against a mean of 350.6 (was up to +151.9 ps after it) but hold repair reached its buffer limit (8087 and 8086 with the AXI paths left out of the first hold repair)
+051,d146c0d,top,grt,-141.4,-1920.3,-58.1,0,,5701,53575,worst paths end on axi_clk registers with both corners loaded (the capture clock's generated-clock latency at fast-corner delays)
+050,d94d648,tile,route,,,,0,0,,,detailed route 1 h 52 min on 8 threads (27.6 GB peak); 456.6 mm
+050,d94d648,tile,eco,,,,,,,,threshold-swap ECO on sign-off's extraction: 0 nets over the slew limit; 15 swaps; every wire kept
+050,d94d648,tile,signoff,16.5,,8.3,,0,11431,82250,whole signoff run --record: SIGNOFF OPEN; 26 passed; clocks open (clock pin slew 84.9 ps at TT at 16 pins); the run before it (same database) failed rtl and electrical only on their stale pending rows and record on the old figures
+050,d94d648,tile,own-checks,,,,,,,,make scan-flush-tile: 4 chains pass (185 s); make check-floorplan: 12 of 12
