@@ -93,3 +93,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,no
 050,d94d648,tile,eco,,,,,,,,threshold-swap ECO on sign-off's extraction: 0 nets over the slew limit; 15 swaps; every wire kept
 050,d94d648,tile,signoff,16.5,,8.3,,0,11431,82250,whole signoff run --record: SIGNOFF OPEN; 26 passed; clocks open (clock pin slew 84.9 ps at TT at 16 pins); the run before it (same database) failed rtl and electrical only on their stale pending rows and record on the old figures
 050,d94d648,tile,own-checks,,,,,,,,make scan-flush-tile: 4 chains pass (185 s); make check-floorplan: 12 of 12
+052,b17d9d7-dirty,tile,cts-trial,,,,,,,,run 050's placement through the tree with TILE_CLOCK_REACH = 15: 436 buffers beside 742 flops; not taken further
+052,b17d9d7-dirty,tile,grt,20.7,0,15.0,0,,,,run 050's placement through the tree with 70 spread clock leaves cut in two and global route (scratch folder): worst clock pin slew at SS 38.7 ps (97.8 ps in run 050's global route); not routed

@@ -106,6 +106,7 @@ export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/tile/post_cts.tcl
 # A flop farther than this from its leaf buffer after the tree (um) gets a buffer of its
 # own (post_cts.tcl). The remote flop of run 044 failed the clock slew limit at 60 um.
 export TILE_CLOCK_REACH       = 30
+export TILE_CLOCK_LEAF_SPAN   = 40
 export FLOW_SDC               = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 15
 # Sign-off's extraction of run 039's routed tile read -102.8 ps where the flow's view at

@@ -66,6 +66,71 @@ utl::info FLW 918 "Tile tree: $remote_buffers buffers beside $remote_sinks clock
 estimate_parasitics -placement
 
 # ============================================================================
+# Spread clock leaves
+# ============================================================================
+
+# A leaf buffer whose flops spread wide drives a long net: in run 050 the leaf of
+# g_slot[1].u_registers' clock gate _1588_ held 13 flops over 22 by 34 um, within the
+# 30 um reach above, and sign-off read 84.9 ps of clock slew at TT against 60 at 16
+# pins. Each leaf whose flops span more than TILE_CLOCK_LEAF_SPAN um (half perimeter)
+# is cut in two across its longer side, and the far half gets a copy of the leaf
+# buffer on the same parent net, so that no flop gets a deeper tree.
+set leaf_span [expr {$::env(TILE_CLOCK_LEAF_SPAN) * $dbu}]
+set clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == CLK"]
+set leaf_nets  [lsort -unique [lmap pin $clock_pins {[[sta::sta_to_db_pin $pin] getNet] getName}]]
+set block      [ord::get_db_block]
+set split_leaves 0
+foreach net_name $leaf_nets {
+  set net [$block findNet $net_name]
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks [list $iterm {*}[[$iterm getInst] getLocation]]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $sinks] < 4} {
+    continue
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $leaf_span} {
+    continue
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set half  [expr {[llength $sinks] / 2}]
+  set near  [lrange $sinks 0 [expr {$half - 1}]]
+  set far   [lrange $sinks $half end]
+
+  set parent [[$driver findITerm A] getNet]
+  set copy_net [odb::dbNet_create $block clock_leaf_${split_leaves}_net]
+  $copy_net setSigType CLOCK
+  set copy [odb::dbInst_create $block [$driver getMaster] clock_leaf_$split_leaves]
+  set x [expr {round([tcl::mathop::+ {*}[lmap sink $far {lindex $sink 1}]] / double([llength $far]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap sink $far {lindex $sink 2}]] / double([llength $far]))}]
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect $parent
+  [$copy findITerm Y] connect $copy_net
+  foreach sink $far {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  set x [expr {round([tcl::mathop::+ {*}[lmap sink $near {lindex $sink 1}]] / double([llength $near]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap sink $near {lindex $sink 2}]] / double([llength $near]))}]
+  $driver setLocation $x $y
+  incr split_leaves
+}
+utl::info FLW 919 "Tile tree: $split_leaves clock leaves over $::env(TILE_CLOCK_LEAF_SPAN) um cut in two."
+estimate_parasitics -placement
+
+# ============================================================================
 # Spread nets
 # ============================================================================
 
