@@ -95,3 +95,7 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,no
 050,d94d648,tile,own-checks,,,,,,,,make scan-flush-tile: 4 chains pass (185 s); make check-floorplan: 12 of 12
 052,b17d9d7-dirty,tile,cts-trial,,,,,,,,run 050's placement through the tree with TILE_CLOCK_REACH = 15: 436 buffers beside 742 flops; not taken further
 052,b17d9d7-dirty,tile,grt,20.7,0,15.0,0,,,,run 050's placement through the tree with 70 spread clock leaves cut in two and global route (scratch folder): worst clock pin slew at SS 38.7 ps (97.8 ps in run 050's global route); not routed
+051,d146c0d,top,route,,,,0,1,,,detailed route 1 h 57 min on 4 threads beside the tile's (14.5 GB); 1 M4 end-of-line violation at g_disk[3].u_stub_buffer.read_data[60]; 438.1 mm
+051,ae48efd,top,eco,,,,,1,,,ECO on sign-off's extraction and the tile's final views (1 h 10 min on 8 threads): tile pins 306.0 to 308.9 ps with 30 delay buffers; 28 port delay buffers; 341 port registers late by up to 97.9 ps; 612 cells new or changed; full reroute with 1 violation left
+051,ecde78e,top,signoff-nodrc,-20.1,,-112.6,,,5382,41092,signoff --only every layout check but drc (14 min on 10 threads): no verdict; 13 passed; slack clocks ir routing electrical open; equiv and rtl pass but for their stale pending rows; structure fails on two stale [[allow]] entries (removed); power 219.5 mW
+051,ecde78e,top,own-checks,,,,,,,,make pin-offset: 1562 links at zero offset; 1 jogs (213 in run 046); make check-floorplan-top: 13 of 13

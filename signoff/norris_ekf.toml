@@ -93,7 +93,3 @@ what   = "unread_input"
 names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "the registers are 32-bit words, so address bits 1:0 are ignored (interface, AXI4-Lite ports)"
 
-[[allow]]
-what   = "constant_output"
-names  = ["axi_bresp[0]", "axi_rresp[0]"]
-reason = "the slave answers OKAY (0) or SLVERR (2) only, so bit 0 of each response is 0 (interface, AXI4-Lite ports)"

@@ -2,11 +2,11 @@
 
 Norris-EKF is the extended-Kalman track fitter of an endcap track-trigger ASIC. It takes stubs for five disks and seeds from a track finder, fits each seed's helix through the five tilted disk planes with a fixed-point Kalman filter, and returns the fitted state, covariance diagonal and chi-square. The block `norris_ekf` holds eight hardened copies of the tile `ekf_tile` in two rows above a spine with seven SRAMs, built in ASAP7 with OpenROAD-flow-scripts for 1.06 GHz (943 ps).
 
-![The top routed after its ECO: eight tiles in two rows above the spine and its seven SRAMs (run 046)](runs/norris_ekf_routed.png)
+![The top routed after its ECO: eight tiles in two rows above the spine and its seven SRAMs (run 051)](runs/norris_ekf_routed.png)
 
 **Release 1.0 is commit 7964f1e, and it is not signed off.** `signoff run --release` at that commit gave SIGNOFF FAIL at both levels: `ekf_tile` 25 passed (rtl, clocks and electrical fail), `norris_ekf` 22 passed (equiv, rtl, routing, ir, slack, clocks, electrical and levels fail). The hand-off views of the release were made with `make handoff` from run 044's tile and run 046's top (`runs/handoff_manifest.txt`).
 
-Both levels are placed, clocked, routed and repaired at full size, with a GDS each. The tile (run 044) passes 24 of sign-off's checks, setup and hold in every mode and corner among them, and fails rtl, clocks and electrical. The top (run 046, its ECO on the routed tile's views) passes 21, LVS, DRC, the gate-level bench and power among them, and fails slack, electrical, clocks, IR drop, equiv, rtl, routing and levels. The stages were run one by one from the committed scripts, not as one `make signoff` from an empty `build/`. Every open item is listed in `signoff/pending` with its figure and cause.
+Both levels were built again from an empty `build/` after release 1.0 (runs 050 and 051), with synthesis that keeps every RTL register. The tile's whole sign-off (run 050) is SIGNOFF OPEN: 26 checks pass, rtl and slew among them, and clock pin slew at TT (84.9 ps at 16 pins against 60) is the one open item. Cutting spread clock leaves in two (run 052, committed) brings that pin to 38.7 ps at SS in the global-route estimate, but that tree has not been routed. The top (run 051) was checked with every layout check of sign-off but drc, which gives no verdict: LVS, the gate-level bench, rtl and equiv pass, and setup (-20.1 ps), shift-mode hold, port-register skew, IR drop on VSS, one router violation and one slew pin stay open. The stages were run one by one from the committed scripts, not as one `make signoff`. Every open item is in `signoff/pending` with its figure and cause.
 
 ## Targets and measured results
 
@@ -16,26 +16,28 @@ Each figure names the run and commit that made it. Earlier figures are in `runs/
 |---|---|---|---|
 | Track interval, sustained workload | at most 10 cycles | 9.70 cycles (11.06 across a stub buffer reload at an event boundary, a listed miss) | bench, sign-off of run 046, 06dd06c |
 | Fit latency, lone seed | at most 280 cycles | 268 cycles | same |
-| Tile clock, SS | 943 ps, setup and hold met in every mode and corner | setup +17.4 ps, hold +8.0 ps | run 044, whole sign-off, 9bbfa42 |
-| Tile slew | at most 320 ps | 4 pins over at SS, worst 348 ps | same |
-| Tile clock pin slew | at most 60 ps | 95.2 ps at TT at 1 pin | same |
-| Tile DRC, LVS, IR drop | clean; 1% of the 3% | pass | same |
-| Tile power, workload | reported | 19.3 mW | same |
-| Tile clock insertion | at most 260 ps (split of 595 ps) | 158.8 to 235.1 ps at slow | run 044 slow view, 9bbfa42 |
-| Tile whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 pass; rtl, clocks, electrical fail | run 044, 9bbfa42 |
-| Top setup, SS | 943 ps | -276.4 ps, 301 endpoints (collector track_data, behind hold delay cells) | run 046, whole sign-off, 06dd06c |
-| Top hold | met in every mode and corner | func -2.7 ps at FF (1 endpoint); shift -203.8 ps at SS (AXI clock gates' enables) | same |
-| Top slew | at most 320 ps | 45 pins over at SS, worst 670 ps (AXI clock gate's output wire) | same |
-| Top port-register skew, clock slew | 47 ps; 60 ps | 133.6 ps at SS; 92.1 ps at TT at 2 pins | same |
-| Top IR drop | 2% of the 3% (split) | 3.13% VDD, 2.49% VSS | same |
-| Top DRC, LVS, gate-level bench | clean, pass | pass (DRC on 426 of 2130 windows) | same |
-| Top routing | no violation | 1 (M4 end-of-line keep-out at stub buffer 2's read_data[60]) | same |
-| Top power, workload | reported | 222.3 mW | same |
-| Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 pass; slack, electrical, clocks, ir, equiv, rtl, routing, levels fail | same |
-| Channels: pin offset | zero on every link, straight | 1562 of 1562 links at zero offset; 213 jog | `make pin-offset` on run 046, 06dd06c |
+| Tile clock, SS | 943 ps, setup and hold met in every mode and corner | setup +16.5 ps at SS, hold +8.3 ps at FF | run 050, whole sign-off, d94d648 |
+| Tile slew | at most 320 ps | none over | same |
+| Tile clock pin slew | at most 60 ps | 84.9 ps at TT at 16 pins (38.7 ps at SS in the global-route estimate of run 052's tree, not routed) | same; run 052, ecde78e |
+| Tile DRC, LVS, IR drop | clean; 1% of the 3% | pass; 0.38% | run 050, d94d648 |
+| Tile rtl and equiv checks | pass | pass (every RTL register kept by synthesis) | same |
+| Tile power, workload | reported | 19.0 mW | same |
+| Tile clock insertion | at most 260 ps (split of 595 ps) | 214.5 ps mean at SS, skew 76.9 ps | same |
+| Tile whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 pass; clocks open | run 050, d94d648 |
+| Top setup, SS | 943 ps | -20.1 ps, 3 endpoints (stub2_valid to a clock gate's enable) | run 051, sign-off without its drc check, ecde78e |
+| Top hold | met in every mode and corner | func +10.8 ps at FF; shift -112.6 ps at SS, -84.0 ps at FF (AXI reset and inputs, about 50 endpoints) | same |
+| Top slew | at most 320 ps | 1 pin over at SS, 468 ps (wire24726/A); 3 scan_out ports without a buffer | same |
+| Top port-register skew, clock slew | 47 ps; 60 ps | 87.9 ps at SS (341 of 682); 73.3 ps at TT at 3 pins | same |
+| Top IR drop | 2% of the 3% (split) | 2.38% VSS (VDD passes) | same |
+| Top LVS, gate-level bench, rtl, equiv | pass | pass | same |
+| Top DRC | clean | not run on run 051 (pass on 426 of 2130 windows in run 046) | run 046, 06dd06c |
+| Top routing | no violation | 1 (M4 end-of-line keep-out at stub buffer 3's read_data[60]) | run 051, ecde78e |
+| Top power, workload | reported | 219.5 mW | same |
+| Top whole sign-off | SIGNOFF PASS | not run on run 051; the run without drc gives no verdict: 13 pass, slack, clocks, ir, routing and electrical open | same |
+| Channels: pin offset | zero on every link, straight | 1562 of 1562 links at zero offset; 1 jogs | `make pin-offset` on run 051, ecde78e |
 | SLVT share | at most 28% per level | tile 3.61%, top 5.54% | `make slvt-share`, runs 044 and 046, 06dd06c |
 | Scan flush, four-state reset | every chain; pass | 4 tile and 16 top chains pass; pass | `make scan-flush-tile scan-flush-top fourstate`, runs 044 and 046, 06dd06c |
-| Floorplan checks | all targets | pass at both levels | `make check-floorplan`, `check-floorplan-top`, runs 044 and 045, 9bbfa42 |
+| Floorplan checks | all targets | pass at both levels (12 and 13 checks) | `make check-floorplan`, `check-floorplan-top`, runs 050 and 051, ecde78e |
 | Flat timing, func SS | setup met across tile boundaries | tile to tile +395.3 ps, tile to spine +112.9 ps, spine to tile -49.4 ps (core reset to u_tile_r1_c2), within tiles +22.7 ps | `make flat-timing`, runs 044 and 046, b2dec11 (func) and 874f7af (shift) |
 | Flat timing, func FF | hold met across tile boundaries | tile to tile +2.7 ps, tile to spine -0.4 ps (1 endpoint), spine to tile +25.6 ps, within spine -2.7 ps, within tiles +9.8 ps | same |
 | Flat timing, shift | setup at SS, hold at FF | setup met (+4613.9 ps at 10 ns); hold -96.0 ps at FF on the AXI inputs (75 endpoints in the spine), tile to spine -0.4 ps | same |
@@ -43,9 +45,9 @@ Each figure names the run and commit that made it. Earlier figures are in `runs/
 
 ## Closed and open
 
-Closed: the tile's setup and hold, the top's pre-ECO extraction (hand-built clock nets renamed), LVS and DRC at both levels, pin offset on every link, the scan flush of every chain, the four-state run and the SLVT share. Open, each in `signoff/pending` with its figure and cause: the tile's rtl, clock slew and slew items; the top's setup and hold (delay cells from the fast-corner hold repair, the merged AXI clock gate), slew, port-register skew, IR drop, rtl and equiv (flop names lost in synthesis, the tiles' scan_in pins), one router violation and the levels check; straight crossing of 213 links; flat timing; hold buffers on scan hops; the reload interval and the fit-quality item.
+Closed: the tile's setup, hold, slew, rtl and equiv checks (run 050), the top's rtl and equiv checks and its func-mode hold (run 051), LVS at both levels, zero pin offset on every link, the scan flush of every tile chain, the SLVT share and the floorplan checks. Open, each in `signoff/pending` with its figure and cause: the tile's clock pin slew; the top's setup at three clock-gate enables, shift-mode hold on the AXI inputs, one slew pin and three unbuffered scan outputs, port-register skew and clock pin slew, IR drop on VSS, one router violation and the levels check; one jogging link; flat timing (last run on runs 044 and 046); hold buffers on the tile's link inputs; the reload interval and the fit-quality item.
 
-The commits after release 1.0 prepare the next build and are not part of the release. The tile taken to global route with synthesis keeping the flops' names, scan chains ordered by clock gate and buffers beside remote clock sinks (run 047) has 2,847 hold buffers after its tree instead of 10,043, meets setup at global route (+23.9 ps), and its rtl check falls from 3,840 to 2,614 registers. The top's grid now keeps the tile links' tracks clear (run 048, to the floorplan only). The top's ECO with the port balance corrected (run 049) needs 15 port delay buffers instead of 175 and 14 hold buffers instead of 1,365, but its route was ended by the out-of-memory killer and has no sign-off.
+Release 1.0 (commit 7964f1e) holds runs 044 and 046. Runs 050 to 052 came after it and are not part of the release; the hand-off views, flat timing and the top's whole sign-off were not made again on them.
 
 ## Tools
 
