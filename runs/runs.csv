@@ -99,3 +99,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,no
 051,ae48efd,top,eco,,,,,1,,,ECO on sign-off's extraction and the tile's final views (1 h 10 min on 8 threads): tile pins 306.0 to 308.9 ps with 30 delay buffers; 28 port delay buffers; 341 port registers late by up to 97.9 ps; 612 cells new or changed; full reroute with 1 violation left
 051,ecde78e,top,signoff-nodrc,-20.1,,-112.6,,,5382,41092,signoff --only every layout check but drc (14 min on 10 threads): no verdict; 13 passed; slack clocks ir routing electrical open; equiv and rtl pass but for their stale pending rows; structure fails on two stale [[allow]] entries (removed); power 219.5 mW
 051,ecde78e,top,own-checks,,,,,,,,make pin-offset: 1562 links at zero offset; 1 jogs (213 in run 046); make check-floorplan-top: 13 of 13
+051,82e3c31,both,early-checks,,,,,,,,signoff --early on run 050's placed tile and run 051's synthesised top (the CI steps ci-tile-early and ci-top-early): SIGNOFF PARTIAL; 5 and 4 passed
