@@ -21,12 +21,12 @@ proc map_register_arrays {} {
 }
 
 # Yosys's synth script, step by step, with every optimisation run with -keepdc and
-# without state machine recoding. Plain opt merges registers of equal next state
-# (u_slot_control.current_slot into turn_slot, u_track_sender.sending_relay into
-# last_relay, sign copies in the multipliers' addend), and the recoding renamed
-# state registers. Sign-off's rtl check then left those registers and every
-# register that reads them unpaired (2,614 of 9,908 in the tile). -keepdc keeps
-# flops whose initial value is undefined apart, which is every flop here.
+# without state machine recoding, so that each RTL register keeps a flop with its
+# encoding. Plain opt merges registers of equal next state (u_slot_control.current_slot
+# into turn_slot, u_track_sender.sending_relay into last_relay, sign copies in the
+# multipliers' addend), and sign-off's rtl check then left those registers and every
+# register that reads them unpaired (2,614 of 9,908 in the tile). -keepdc keeps flops
+# whose initial value is undefined apart, which is every flop here.
 proc synth {args} {
   if {![info exists ::memories_mapped]} {
     map_register_arrays

@@ -47,7 +47,7 @@ set_false_path -hold -from $core_clock -to $core_clock
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal
 report_worst_slack -min
 unset_path_exceptions -hold -from $core_clock -to $core_clock
-utl::info FLW 990 [format "ECO hold: worst hold within clk at the fast corner %.1f ps, left to eco.tcl's repair." \
+utl::info FLW 990 [format "ECO hold: worst hold at the fast corner %.1f ps once the AXI paths are repaired." \
   [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 proc unchanged_cell {inst} {
