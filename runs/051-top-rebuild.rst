@@ -125,12 +125,13 @@ equiv and rtl failed in this run only on their pending rows, which are now
 removed. structure failed on two ``[[allow]]`` entries for constant outputs
 (``axi_bresp[0]``, ``axi_rresp[0]``): synthesis now keeps the flops behind
 them, so the outputs are no longer constant, and the entries are removed.
-``make check-floorplan-top`` passes 13 of 13.
+``make check-floorplan-top`` passes 13 of 13. Sign-off's drc check, run on
+its own afterwards, passes (the deck on 426 of 2130 windows).
 
 Not run
 =======
 
-Sign-off's drc, lock and function checks and a whole sign-off with its
+Sign-off's lock and function checks and a whole sign-off with its
 verdict; the top's levels check (no release run of run 050's tile); flat
 timing, the scan flush of the top's chains and the hand-off views on these
 databases.

@@ -100,3 +100,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,no
 051,ecde78e,top,signoff-nodrc,-20.1,,-112.6,,,5382,41092,signoff --only every layout check but drc (14 min on 10 threads): no verdict; 13 passed; slack clocks ir routing electrical open; equiv and rtl pass but for their stale pending rows; structure fails on two stale [[allow]] entries (removed); power 219.5 mW
 051,ecde78e,top,own-checks,,,,,,,,make pin-offset: 1562 links at zero offset; 1 jogs (213 in run 046); make check-floorplan-top: 13 of 13
 051,82e3c31,both,early-checks,,,,,,,,signoff --early on run 050's placed tile and run 051's synthesised top (the CI steps ci-tile-early and ci-top-early): SIGNOFF PARTIAL; 5 and 4 passed
+051,3c05556,top,signoff-drc,,,,,0,,,signoff --only drc (37 min on 12 threads): PASS on 426 of 2130 windows

@@ -6,7 +6,7 @@ Norris-EKF is the extended-Kalman track fitter of an endcap track-trigger ASIC. 
 
 **Release 1.0 is commit 7964f1e, and it is not signed off.** `signoff run --release` at that commit gave SIGNOFF FAIL at both levels: `ekf_tile` 25 passed (rtl, clocks and electrical fail), `norris_ekf` 22 passed (equiv, rtl, routing, ir, slack, clocks, electrical and levels fail). The hand-off views of the release were made with `make handoff` from run 044's tile and run 046's top (`runs/handoff_manifest.txt`).
 
-Both levels were built again from an empty `build/` after release 1.0 (runs 050 and 051), with synthesis that keeps every RTL register. The tile's whole sign-off (run 050) is SIGNOFF OPEN: 26 checks pass, rtl and slew among them, and clock pin slew at TT (84.9 ps at 16 pins against 60) is the one open item. Cutting spread clock leaves in two (run 052, committed) brings that pin to 38.7 ps at SS in the global-route estimate, but that tree has not been routed. The top (run 051) was checked with every layout check of sign-off but drc, which gives no verdict: LVS, the gate-level bench, rtl and equiv pass, and setup (-20.1 ps), shift-mode hold, port-register skew, IR drop on VSS, one router violation and one slew pin stay open. The stages were run one by one from the committed scripts, not as one `make signoff`. Every open item is in `signoff/pending` with its figure and cause.
+Both levels were built again from an empty `build/` after release 1.0 (runs 050 and 051), with synthesis that keeps every RTL register. The tile's whole sign-off (run 050) is SIGNOFF OPEN: 26 checks pass, rtl and slew among them, and clock pin slew at TT (84.9 ps at 16 pins against 60) is the one open item. Cutting spread clock leaves in two (run 052, committed) brings that pin to 38.7 ps at SS in the global-route estimate, but that tree has not been routed. The top (run 051) was checked with every layout check of sign-off, drc in a run of its own, which gives no verdict: DRC, LVS, the gate-level bench, rtl and equiv pass, and setup (-20.1 ps), shift-mode hold, port-register skew, IR drop on VSS, one router violation and one slew pin stay open. The stages were run one by one from the committed scripts, not as one `make signoff`. Every open item is in `signoff/pending` with its figure and cause.
 
 ## Targets and measured results
 
@@ -30,7 +30,7 @@ Each figure names the run and commit that made it. Earlier figures are in `runs/
 | Top port-register skew, clock slew | 47 ps; 60 ps | 87.9 ps at SS (341 of 682); 73.3 ps at TT at 3 pins | same |
 | Top IR drop | 2% of the 3% (split) | 2.38% VSS (VDD passes) | same |
 | Top LVS, gate-level bench, rtl, equiv | pass | pass | same |
-| Top DRC | clean | not run on run 051 (pass on 426 of 2130 windows in run 046) | run 046, 06dd06c |
+| Top DRC | clean | pass (the deck on 426 of 2130 windows) | run 051, `signoff run --only drc`, 3c05556 |
 | Top routing | no violation | 1 (M4 end-of-line keep-out at stub buffer 3's read_data[60]) | run 051, ecde78e |
 | Top power, workload | reported | 219.5 mW | same |
 | Top whole sign-off | SIGNOFF PASS | not run on run 051; the run without drc gives no verdict: 13 pass, slack, clocks, ir, routing and electrical open | same |
