@@ -75,6 +75,12 @@ estimate_parasitics -placement
 # pins. Each leaf whose flops span more than TILE_CLOCK_LEAF_SPAN um (half perimeter)
 # is cut in two across its longer side, and the far half gets a copy of the leaf
 # buffer on the same parent net, so that no flop gets a deeper tree.
+proc centroid {sinks} {
+  set count [expr {double([llength $sinks])}]
+  return [list [expr {round([tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / $count)}] \
+               [expr {round([tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / $count)}]]
+}
+
 set leaf_span [expr {$::env(TILE_CLOCK_LEAF_SPAN) * $dbu}]
 set clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == CLK"]
 set leaf_nets  [lsort -unique [lmap pin $clock_pins {[[sta::sta_to_db_pin $pin] getNet] getName}]]
@@ -111,9 +117,7 @@ foreach net_name $leaf_nets {
   set copy_net [odb::dbNet_create $block clock_leaf_${split_leaves}_net]
   $copy_net setSigType CLOCK
   set copy [odb::dbInst_create $block [$driver getMaster] clock_leaf_$split_leaves]
-  set x [expr {round([tcl::mathop::+ {*}[lmap sink $far {lindex $sink 1}]] / double([llength $far]))}]
-  set y [expr {round([tcl::mathop::+ {*}[lmap sink $far {lindex $sink 2}]] / double([llength $far]))}]
-  $copy setLocation $x $y
+  $copy setLocation {*}[centroid $far]
   $copy setPlacementStatus PLACED
   [$copy findITerm A] connect $parent
   [$copy findITerm Y] connect $copy_net
@@ -122,9 +126,7 @@ foreach net_name $leaf_nets {
     $iterm disconnect
     $iterm connect $copy_net
   }
-  set x [expr {round([tcl::mathop::+ {*}[lmap sink $near {lindex $sink 1}]] / double([llength $near]))}]
-  set y [expr {round([tcl::mathop::+ {*}[lmap sink $near {lindex $sink 2}]] / double([llength $near]))}]
-  $driver setLocation $x $y
+  $driver setLocation {*}[centroid $near]
   incr split_leaves
 }
 utl::info FLW 919 "Tile tree: $split_leaves clock leaves over $::env(TILE_CLOCK_LEAF_SPAN) um cut in two."
