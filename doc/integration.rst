@@ -466,10 +466,12 @@ hand-off files in the repository.
 8 Open items
 ============
 
-The design is not signed off. The tile's last whole sign-off run (run 044)
-and the top's (run 046) ended in SIGNOFF FAIL. The items that stay open are
-listed in ``signoff/pending`` with their figures and causes and summarised
-in the following table. Every top-level figure rests on the tile's abstract
+The design is not signed off. The views handed off are those of release
+1.0, whose whole sign-off runs (tile run 044, top run 046) ended in SIGNOFF
+FAIL, and the following table gives the open items of that release. The
+rebuilds after it (tile run 050, SIGNOFF OPEN on clock pin slew alone; top
+run 051, checked without a verdict) closed several of them; the items open
+now are listed in ``signoff/pending`` with their figures and causes. Every top-level figure rests on the tile's abstract
 views and on the SRAMs' typical-only views and is an estimate in that sense.
 
 ======================================== ========================================================================= ==================

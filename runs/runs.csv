@@ -16,10 +16,10 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,no
 013,5371b68,tile,place,-205.0,-35503,,,,10409,76164,167.4 x 111.78 outline; 57.1% used; SLVT 3.8%; worst in u_sincos; floorplan check 12 of 12
 014,5371b68,top,place,-5.7,-11,,,,156385,25158,tile views of run 013; 708.43 x 299.97 die; floorplan check 13 of 13; worst into the field SRAM
 015,4324730,tile,place,-126.4,-21852,,,,10599,82116,re-pipelined reciprocal and sine/cosine; 59% used; misses only in the multipliers' final add and accumulate
-016,4324730,top,place,-5.2,-5,,,,156385,22852,tile views of run 015; floorplan check 13 of 13; one miss, register block into the field SRAM's data pins
+016,4324730,top,place,-5.2,-5,,,,156385,22852,"tile views of run 015; floorplan check 13 of 13; one miss, register block into the field SRAM's data pins"
 017,4324730,tile,multiplier alone,,,,,,,,shift before the final add: no gain on the full shifter; not kept
 018,c4fbb14,tile,place,-3.0,-21,,,,10612,82116,setup repair after global placement; 58.3% used; SLVT 0.3%; floorplan check 12 of 12
-019,c7cf5a1,top,place,-5.2,-5,,,,156385,22852,tile views of run 018; floorplan check 13 of 13; one miss, register block into the field SRAM's data pins
+019,c7cf5a1,top,place,-5.2,-5,,,,156385,22852,"tile views of run 018; floorplan check 13 of 13; one miss, register block into the field SRAM's data pins"
 020,baeabd9,tile,global-route,-2.7,,15.0,0,,11775,88074,SLVT BUFx12f tree with M5 clock wires; 9647 hold buffers after the tree; clock-tree paths 169 to 252 ps in the slow view
 021,c7cf5a1-dirty,top,clock-tree-failed,-660.3,,,,,,,stock insertion-delay tree: clock gates padded up to 700 ps; AXI gate clone left unclocked
 022,baeabd9,tile,detailed-route-killed,,,,,,,,killed by the kernel for memory at the 3rd iteration (6316 violations) after 1 h 56 min beside other jobs
@@ -57,28 +57,31 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,no
 045,419077a,top,global-route,-158.0,,-27.5,0,,157905,56710,no overflow (9.09% of resources); flow's two-corner view; worst setup rst_n to core_open_axi (AXI clock) behind 8 hold buffers that repair put on the rst_n input; worst hold -27.5 ps; 24 min on 4 threads
 045,419077a,top,detailed-route-stopped,,,,,,,,stopped at 10% of iteration 0 after 3 min on 4 threads: the tile's route and this one held 37 of 47 GB
 044,0b370a9,tile,eco,20.1,0,8.0,,0,,,sign-off's extraction of the routed tile read -39.37 ps (145 endpoints; TNS -715 ps) in the flow's two-corner view with scan_en low; threshold swaps alone (57 cells) to +20.09 ps and hold +8.01 ps; no wire changed; the first try crashed in the global router's callback on the first swap (signal 11) until the router's routes were loaded
-044,0b370a9,tile,signoff-stopped,,,-5.6,0,,,,whole run stopped after 11 min: the ECO's global router had removed the wires of all 202 nets of the 57 swapped cells (lvs: 202 opens; parasitics: 202 nets without); setup met, hold -5.6 ps on one scan hop (SI); 13 slew pins; clock slew 95 ps at one pin (TT); equiv passed
-044,0b370a9,tile,signoff-stopped,0.0,0,0.0,0,,,,ECO swaps made in a session without the timer (eco_vt_apply.tcl), every wire kept; whole run stopped after 9 min for the slew swaps below: slack passed in all 30 items (setup and hold, both modes, SS TT FF); lvs parasitics equiv bench crossings routing grid passed; 17 pins over the slew limit at SS (worst 356 ps at u_engine/place12510/A)
+044,0b370a9,tile,signoff-stopped,,,-5.6,0,,,,"whole run stopped after 11 min: the ECO's global router had removed the wires of all 202 nets of the 57 swapped cells (lvs: 202 opens; parasitics: 202 nets without); setup met, hold -5.6 ps on one scan hop (SI); 13 slew pins; clock slew 95 ps at one pin (TT); equiv passed"
+044,0b370a9,tile,signoff-stopped,0.0,0,0.0,0,,,,"ECO swaps made in a session without the timer (eco_vt_apply.tcl), every wire kept; whole run stopped after 9 min for the slew swaps below: slack passed in all 30 items (setup and hold, both modes, SS TT FF); lvs parasitics equiv bench crossings routing grid passed; 17 pins over the slew limit at SS (worst 356 ps at u_engine/place12510/A)"
 044,0b370a9,tile,eco,20.1,0,8.0,,,,,second pass: the drivers of the 3 nets with a load pin over the slew limit also swapped to SLVT (60 swaps in all); 1 net over after in the ECO's view
 044,9bbfa42,tile,signoff,17.4,0,8.0,0,0,11867,,whole signoff run SIGNOFF FAIL: 24 passed; failed rtl (3840 registers: synthesis renamed the packet pool's array) clocks (95.2 ps clock slew at 1 pin) electrical (4 slew pins at SS); slack lvs drc ir power gatesim bench coverage mutants pass; 14 min 38 s on 9 threads; recorded in runs/signoff.csv
-044,9bbfa42,tile,signoff-release,17.4,0,8.0,0,0,11867,,signoff run --release: SIGNOFF FAIL, 25 passed (record among them); rtl clocks electrical fail
-045,0b370a9,top,detailed-route,,,,0,1,,,5 threads beside the tile's route; 12679 / 1613 / 1235 / 72 / 7 / 4 / 1 violations after iterations 0 to 6, then 1 left to iteration 64 (M4 end-of-line keep-out); 1 h 39 min; 14.8 GB
-045,0b370a9,top,final-before-eco,,,,0,1,,,top finish and GDS with run 044's final tile; flow's IR estimate 3.39% on VDD; check-floorplan-top and slvt-share pass; pin-offset fails (12 scan_in port links, 225 jogs); flat-timing stopped on unread SPEF lines; the whole sign-off was started with --release and --record together, which signoff refuses, and not run again in this session
+044,9bbfa42,tile,signoff-release,17.4,0,8.0,0,0,11867,,"signoff run --release: SIGNOFF FAIL, 25 passed (record among them); rtl clocks electrical fail"
+045,0b370a9,top,detailed-route,,,,0,1,,,"5 threads beside the tile's route; 12679 / 1613 / 1235 / 72 / 7 / 4 / 1 violations after iterations 0 to 6, then 1 left to iteration 64 (M4 end-of-line keep-out); 1 h 39 min; 14.8 GB"
+045,0b370a9,top,final-before-eco,,,,0,1,,,"top finish and GDS with run 044's final tile; flow's IR estimate 3.39% on VDD; check-floorplan-top and slvt-share pass; pin-offset fails (12 scan_in port links, 225 jogs); flat-timing stopped on unread SPEF lines; the whole sign-off was started with --release and --record together, which signoff refuses, and not run again in this session"
 045,3221581,top,signoff-stopped,,,,,,,,whole signoff run (without --release) started at the end of the session and stopped with it before any check finished
 046,06dd06c,top,extraction-before-eco,,,,,,,,sign-off's parasitics of run 045's routed top: first attempt failed (323 hand-built clock nets named as their buffers had no parasitics); after make top-net-names (324 nets renamed) 3 of 3 passed
-046,06dd06c,top,eco,-89.0,-2063,15.0,,1,,,ECO on run 044's final tile views, 8 threads: clone merge, 12 scan_in port buffers, tile clock pins 288.1 to 293.3 ps (20 buffers), 175 port-register delay buffers, 117 repair buffers, 1342 + 23 + shift hold buffers, 4977 cells changed; full reroute 1 h 5 min, 18.3 GB peak, 1 violation left (M4 end-of-line keep-out at stub buffer 2's read_data[60]); slack in the ECO's own view
-046,06dd06c,top,signoff,-276.4,-16860,-203.8,0,1,5709,,whole signoff run --record SIGNOFF FAIL: 21 passed; failed slack (setup -276.4 ps collector track_data; shift hold -203.8 ps AXI gate enables) electrical (45 pins, 670 ps) clocks (port skew 133.6 ps; clock slew 92.1 ps) ir (3.13% VDD) equiv rtl (scan_in pins; 602 registers) routing (1 EOL) levels; lvs drc gatesim bench coverage mutants power pass; 48 min on 10 threads
-046,06dd06c,both,own-checks,,,,,,,,scan-flush-tile PASS (4 chains) and scan-flush-top PASS (16 chains) on the final netlists; fourstate PASS; slvt-share PASS (tile 3.61%, top 5.54%); pin-offset FAIL: 1562 of 1562 links at zero offset, 213 jog
+046,06dd06c,top,eco,-89.0,-2063,15.0,,1,,,"ECO on run 044's final tile views, 8 threads: clone merge, 12 scan_in port buffers, tile clock pins 288.1 to 293.3 ps (20 buffers), 175 port-register delay buffers, 117 repair buffers, 1342 + 23 + shift hold buffers, 4977 cells changed; full reroute 1 h 5 min, 18.3 GB peak, 1 violation left (M4 end-of-line keep-out at stub buffer 2's read_data[60]); slack in the ECO's own view"
+046,06dd06c,top,signoff,-276.4,-16860,-203.8,0,1,5709,,"whole signoff run --record SIGNOFF FAIL: 21 passed; failed slack (setup -276.4 ps collector track_data; shift hold -203.8 ps AXI gate enables) electrical (45 pins, 670 ps) clocks (port skew 133.6 ps; clock slew 92.1 ps) ir (3.13% VDD) equiv rtl (scan_in pins; 602 registers) routing (1 EOL) levels; lvs drc gatesim bench coverage mutants power pass; 48 min on 10 threads"
+046,06dd06c,both,own-checks,,,,,,,,"scan-flush-tile PASS (4 chains) and scan-flush-top PASS (16 chains) on the final netlists; fourstate PASS; slvt-share PASS (tile 3.61%, top 5.54%); pin-offset FAIL: 1562 of 1562 links at zero offset, 213 jog"
 047,ea080a3,tile,global-route,23.9,0,15.0,0,,11274,82465,next build (synthesis keeps flop names by word; scan chains ordered by clock gate; buffers beside flops over 30 um from their clock driver) from RTL to global route on 4 threads: hold buffers after the tree 10043 -> 2847 (scan hops 8730 -> 1561); wire length 683.4 -> 574.5 mm; rtl check on the placed tile 3840 -> 2614 registers (merged registers left without partner); not routed
-048,239c07e,top,floorplan,,,,,,,,straight links: 196 of 213 jogs traced to the top's grid on the link's layer (M4 via pads, M5 straps, M6 strap pieces); keep-outs along the 1562 links during pdngen and band rows removed; on a copy of run 046's top all straight paths clear supply shapes by 72 nm; next build's top synthesis and floorplan pass with them (684 band rows removed); not placed or routed
-049,00de026,top,eco-stopped,-138.7,,15.0,,,,,ECO again on run 045's route with the port balance against the all-register mean on sign-off's extraction and 4 AXI clock repeaters: 15 port delay buffers (175 in run 046), 153 port registers late by up to 73.3 ps, 5 + 9 hold buffers (1342 + 23), 515 cells changed (4977); detailed route killed by the out-of-memory killer in iteration 2 (17.1 GB beside the release sign-off); no final database
-046,7964f1e,top,signoff-release-stopped,,,,,,,,first signoff run --release of the top killed by the out-of-memory killer after 15 min (python at 10.2 GB beside the tile's release run, the flat timing and the ECO rerun); run again from a worktree of 7964f1e
-046,7964f1e,tile,signoff-release,17.4,0,8.0,0,0,11867,,signoff run --release at the release commit on run 044's databases: SIGNOFF FAIL, 25 passed; rtl clocks electrical fail
-046,7964f1e,top,signoff-release,-276.4,-16860,-203.8,0,1,5709,,signoff run --release at the release commit (worktree of 7964f1e) on run 046's databases: SIGNOFF FAIL, 22 passed; equiv rtl routing ir slack clocks electrical levels fail; 79 min on 6 threads beside the flat timing
-046,b2dec11,both,flat-timing,-276.4,,-96.0,,,,,make flat-timing on sign-off's extraction: func SS and FF sessions done (13.6 and 14.4 min, 9.6 and 9.9 GB); the first shift SS session was ended by the out-of-memory killer (sta exited with -9, reported as a failure) and both shift sessions were run again at 874f7af; FAIL, 9 of 40 figures miss (runs/flat_timing.txt)
+048,239c07e,top,floorplan,,,,,,,,"straight links: 196 of 213 jogs traced to the top's grid on the link's layer (M4 via pads, M5 straps, M6 strap pieces); keep-outs along the 1562 links during pdngen and band rows removed; on a copy of run 046's top all straight paths clear supply shapes by 72 nm; next build's top synthesis and floorplan pass with them (684 band rows removed); not placed or routed"
+049,00de026,top,eco-stopped,-138.7,,15.0,,,,,"ECO again on run 045's route with the port balance against the all-register mean on sign-off's extraction and 4 AXI clock repeaters: 15 port delay buffers (175 in run 046), 153 port registers late by up to 73.3 ps, 5 + 9 hold buffers (1342 + 23), 515 cells changed (4977); detailed route killed by the out-of-memory killer in iteration 2 (17.1 GB beside the release sign-off); no final database"
+046,7964f1e,top,signoff-release-stopped,,,,,,,,"first signoff run --release of the top killed by the out-of-memory killer after 15 min (python at 10.2 GB beside the tile's release run, the flat timing and the ECO rerun); run again from a worktree of 7964f1e"
+046,7964f1e,tile,signoff-release,17.4,0,8.0,0,0,11867,,"signoff run --release at the release commit on run 044's databases: SIGNOFF FAIL, 25 passed; rtl clocks electrical fail"
+046,7964f1e,top,signoff-release,-276.4,-16860,-203.8,0,1,5709,,"signoff run --release at the release commit (worktree of 7964f1e) on run 046's databases: SIGNOFF FAIL, 22 passed; equiv rtl routing ir slack clocks electrical levels fail; 79 min on 6 threads beside the flat timing"
+046,b2dec11,both,flat-timing,-276.4,,-96.0,,,,,"make flat-timing on sign-off's extraction: func SS and FF sessions done (13.6 and 14.4 min, 9.6 and 9.9 GB); the first shift SS session was ended by the out-of-memory killer (sta exited with -9, reported as a failure) and both shift sessions were run again at 874f7af; FAIL, 9 of 40 figures miss (runs/flat_timing.txt)"
 046,06dd06c,both,handoff,,,,,,,,make handoff from run 044's tile and run 046's top: 24 files and a manifest (runs/handoff_manifest.txt); pin order tables unchanged
-046,00de026,top,diagnosis,,,,,,,,port-register arrivals traced in read-only sessions: the tile balance's estimate_parasitics put placement estimates over sign-off's extraction (collector registers 66 ps, gated groups 120 to 127 ps too late in the ECO's view) and the balance used the port registers' own mean, not the all-register mean that sign-off uses (478.7 ps, equal to sign-off's 478.8)
-049,874f7af,both,early-checks,,,,,,,,signoff --early on the next build's placed tile (run 047) and synthesised top (FLOW_VARIANT=next): SIGNOFF PARTIAL, 5 and 4 passed, the CI steps ci-tile-early and ci-top-early on the changed synthesis and scan order
+046,00de026,top,diagnosis,,,,,,,,"port-register arrivals traced in read-only sessions: the tile balance's estimate_parasitics put placement estimates over sign-off's extraction (collector registers 66 ps, gated groups 120 to 127 ps too late in the ECO's view) and the balance used the port registers' own mean, not the all-register mean that sign-off uses (478.7 ps, equal to sign-off's 478.8)"
+049,874f7af,both,early-checks,,,,,,,,"signoff --early on the next build's placed tile (run 047) and synthesised top (FLOW_VARIANT=next): SIGNOFF PARTIAL, 5 and 4 passed, the CI steps ci-tile-early and ci-top-early on the changed synthesis and scan order"
+050,20d8c69-dirty,tile,synth-stopped,,,,,,,,first tile build of the session stopped in synthesis to turn off state machine recoding
+050,20d8c69-dirty,tile,synth-check,,,,,,,,synthesis with -nofsm: signoff --only rtl on its netlist still FAIL (2614 of 9908 registers; 11 netlist and 33 RTL registers without a partner); its placement and tree were run and then discarded
+050,20d8c69-dirty,tile,synth-check,,,,,,,,a scratch [[retimed]] entry naming only the merged registers: rtl still FAIL (2614); not kept
 050,d94d648,tile,synth-check,,,,,,,,signoff --only rtl on the synthesised netlist: PASS 5 of 5 (2614 of 9908 registers unmatched with plain opt and with -nofsm); 10002 flops
 050,d94d648,tile,place,-3.5,-8.6,-1.8,,,10761,78537,8 threads
 050,d94d648,tile,cts,25.1,0,15.0,,,11147,80309,repair after the tree; 3061 hold buffers after the tree (make hold-classes: 1592 scan hops; 919 link inputs; 548 free registers)
@@ -87,7 +90,8 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,no
 051,d146c0d,top,place,-91.8,-408.8,-58.0,,,4229,38252,on the tile's placed views
 051,d146c0d,top,cts,-47.5,-6224.4,,,,4472,39365,on the tile's views after its tree (insertion 168.8 to 247.1 ps at SS); 622 buffers on 392 nets over 120 um; 2265 hold buffers; port registers 490.0 to 732.4 ps against an all-register mean of 580.5 (placement estimate)
 051,d146c0d-dirty,top,cts-trial,,,,,,,,stopped (RSZ-0060): late port-register gates joined to the top's delay chain moved the all-register mean by 48 ps and hold repair reached its buffer limit (8071)
-051,d146c0d-dirty,top,cts-trial,,,,,,,,stopped (RSZ-0060): late gates moved up their own tree through a buffer brought the port registers to 274.2 to 404.0 ps against a mean of 350.6 (was up to +151.9 ps after it) but hold repair reached its buffer limit (8087 and 8086 with the AXI paths left out of the first hold repair)
+051,d146c0d-dirty,top,cts-trial,,,,,,,,stopped (RSZ-0060): late gates moved up their own tree through a buffer and free leaves to earlier chain stages brought the port registers to 274.2 to 404.0 ps against a mean of 350.6 (was up to +151.9 ps after it) but hold repair reached its buffer limit (8087)
+051,d146c0d-dirty,top,cts-trial,,,,,,,,stopped (RSZ-0060): the same with the AXI paths out of the first hold repair: hold repair again reached its buffer limit (8086); neither change kept
 051,d146c0d,top,grt,-141.4,-1920.3,-58.1,0,,5701,53575,worst paths end on axi_clk registers with both corners loaded (the capture clock's generated-clock latency at fast-corner delays)
 050,d94d648,tile,route,,,,0,0,,,detailed route 1 h 52 min on 8 threads (27.6 GB peak); 456.6 mm
 050,d94d648,tile,eco,,,,,,,,threshold-swap ECO on sign-off's extraction: 0 nets over the slew limit; 15 swaps; every wire kept
@@ -101,3 +105,6 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,no
 051,ecde78e,top,own-checks,,,,,,,,make pin-offset: 1562 links at zero offset; 1 jogs (213 in run 046); make check-floorplan-top: 13 of 13
 051,82e3c31,both,early-checks,,,,,,,,signoff --early on run 050's placed tile and run 051's synthesised top (the CI steps ci-tile-early and ci-top-early): SIGNOFF PARTIAL; 5 and 4 passed
 051,3c05556,top,signoff-drc,,,,,0,,,signoff --only drc (37 min on 12 threads): PASS on 426 of 2130 windows
+050,d94d648,tile,signoff-first,16.5,,8.3,,0,11431,82250,whole signoff run on run 050 without --record: SIGNOFF FAIL; 24 passed; rtl and electrical failed only on their stale pending rows and record on run 044 figures; clocks open
+051,d146c0d,top,eco-trial,,,,,,,,read-only test on the global-route database of removing hold buffers from paths that miss setup (138 removed): worst setup stayed -135.3 ps; those paths miss only with both corners loaded; not kept
+051,4306ab7,top,structure,,,,,,,,signoff --only structure after the two stale [[allow]] entries were removed: PASS 7 of 7

@@ -45,7 +45,7 @@ Each figure names the run and commit that made it. Earlier figures are in `runs/
 
 ## Closed and open
 
-Closed: the tile's setup, hold, slew, rtl and equiv checks (run 050), the top's rtl and equiv checks and its func-mode hold (run 051), LVS at both levels, zero pin offset on every link, the scan flush of every tile chain, the SLVT share and the floorplan checks. Open, each in `signoff/pending` with its figure and cause: the tile's clock pin slew; the top's setup at three clock-gate enables, shift-mode hold on the AXI inputs, one slew pin and three unbuffered scan outputs, port-register skew and clock pin slew, IR drop on VSS, one router violation and the levels check; one jogging link; flat timing (last run on runs 044 and 046); hold buffers on the tile's link inputs; the reload interval and the fit-quality item.
+Closed: the tile's setup, hold, slew, rtl and equiv checks and its hold buffers after the tree (3,061 against 10,043, run 050), the top's rtl and equiv checks and its func-mode hold (run 051), LVS at both levels, zero pin offset on every link, the scan flush of every tile chain, the SLVT share and the floorplan checks. Open, each in `signoff/pending` with its figure and cause: the tile's clock pin slew; the top's setup at three clock-gate enables, shift-mode hold on the AXI inputs, one slew pin and three unbuffered scan outputs, port-register skew and clock pin slew, IR drop on VSS, one router violation and the levels check; one jogging link; flat timing (last run on runs 044 and 046); the reload interval and the fit-quality item.
 
 Release 1.0 (commit 7964f1e) holds runs 044 and 046. Runs 050 to 052 came after it and are not part of the release; the hand-off views, flat timing and the top's whole sign-off were not made again on them.
 
