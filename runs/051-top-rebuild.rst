@@ -124,7 +124,8 @@ Cell area                       5,709 um2                 5,382 um2
 equiv and rtl failed in this run only on their pending rows, which are now
 removed. structure failed on two ``[[allow]]`` entries for constant outputs
 (``axi_bresp[0]``, ``axi_rresp[0]``): synthesis now keeps the flops behind
-them, so the outputs are no longer constant, and the entries are removed.
+them, so the outputs are no longer constant, and the entries are removed; run
+again on its own, structure passes 7 of 7.
 ``make check-floorplan-top`` passes 13 of 13. Sign-off's drc check, run on
 its own afterwards, passes (the deck on 426 of 2130 windows).
 
