@@ -108,3 +108,10 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,no
 050,d94d648,tile,signoff-first,16.5,,8.3,,0,11431,82250,whole signoff run on run 050 without --record: SIGNOFF FAIL; 24 passed; rtl and electrical failed only on their stale pending rows and record on run 044 figures; clocks open
 051,d146c0d,top,eco-trial,,,,,,,,read-only test on the global-route database of removing hold buffers from paths that miss setup (138 removed): worst setup stayed -135.3 ps; those paths miss only with both corners loaded; not kept
 051,4306ab7,top,structure,,,,,,,,signoff --only structure after the two stale [[allow]] entries were removed: PASS 7 of 7
+053,779246d,tile,cts,,,,,,,,run 050's placement through the tree again with the committed leaf split: 70 leaves over 40 um cut in two; 3 remote sinks buffered; 574 buffers on 203 spread nets (8 threads)
+053,779246d,tile,grt,20.7,0,15.0,0,,,,global route (8 threads)
+053,779246d,tile,route,,,,0,0,,,detailed route 2 h 05 min on 8 threads beside the top's ECO route (26.7 GB peak); 462.5 mm
+053,779246d,tile,eco,20.6,,9.6,,,,,threshold-swap ECO on sign-off's extraction: 0 nets over the slew limit; 5 swaps; every wire kept
+053,779246d,tile,signoff-first,20.6,,5.9,,0,11457,82912,whole signoff run --record: SIGNOFF FAIL; 26 passed; clocks failed only on its stale pending row ekf_tile:clocks (clock pin slew 34.0 ps at TT); the row was removed
+053,779246d-dirty,tile,signoff,20.6,,5.9,,0,11457,82912,whole signoff run --record after the stale row was removed: SIGNOFF PASS; 27 passed; clock slew 34.0 ps at TT; power 19.1 mW; IR 0.38%
+053,779246d-dirty,tile,own-checks,,,,,,,,make scan-flush-tile: 4 chains pass (182 s); make check-floorplan: 12 of 12
