@@ -263,3 +263,154 @@ proc eco_clock_repeaters {net_name reach_um buffer_cell prefix} {
   }
   return $inserted
 }
+
+# An output port that shares its net with logic gets a buffer of its own beside the
+# port, which then drives the port alone. Returns 1 if a buffer went in.
+proc eco_buffer_output_port {bterm buffer_cell name} {
+  set block [ord::get_db_block]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [llength [$net getBTerms]] == 1 &&
+      [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    return 0
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set buffer [odb::dbInst_create $block $master $name]
+  set port_net [odb::dbNet_create $block ${name}_net]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm Y] connect $port_net
+  return 1
+}
+
+# The cells of one clock delay chain, from its input to its output, given the first
+# cell: each next cell is the only load of the one before.
+proc eco_chain_cells {first} {
+  set cells [list $first]
+  set inst $first
+  while {1} {
+    set output [[$inst findITerm Y] getNet]
+    set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} {
+      break
+    }
+    set next [[lindex $loads 0] getInst]
+    if {[[$next getMaster] getName] ne [[$first getMaster] getName] || [$next findITerm Y] eq "NULL"} {
+      break
+    }
+    lappend cells $next
+    set inst $next
+  }
+  return $cells
+}
+
+# Cells spread over a grid of $columns columns $pitch_x um apart and rows $pitch_y um
+# apart, centred on the cells' mean place and kept in their chain order, so that the
+# current of a chain of buffers that switch on every edge is drawn through several rails
+# and straps. The placer then legalises them.
+proc eco_spread_cells {cells columns pitch_x pitch_y} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set xs [lmap inst $cells {lindex [$inst getLocation] 0}]
+  set ys [lmap inst $cells {lindex [$inst getLocation] 1}]
+  set count [llength $cells]
+  set rows [expr {($count + $columns - 1) / $columns}]
+  set x0 [expr {[tcl::mathop::+ {*}$xs] / $count - ($columns - 1) * $pitch_x * $dbu / 2.0}]
+  set y0 [expr {[tcl::mathop::+ {*}$ys] / $count - ($rows - 1) * $pitch_y * $dbu / 2.0}]
+  set index 0
+  foreach inst $cells {
+    set row [expr {$index / $columns}]
+    set column [expr {$row % 2 ? $columns - 1 - $index % $columns : $index % $columns}]
+    $inst setLocation [expr {round($x0 + $column * $pitch_x * $dbu)}] [expr {round($y0 + $row * $pitch_y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    incr index
+  }
+}
+
+# A clock leaf whose register clock pins see more than $limit_ps of slew (slow corner)
+# takes a larger driver, and each register over the limit moves halfway towards it. Only
+# the leaf net and the moved registers' nets change: a new buffer on the leaf's parent
+# would put a placement estimate on a tree net, and the estimates ran up to 48 ps from
+# sign-off's extraction on the top's clock trunks. Returns the number of leaves mended.
+proc eco_mend_slow_leaves {limit_ps driver_cell} {
+  set block [ord::get_db_block]
+  set slow [dict create]
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == CLK"] {
+    if {[get_property $pin slew_max] > $limit_ps} {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict lappend slow [[$iterm getNet] getName] [$iterm getInst]
+    }
+  }
+  set master [[ord::get_db] findMaster $driver_cell]
+  set mended 0
+  dict for {net_name registers} $slow {
+    set driver ""
+    foreach iterm [[$block findNet $net_name] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      utl::warn FLW 1001 "ECO: clock leaf $net_name over $limit_ps ps of slew is not driven by a buffer; left as it is."
+      continue
+    }
+    $driver swapMaster $master
+    lassign [$driver getLocation] x0 y0
+    foreach register $registers {
+      lassign [$register getLocation] x y
+      $register setLocation [expr {($x + $x0) / 2}] [expr {($y + $y0) / 2}]
+      $register setPlacementStatus PLACED
+    }
+    incr mended
+  }
+  return $mended
+}
+
+proc eco_centroid {sinks} {
+  set count [expr {double([llength $sinks])}]
+  return [list [expr {round([tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / $count)}] \
+               [expr {round([tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / $count)}]]
+}
+
+# Buffers that timing repair put on clock nets (named wire*), each moved up one level of
+# the tree: its input leaves its driver's output for that driver's own input net, so the
+# leaves below it no longer carry a stage that the tree's balance did not count. Returns
+# the names of the buffers moved.
+proc eco_lift_repair_clock_buffers {} {
+  set block [ord::get_db_block]
+  set lifted {}
+  foreach inst [$block getInsts] {
+    if {![string match wire* [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    set input_iterm [$inst findITerm A]
+    set input [$input_iterm getNet]
+    if {$output eq "NULL" || $input eq "NULL" || [$output getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      utl::warn FLW 1011 "ECO: repair buffer [$inst getName] on a clock net is not driven by a clock buffer; left as it is."
+      continue
+    }
+    set parent [[$driver findITerm A] getNet]
+    $input_iterm disconnect
+    $input_iterm connect $parent
+    lappend lifted [$inst getName]
+  }
+  return $lifted
+}

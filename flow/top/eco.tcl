@@ -94,6 +94,10 @@ if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
   source $::env(PLATFORM_DIR)/derate.tcl
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
+# Clock nets that the ECO adds or changes are estimated on M6. Over the whole routed top
+# (run 051), the platform's clock wire gave the registers a mean arrival of 583.0 ps at
+# SS, M5 510.2 ps and M6 489.6 ps, against 492.6 ps in sign-off's extraction.
+set_wire_rc -clock -layer M6
 set_propagated_clock [all_clocks]
 
 # The flow leaves scan_en free so that shift paths get hold repair, which times them at
@@ -154,6 +158,65 @@ foreach bterm [$block getBTerms] {
   incr port_buffers
 }
 utl::info FLW 964 "ECO: $port_buffers scan_in ports buffered."
+
+# The scan_out ports take the last register of their chain where synthesis put it. In
+# run 051 three of them (scan_out[10] to [12]) shared the register's net with logic, and
+# sign-off's electrical check found no buffer between the port and that logic.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[string match {scan_out\[*} [$bterm getName]]} {
+    incr port_buffers [eco_buffer_output_port $bterm BUFx4_ASAP7_75t_R scan_out_buffer_$port_buffers]
+  }
+}
+utl::info FLW 1002 "ECO: $port_buffers scan_out ports buffered."
+
+# ============================================================================
+# Clock root
+# ============================================================================
+
+# The delay chains at the clock root were built at one place: in run 051 sign-off's
+# static drop on VSS peaked at 2.38% (16.7 mV, against 2%) under clkbuf_0_clk and
+# clk_top_delay_0_6 at (351.5, 95.0) um, where some fifteen BUFx12f cells that switch on
+# every edge stood within 3 um. The inner cells of each chain from the clock port are
+# spread over a grid of four columns 6 um apart on every fourth row. The first and the
+# last cell stay, since their nets (the clock port's, and the trunk below the chain)
+# would take placement estimates, which ran 48 ps from sign-off's extraction there.
+set spread 0
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+    set chain [eco_chain_cells $inst]
+    if {[llength $chain] > 3} {
+      eco_spread_cells [lrange $chain 1 end-1] 4 6.0 1.08
+      incr spread [expr {[llength $chain] - 2}]
+    }
+  }
+}
+utl::info FLW 1003 "ECO: $spread clock root cells spread."
+
+# The tree's own repair (post_cts.tcl, run 051) buffered two long clock nets, below
+# clkbuf_3_0_0_clk and clkbuf_3_5_0_clk, as any long net: wire10783 and wire10782 each
+# added about 40 ps at SS to the leaves below them. Those leaves carry disks 0 to 3's
+# stub buffer word registers, 82 to 97 ps late against the registers' mean where sign-off
+# allows 47, and the AXI clock gate, whose registers missed shift hold. Each such buffer
+# takes its input one level up the tree.
+set lifted [eco_lift_repair_clock_buffers]
+utl::info FLW 1012 "ECO: [llength $lifted] repair buffers on clock nets moved up one level: $lifted"
+
+# ============================================================================
+# Clock leaves over the slew limit
+# ============================================================================
+
+# Sign-off read 73.3 ps of clock slew at TT (limit 60) at three registers on clkbuf_leaf_0_clk
+# in run 051, 19 loads and 33 fF; the same pins read up to 79.6 ps at SS. Leaves with a
+# register clock pin over 50 ps at the slow corner in sign-off's extraction take a
+# BUFx24 driver, and those registers move halfway towards it.
+utl::info FLW 1004 "ECO: [eco_mend_slow_leaves 50 BUFx24_ASAP7_75t_SL] clock leaves mended."
+
+# The nets of the moved and new cells lose their extracted parasitics for estimates,
+# ahead of the balances below.
+lassign [eco_touched_nets place_before pins_before] changed changed_nets
+eco_estimate_changed $changed_nets $spef_dir $::env(RESULTS_DIR)
 
 # ============================================================================
 # Clock gates that drive registers unbuffered
@@ -221,7 +284,10 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
 set axi [get_clocks axi_clk]
 set_false_path -hold -from $axi
 set_false_path -hold -to $axi
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal
+# Hold repair keeps ECO_SETUP_MARGIN of setup: in run 051 it put an HB4xp67 (114 ps) on
+# stub2_valid's path to clock gate _38940_, whose setup sign-off then read at -20.1 ps at
+# SS while its hold stood 94 ps over at FF.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
 unset_path_exceptions -hold -from $axi
 unset_path_exceptions -hold -to $axi
 

@@ -21,6 +21,10 @@ global_route -start_incremental
 
 # Sign-off's extraction on the nets that the ECO left alone, estimates on the rest
 source $::env(PLATFORM_DIR)/setRC.tcl
+# Clock nets that the ECO adds or changes are estimated on M6. Over the whole routed top
+# (run 051), the platform's clock wire gave the registers a mean arrival of 583.0 ps at
+# SS, M5 510.2 ps and M6 489.6 ps, against 492.6 ps in sign-off's extraction.
+set_wire_rc -clock -layer M6
 lassign [eco_touched_nets ::place_before ::pins_before] changed changed_nets
 set list $::env(RESULTS_DIR)/eco_hold_changed_nets.txt
 set file [open $list w]
@@ -47,7 +51,7 @@ set_false_path -hold -from $core_clock -to $core_clock
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal
 report_worst_slack -min
 unset_path_exceptions -hold -from $core_clock -to $core_clock
-utl::info FLW 990 [format "ECO hold: worst hold at the fast corner %.1f ps once the AXI paths are repaired." \
+utl::info FLW 1008 [format "ECO hold: worst hold at the fast corner %.1f ps once the AXI paths are repaired." \
   [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 proc unchanged_cell {inst} {

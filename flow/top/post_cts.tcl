@@ -334,7 +334,13 @@ estimate_parasitics -placement
 # Sign-off read 40 feeder outputs at 320 to 451 ps of slew at SS in run 046, each an
 # inverter driving a tile pin up to 220 um away that the flow's estimate passed. Nets
 # longer than TOP_MAX_WIRE_LENGTH are buffered whatever their estimated slew.
+# The clock nets are kept out of it: in run 051 it buffered two long tree nets below
+# clkbuf_3_0_0_clk and clkbuf_3_5_0_clk (wire10783, wire10782), which put about 40 ps at
+# SS on the leaves below them after the tree had been balanced.
+set clock_nets [lmap net [$block getNets] {expr {[$net getSigType] eq "CLOCK" ? [$net getName] : [continue]}}]
+set_dont_touch [get_nets $clock_nets]
 repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -max_wire_length $::env(TOP_MAX_WIRE_LENGTH)
+unset_dont_touch [get_nets $clock_nets]
 
 source $::env(PROJECT_ROOT)/flow/common/post_cts.tcl
 
