@@ -40,7 +40,7 @@ ORFS_TOP = $(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-do-eco tile-do-eco-buffers tile-eco-parasitics tile-final tile-abstract
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-detail top-net-names top-eco top-eco-parasitics top-do-eco top-final
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-detail top-net-names top-eco top-eco-parasitics top-do-eco top-fix top-fix-parasitics top-do-fix top-final
 .PHONY: tile-gds top-gds
 
 # A single stage from the saved database before it, with no rebuild of earlier stages
@@ -174,7 +174,23 @@ top-do-eco:
 	$(ORFS_TOP) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco_shift.tcl RUN_LOG_NAME_STEM=5_5_eco_shift$(ECO_LOG_SUFFIX)
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_SAVED)/routed.odb
 
-top-final: top-eco
+# Hold repair on sign-off's extraction of the routed top after its ECO, one mode a
+# session, and a route of the changed nets (eco_fix.tcl)
+top-fix: top-eco
+	$(MAKE) top-fix-parasitics
+	$(MAKE) top-do-fix
+
+top-fix-parasitics:
+	$(ORFS_TOP) do-finish
+	signoff run $(PROJECT_ROOT)/signoff/norris_ekf.toml --only parasitics \
+	  --out $(PROJECT_ROOT)/build/signoff/norris_ekf.prefix -j $(NUM_CORES)
+
+top-do-fix:
+	$(ORFS_TOP) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco_fix.tcl RUN_LOG_NAME_STEM=5_6_fix_func ECO_FIX_MODE=func
+	$(ORFS_TOP) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco_fix.tcl RUN_LOG_NAME_STEM=5_7_fix_shift ECO_FIX_MODE=shift
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_SAVED)/routed.odb
+
+top-final: top-fix
 	$(ORFS_TOP) finish
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_SAVED)/final.odb
 

@@ -197,11 +197,17 @@ proc eco_spread_nets {limit span_um} {
 # themselves, which Verilog does not allow in one module (Verilator stopped on
 # clk_free_delay_0_0 in the scan flush of run 036's top), and which left 323 nets without
 # parasitics in sign-off's extraction of run 045's top. Each such net takes a suffix.
+# So does a net that bears the name of a port it no longer reaches: run 053's ECO gave
+# scan_out[13] a buffer of its own, and the net named scan_out[13] that now fed that
+# buffer was written as the port's own wire, so that the netlist looped the buffer onto
+# its input and sign-off's gate-level bench failed every test.
 proc rename_clashing_nets {block} {
   set renamed 0
   foreach net [$block getNets] {
     set name [$net getName]
-    if {[$block findInst $name] eq "NULL"} {
+    set port [$block findBTerm $name]
+    set clashes_port [expr {$port ne "NULL" && [$port getNet] ne $net}]
+    if {[$block findInst $name] eq "NULL" && !$clashes_port} {
       continue
     }
     set new_name "${name}_net"

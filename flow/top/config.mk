@@ -149,6 +149,12 @@ export ECO_GROUP_LOADS  = 12
 export ECO_SHIFT_SDC    = $(PROJECT_ROOT)/constraints/norris_ekf/shift.sdc
 export PRE_FILLCELL_TCL = $(PROJECT_ROOT)/flow/common/route_cleanup.tcl
 
+# The last stage (eco_fix.tcl) repairs hold on sign-off's extraction of the routed top
+# after the ECO, with this margin, since the nets that it leaves alone are timed there
+# as sign-off times them.
+export ECO_FIX_SPEF_DIR    = $(PROJECT_ROOT)/build/signoff/norris_ekf.prefix/parasitics
+export ECO_FIX_HOLD_MARGIN = 10
+
 # ============================================================================
 # Final report
 # ============================================================================

@@ -119,6 +119,6 @@ check_placement
 
 # The ECO's own nets are kept apart from instance names too. The rename comes last: made
 # while the timer was live, it crashed the timer's clock network (run 036, signal 11 twice).
-utl::info FLW 962 "ECO: [rename_clashing_nets $block] nets renamed apart from the instances of their names."
+utl::info FLW 962 "ECO: [rename_clashing_nets $block] nets renamed apart from the instances and ports of their names."
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -7,6 +7,6 @@ read_db $::env(RESULTS_DIR)/5_route.odb
 set block [ord::get_db_block]
 
 source $::env(PROJECT_ROOT)/flow/common/eco.tcl
-utl::info FLW 966 "Net names: [rename_clashing_nets $block] nets renamed apart from the instances of their names."
+utl::info FLW 966 "Net names: [rename_clashing_nets $block] nets renamed apart from the instances and ports of their names."
 
 write_db $::env(RESULTS_DIR)/5_route.odb

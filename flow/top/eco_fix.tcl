@@ -1,0 +1,116 @@
+# ============================================================================
+# eco_fix.tcl : hold repair on the routed top, on sign-off's extraction of it
+# ============================================================================
+
+# The last ECO stage. It reads the routed database after the main ECO and sign-off's
+# extraction of that same database, so every net that it leaves alone is timed as
+# sign-off times it, and repairs hold in one mode (ECO_FIX_MODE, func or shift). The
+# new buffers' nets take placement estimates. The func session writes a database for
+# the shift session, which routes the changed nets again.
+#
+# Run 053's ECO timed its changed clock nets with estimates, and sign-off then read
+# shift-mode hold misses on the AXI inputs (-60.0 ps at SS, 26 endpoints; -53.4 ps at
+# FF, 49) and one func-mode miss at FF (-1.2 ps, stub4_valid), where the flow's own
+# sessions had seen none.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set mode $::env(ECO_FIX_MODE)
+if {$mode eq "func"} {
+  read_db $::env(RESULTS_DIR)/5_route.odb
+} else {
+  read_db $::env(RESULTS_DIR)/5_6_fix_func.odb
+}
+set block [ord::get_db_block]
+source $::env(PROJECT_ROOT)/flow/common/eco.tcl
+
+if {$mode eq "func"} {
+  eco_snapshot place_before pins_before
+  set snapshot [open $::env(RESULTS_DIR)/5_6_fix_snapshot.tcl w]
+  puts $snapshot [list array set ::place_before [array get place_before]]
+  puts $snapshot [list array set ::pins_before [array get pins_before]]
+  close $snapshot
+  remove_fillers
+} else {
+  source $::env(RESULTS_DIR)/5_6_fix_snapshot.tcl
+  array set place_before [array get ::place_before]
+  array set pins_before [array get ::pins_before]
+}
+global_route -start_incremental
+
+# ============================================================================
+# Parasitics and constraints
+# ============================================================================
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M6
+lassign [eco_touched_nets place_before pins_before] changed changed_nets
+eco_estimate_changed $changed_nets $::env(ECO_FIX_SPEF_DIR) $::env(RESULTS_DIR)
+
+set ::clock_tree_built 1
+if {$mode eq "func"} {
+  read_sdc $::env(RESULTS_DIR)/5_route.sdc
+  if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+    source $::env(PLATFORM_DIR)/derate.tcl
+  }
+  set_propagated_clock [all_clocks]
+  set_case_analysis 0 [get_ports scan_en]
+  # With both corners loaded, axi_clk's latency mixes them (see eco.tcl); paths from or
+  # to it are left to sign-off's figures, which showed no func hold miss on them.
+  set axi [get_clocks axi_clk]
+  set_false_path -hold -from $axi
+  set_false_path -hold -to $axi
+} else {
+  read_sdc $::env(ECO_SHIFT_SDC)
+  set_propagated_clock [all_clocks]
+  # As in eco_shift.tcl: with SE held at 1 the AXI clock gate would pass no edge here.
+  set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "name == SE"]
+}
+utl::info FLW 1014 "ECO fix ($mode): $changed cells changed so far."
+report_worst_slack -min
+report_worst_slack -max
+
+# ============================================================================
+# Hold
+# ============================================================================
+
+repair_timing -hold -hold_margin $::env(ECO_FIX_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
+utl::info FLW 1015 [format "ECO fix (%s): worst hold %.1f ps after repair." $mode \
+  [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+proc unchanged_cell {inst} {
+  set name [$inst getName]
+  return [expr {[info exists ::place_before($name)] && $::place_before($name) eq [eco_placement $inst]}]
+}
+eco_legalise unchanged_cell
+
+lassign [eco_touched_nets place_before pins_before] changed touched
+eco_destroy_wires $touched
+utl::info FLW 1016 "ECO fix ($mode): $changed cells new or changed, [llength $touched] nets with new global routes."
+global_route -end_incremental
+
+if {$mode eq "func"} {
+  orfs_write_db $::env(RESULTS_DIR)/5_6_fix_func.odb
+  exit
+}
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Only the changed nets are routed again. Should the router stop on a pin without an
+# access point (DRT-1231, as in run 040), every signal net is routed again instead.
+if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_fix_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+  utl::warn FLW 1017 "ECO fix: the incremental route stopped ($message); every signal net is routed again."
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_fix_drc.rpt -droute_end_iter 64 -verbose 1
+}
+filler_placement $::env(FILL_CELLS)
+check_placement
+utl::info FLW 1018 "ECO fix: [rename_clashing_nets $block] nets renamed apart from the instances and ports of their names."
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
