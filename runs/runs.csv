@@ -115,3 +115,17 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,no
 053,779246d,tile,signoff-first,20.6,,5.9,,0,11457,82912,whole signoff run --record: SIGNOFF FAIL; 26 passed; clocks failed only on its stale pending row ekf_tile:clocks (clock pin slew 34.0 ps at TT); the row was removed
 053,779246d-dirty,tile,signoff,20.6,,5.9,,0,11457,82912,whole signoff run --record after the stale row was removed: SIGNOFF PASS; 27 passed; clock slew 34.0 ps at TT; power 19.1 mW; IR 0.38%
 053,779246d-dirty,tile,own-checks,,,,,,,,make scan-flush-tile: 4 chains pass (182 s); make check-floorplan: 12 of 12
+053,779246d-dirty,top,eco-stopped,,,,,,,,"ECO on run 051's routed database with run 050's final tile views, stopped after its balances: the root-chain spread moved the tile branch's one-cell chain and re-estimated the tile trunk, which put the tile pins at 168.1 to 221.4 ps against 216.6 to 269.8 on sign-off's extraction"
+053,779246d-dirty,top,analysis,,,,,,,,"read-only: the routed top's clock arrivals with every net estimated: registers' mean 583.0 ps at SS with the platform's clock wire, 510.2 on M5, 489.6 on M6, against 492.6 on sign-off's extraction (tile pins 381.7 to 385.6, 294.1 to 296.5, 266.4 to 268.4, against 216.6 to 269.8)"
+053,779246d-dirty,top,eco-stopped,,,,,,,,second ECO start (inner chain cells only; slow leaves mended in place): stopped after its balances to take clock estimates on M6
+053,779246d-dirty,top,eco-stopped,,,,,,,,third ECO start: stopped after 13 s to add the lift of repair buffers off clock nets
+053,779246d-dirty,top,eco,,,,,2,,,"ECO (2 h 27 min on 6 threads beside the tile's route): 2 repair buffers lifted off clock nets; 10 root cells spread; 2 leaves mended; 4 scan_out ports buffered; tile pins 282.6 to 284.7 ps with 30 delay buffers; 27 port delay buffers, 1 port register late by 72.7 ps (flow's view); 241, 9 and 6 hold buffers; full reroute with 1 violation, then the 2 named nets routed again (50 min): 2 violations (M4 end-of-line at g_disk[3].u_stub_buffer.read_data[62] and net9550)"
+053,779246d-dirty,top,signoff-stopped,,,,,2,,,"whole signoff run on the ECO's database, killed by the kernel for memory while the fix stage ran beside it (no verdict): gatesim, structure, equiv and rtl failed on a loop at scan_out[13] (a net named as the port fed the port's new buffer); electrical 1 pin (wire24723/A 472.1 ps at SS); hold func FF -1.2 ps, shift SS -60.0 ps; setup met"
+053,5212612,top,net-names,,,,,,,,make top-net-names on the ECO's routed database: 1 net renamed apart from the port scan_out[13]
+053,5212612-dirty,top,fix-stopped,,,,,,,,first eco_fix.tcl run: its func session put in 2 hold buffers and then stopped on a return outside a procedure
+053,5212612-dirty,top,fix-stopped,,,,,,,,second eco_fix.tcl run: killed by the kernel for memory beside the whole sign-off run
+053,f7dc907,top,fix,,,10.7,,1,,,"make top-do-fix on sign-off's extraction of the ECO's database (38 min on 12 threads): func -7.75 ps to +10.7 ps with 2 hold buffers; shift -69.42 ps to +10.7 ps with 97; 199 nets routed again in ten passes (34 min), 1 violation left (the same M4 end-of-line at read_data[62])"
+053,f7dc907,top,own-checks,,,,,,,,make pin-offset: 1562 links at zero offset; 1 jogs (relay_data[363]); make check-floorplan-top: 13 of 13
+053,f7dc907-dirty,top,signoff-stopped,,,,,,,,"whole signoff run --record on 14 threads, killed by the kernel for memory after its ir check with nothing else running: slack and ir failed only on their stale pending rows (removed, with the levels row)"
+053,f7dc907-dirty,top,signoff,0.6,,10.3,,1,5401,23023,"whole signoff run --record on 8 threads (62 min): SIGNOFF OPEN; 26 passed; open routing (1 M4 end-of-line), clocks (port-register skew 64.9 ps), electrical (1 pin, 472.1 ps); shift hold +10.3 ps; IR 1.99%; levels pass; DRC pass; power 220.2 mW"
+053,f7dc907-dirty,top,own-checks,,,,,,,,make scan-flush-top: 16 chains pass (857 s)

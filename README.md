@@ -2,11 +2,11 @@
 
 Norris-EKF is the extended-Kalman track fitter of an endcap track-trigger ASIC. It takes stubs for five disks and seeds from a track finder, fits each seed's helix through the five tilted disk planes with a fixed-point Kalman filter, and returns the fitted state, covariance diagonal and chi-square. The block `norris_ekf` holds eight hardened copies of the tile `ekf_tile` in two rows above a spine with seven SRAMs, built in ASAP7 with OpenROAD-flow-scripts for 1.06 GHz (943 ps).
 
-![The top routed after its ECO: eight tiles in two rows above the spine and its seven SRAMs (run 051)](runs/norris_ekf_routed.png)
+![The top routed after its ECO: eight tiles in two rows above the spine and its seven SRAMs (run 053)](runs/norris_ekf_routed.png)
 
 **Release 1.0 is commit 7964f1e, and it is not signed off.** `signoff run --release` at that commit gave SIGNOFF FAIL at both levels: `ekf_tile` 25 passed (rtl, clocks and electrical fail), `norris_ekf` 22 passed (equiv, rtl, routing, ir, slack, clocks, electrical and levels fail). The hand-off views of the release were made with `make handoff` from run 044's tile and run 046's top (`runs/handoff_manifest.txt`).
 
-Both levels were built again from an empty `build/` after release 1.0 (runs 050 and 051), with synthesis that keeps every RTL register. The tile's whole sign-off (run 050) is SIGNOFF OPEN: 26 checks pass, rtl and slew among them, and clock pin slew at TT (84.9 ps at 16 pins against 60) is the one open item. Cutting spread clock leaves in two (run 052, committed) brings that pin to 38.7 ps at SS in the global-route estimate, but that tree has not been routed. The top (run 051) was checked with every layout check of sign-off, drc in a run of its own, which gives no verdict: DRC, LVS, the gate-level bench, rtl and equiv pass, and setup (-20.1 ps), shift-mode hold, port-register skew, IR drop on VSS, one router violation and one slew pin stay open. The stages were run one by one from the committed scripts, not as one `make signoff`. Every open item is in `signoff/pending` with its figure and cause.
+After release 1.0 both levels were built again from an empty `build/` (runs 050 and 051), with synthesis that keeps every RTL register. In run 053 the tile, with its spread clock leaves cut in two, signs off: **`ekf_tile` SIGNOFF PASS, 27 passed** (commit 8e9e820). The top's ECO was run again with the causes of run 051's misses removed, followed by a last hold stage on sign-off's extraction. Its whole sign-off gives **`norris_ekf` SIGNOFF OPEN, 26 passed**. Setup, hold in both modes, IR drop, DRC, LVS, the gate-level bench, rtl, equiv and levels pass. Three items stay open: port-register skew (64.9 ps against 47.2), one slew pin (472.1 ps against 320) and one router violation beside an SRAM pin. **The design is not signed off.** The stages were run one by one from the committed scripts, not as one `make signoff`. Every open item is in `signoff/pending` with its figure and cause.
 
 ## Targets and measured results
 
@@ -16,38 +16,38 @@ Each figure names the run and commit that made it. Earlier figures are in `runs/
 |---|---|---|---|
 | Track interval, sustained workload | at most 10 cycles | 9.70 cycles (11.06 across a stub buffer reload at an event boundary, a listed miss) | bench, sign-off of run 046, 06dd06c |
 | Fit latency, lone seed | at most 280 cycles | 268 cycles | same |
-| Tile clock, SS | 943 ps, setup and hold met in every mode and corner | setup +16.5 ps at SS, hold +8.3 ps at FF | run 050, whole sign-off, d94d648 |
+| Tile clock, SS | 943 ps, setup and hold met in every mode and corner | setup +20.6 ps at SS, hold +5.9 ps at FF | run 053, whole sign-off, 8e9e820 |
 | Tile slew | at most 320 ps | none over | same |
-| Tile clock pin slew | at most 60 ps | 84.9 ps at TT at 16 pins (38.7 ps at SS in the global-route estimate of run 052's tree, not routed) | same; run 052, ecde78e |
-| Tile DRC, LVS, IR drop | clean; 1% of the 3% | pass; 0.38% | run 050, d94d648 |
+| Tile clock pin slew | at most 60 ps | 34.0 ps at TT | same |
+| Tile DRC, LVS, IR drop | clean; 1% of the 3% | pass; 0.38% | same |
 | Tile rtl and equiv checks | pass | pass (every RTL register kept by synthesis) | same |
-| Tile power, workload | reported | 19.0 mW | same |
-| Tile clock insertion | at most 260 ps (split of 595 ps) | 214.5 ps mean at SS, skew 76.9 ps | same |
-| Tile whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 pass; clocks open | run 050, d94d648 |
-| Top setup, SS | 943 ps | -20.1 ps, 3 endpoints (stub2_valid to a clock gate's enable) | run 051, sign-off without its drc check, ecde78e |
-| Top hold | met in every mode and corner | func +10.8 ps at FF; shift -112.6 ps at SS, -84.0 ps at FF (AXI reset and inputs, about 50 endpoints) | same |
-| Top slew | at most 320 ps | 1 pin over at SS, 468 ps (wire24726/A); 3 scan_out ports without a buffer | same |
-| Top port-register skew, clock slew | 47 ps; 60 ps | 87.9 ps at SS (341 of 682); 73.3 ps at TT at 3 pins | same |
-| Top IR drop | 2% of the 3% (split) | 2.38% VSS (VDD passes) | same |
-| Top LVS, gate-level bench, rtl, equiv | pass | pass | same |
-| Top DRC | clean | pass (the deck on 426 of 2130 windows) | run 051, `signoff run --only drc`, 3c05556 |
-| Top routing | no violation | 1 (M4 end-of-line keep-out at stub buffer 3's read_data[60]) | run 051, ecde78e |
-| Top power, workload | reported | 219.5 mW | same |
-| Top whole sign-off | SIGNOFF PASS | not run on run 051; the run without drc gives no verdict: 13 pass, slack, clocks, ir, routing and electrical open | same |
-| Channels: pin offset | zero on every link, straight | 1562 of 1562 links at zero offset; 1 jogs | `make pin-offset` on run 051, ecde78e |
+| Tile power, workload | reported | 19.1 mW | same |
+| Tile clock insertion | at most 260 ps (split of 595 ps) | 214.2 ps mean at SS, skew 81.2 ps (flat: latest register 262.3 ps after the pin, a miss of 2.3 ps) | same; `make clock-report` on run 053, f7dc907 |
+| Tile whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 pass | run 053, 8e9e820 |
+| Top setup, SS | 943 ps | +0.6 ps (stub4_valid to a clock gate's enable) | run 053, whole sign-off, f7dc907 |
+| Top hold | met in every mode and corner | func +10.3 ps at FF; shift +35.5 ps at SS, +10.3 ps at FF | same |
+| Top slew | at most 320 ps | 1 pin over at SS, 472.1 ps (wire24723/A) | same |
+| Top port-register skew, clock slew | 47 ps; 60 ps | 64.9 ps at SS (243 of 682); 54.8 ps at TT | same |
+| Top IR drop | 2% of the 3% (split) | 1.99% | same |
+| Top LVS, gate-level bench, rtl, equiv, levels | pass | pass | same |
+| Top DRC | clean | pass | same |
+| Top routing | no violation | 1 (M4 end-of-line keep-out at stub buffer 3's read_data[62]) | same |
+| Top power, workload | reported | 220.2 mW | same |
+| Top whole sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 pass; routing, clocks and electrical open | run 053, f7dc907 |
+| Channels: pin offset | zero on every link, straight | 1562 of 1562 links at zero offset; 1 jogs | `make pin-offset` on run 053, f7dc907 |
 | SLVT share | at most 28% per level | tile 3.61%, top 5.54% | `make slvt-share`, runs 044 and 046, 06dd06c |
-| Scan flush, four-state reset | every chain; pass | 4 tile and 16 top chains pass; pass | `make scan-flush-tile scan-flush-top fourstate`, runs 044 and 046, 06dd06c |
-| Floorplan checks | all targets | pass at both levels (12 and 13 checks) | `make check-floorplan`, `check-floorplan-top`, runs 050 and 051, ecde78e |
-| Flat timing, func SS | setup met across tile boundaries | tile to tile +395.3 ps, tile to spine +112.9 ps, spine to tile -49.4 ps (core reset to u_tile_r1_c2), within tiles +22.7 ps | `make flat-timing`, runs 044 and 046, b2dec11 (func) and 874f7af (shift) |
-| Flat timing, func FF | hold met across tile boundaries | tile to tile +2.7 ps, tile to spine -0.4 ps (1 endpoint), spine to tile +25.6 ps, within spine -2.7 ps, within tiles +9.8 ps | same |
-| Flat timing, shift | setup at SS, hold at FF | setup met (+4613.9 ps at 10 ns); hold -96.0 ps at FF on the AXI inputs (75 endpoints in the spine), tile to spine -0.4 ps | same |
-| Clock insertion and skew, slow | 595 ps (714 ps AXI), skew 100 ps, tile pins within 10 ps | top registers 655.9 ps, tiles 503.3 to 542.4 ps, SRAMs 582.2 ps; AXI 874.4 ps; skew 231.3 ps; tile pins 259.8 to 298.2 ps (37.0 ps) | same |
+| Scan flush, four-state reset | every chain; pass | 4 tile and 16 top chains pass (run 053); pass (RTL, 06dd06c) | `make scan-flush-tile scan-flush-top` on run 053, f7dc907; `make fourstate`, 06dd06c |
+| Floorplan checks | all targets | pass at both levels (12 and 13 checks) | `make check-floorplan`, `check-floorplan-top`, run 053, f7dc907 |
+| Flat timing, func SS | setup met across tile boundaries | met: all +11.9 ps, spine to tile +26.7 ps, tile to spine +146.8 ps, tile to tile +380.9 ps | `make flat-timing` on run 053, f7dc907 |
+| Flat timing, func FF | hold met across tile boundaries | tile to spine -4.5 ps (23 endpoints, u_tile_r0_c1 to u_collector.entry[1]); tile to tile +2.2 ps, spine to tile +37.5 ps, within spine +10.3 ps, within tiles +9.6 ps | same |
+| Flat timing, shift | setup at SS, hold at FF | see `runs/flat_timing.txt` | same |
+| Clock insertion and skew, slow | 595 ps (714 ps AXI), skew 100 ps, tile pins within 10 ps | top registers 585.5 ps, tiles 539.5 to 571.3 ps, SRAMs 552.5 ps, AXI 710.2 ps; skew 162.0 ps (AXI 100.5 ps); tile pins spread 30.6 ps; tiles' latest register 262.3 ps after the pin (260) | `make clock-report` on run 053, f7dc907 |
 
 ## Closed and open
 
-Closed: the tile's setup, hold, slew, rtl and equiv checks and its hold buffers after the tree (3,061 against 10,043, run 050), the top's rtl and equiv checks and its func-mode hold (run 051), LVS at both levels, zero pin offset on every link, the scan flush of every tile chain, the SLVT share and the floorplan checks. Open, each in `signoff/pending` with its figure and cause: the tile's clock pin slew; the top's setup at three clock-gate enables, shift-mode hold on the AXI inputs, one slew pin and three unbuffered scan outputs, port-register skew and clock pin slew, IR drop on VSS, one router violation and the levels check; one jogging link; flat timing (last run on runs 044 and 046); the reload interval and the fit-quality item.
+Closed: the tile's whole sign-off (SIGNOFF PASS, run 053), with its clock pin slew; at the top, setup, hold in both modes, clock pin slew, IR drop, the scan_out buffers, DRC, LVS, the gate-level bench, rtl, equiv and levels (run 053); zero pin offset on every link, the scan flush of every chain at both levels, the SLVT share and the floorplan checks. Open, each in `signoff/pending` with its figure and cause: the top's port-register skew, one slew pin and one router violation; one jogging link; flat timing (run 053: clock skew, tile pin spread and tile insertion); the reload interval and the fit-quality item.
 
-Release 1.0 (commit 7964f1e) holds runs 044 and 046. Runs 050 to 052 came after it and are not part of the release; the hand-off views, flat timing and the top's whole sign-off were not made again on them.
+Release 1.0 (commit 7964f1e) holds runs 044 and 046. Runs 050 to 053 came after it and are not part of the release. The hand-off views were not made again on run 053; `make handoff` builds them from the final databases.
 
 ## Tools
 
