@@ -129,3 +129,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,no
 053,f7dc907-dirty,top,signoff-stopped,,,,,,,,"whole signoff run --record on 14 threads, killed by the kernel for memory after its ir check with nothing else running: slack and ir failed only on their stale pending rows (removed, with the levels row)"
 053,f7dc907-dirty,top,signoff,0.6,,10.3,,1,5401,23023,"whole signoff run --record on 8 threads (62 min): SIGNOFF OPEN; 26 passed; open routing (1 M4 end-of-line), clocks (port-register skew 64.9 ps), electrical (1 pin, 472.1 ps); shift hold +10.3 ps; IR 1.99%; levels pass; DRC pass; power 220.2 mW"
 053,f7dc907-dirty,top,own-checks,,,,,,,,make scan-flush-top: 16 chains pass (857 s)
+053,f1437a6,both,flat-timing,11.9,,-4.5,,,,,"make flat-timing on runs 053 (4 sessions, 10.9 to 13.6 min each on 2 threads): func setup +11.9 ps at SS; hold -4.5 ps at FF tile to spine (23 endpoints, u_tile_r0_c1 trk_out_data to u_collector.entry[1]) in func and shift; make clock-report: skew 162.0 ps, tile pins spread 30.6 ps, tiles' latest register 262.3 ps after the pin, AXI skew 100.5 ps fail; insertion met (top 585.5 ps, AXI 710.2 ps)"
+053,f1437a6,both,slvt-share,,,,,,,,make slvt-share on run 053: tile 4.81%; top 8.05%

@@ -35,12 +35,12 @@ Each figure names the run and commit that made it. Earlier figures are in `runs/
 | Top power, workload | reported | 220.2 mW | same |
 | Top whole sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 pass; routing, clocks and electrical open | run 053, f7dc907 |
 | Channels: pin offset | zero on every link, straight | 1562 of 1562 links at zero offset; 1 jogs | `make pin-offset` on run 053, f7dc907 |
-| SLVT share | at most 28% per level | tile 3.61%, top 5.54% | `make slvt-share`, runs 044 and 046, 06dd06c |
+| SLVT share | at most 28% per level | tile 4.81%, top 8.05% | `make slvt-share` on run 053, f7dc907 |
 | Scan flush, four-state reset | every chain; pass | 4 tile and 16 top chains pass (run 053); pass (RTL, 06dd06c) | `make scan-flush-tile scan-flush-top` on run 053, f7dc907; `make fourstate`, 06dd06c |
 | Floorplan checks | all targets | pass at both levels (12 and 13 checks) | `make check-floorplan`, `check-floorplan-top`, run 053, f7dc907 |
 | Flat timing, func SS | setup met across tile boundaries | met: all +11.9 ps, spine to tile +26.7 ps, tile to spine +146.8 ps, tile to tile +380.9 ps | `make flat-timing` on run 053, f7dc907 |
 | Flat timing, func FF | hold met across tile boundaries | tile to spine -4.5 ps (23 endpoints, u_tile_r0_c1 to u_collector.entry[1]); tile to tile +2.2 ps, spine to tile +37.5 ps, within spine +10.3 ps, within tiles +9.6 ps | same |
-| Flat timing, shift | setup at SS, hold at FF | see `runs/flat_timing.txt` | same |
+| Flat timing, shift | setup at SS, hold at FF | setup met (+4592.3 ps at 10 ns); hold -4.5 ps at FF, the same 23 tile-to-spine endpoints as in func; within the spine +10.3 ps | same |
 | Clock insertion and skew, slow | 595 ps (714 ps AXI), skew 100 ps, tile pins within 10 ps | top registers 585.5 ps, tiles 539.5 to 571.3 ps, SRAMs 552.5 ps, AXI 710.2 ps; skew 162.0 ps (AXI 100.5 ps); tile pins spread 30.6 ps; tiles' latest register 262.3 ps after the pin (260) | `make clock-report` on run 053, f7dc907 |
 
 ## Closed and open
