@@ -131,3 +131,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,no
 053,f7dc907-dirty,top,own-checks,,,,,,,,make scan-flush-top: 16 chains pass (857 s)
 053,f1437a6,both,flat-timing,11.9,,-4.5,,,,,"make flat-timing on runs 053 (4 sessions, 10.9 to 13.6 min each on 2 threads): func setup +11.9 ps at SS; hold -4.5 ps at FF tile to spine (23 endpoints, u_tile_r0_c1 trk_out_data to u_collector.entry[1]) in func and shift; make clock-report: skew 162.0 ps, tile pins spread 30.6 ps, tiles' latest register 262.3 ps after the pin, AXI skew 100.5 ps fail; insertion met (top 585.5 ps, AXI 710.2 ps)"
 053,f1437a6,both,slvt-share,,,,,,,,make slvt-share on run 053: tile 4.81%; top 8.05%
+053,779246d,top,analysis,,,,,,,,"read-only timer sessions on run 051's final database with sign-off's parasitics: port registers grouped by clock gate (disks 0 to 3's word groups 78 to 97 ps late, under wire10783); the flow's shift view without and with the clock gates' SE held at 0 (AXI registers untimed; then -88.9 ps at FF and -125.9 ps at SS against sign-off's -84.0 and -112.6); stub2_valid's hold at the clock gate enable +94 ps at FF"

@@ -146,14 +146,14 @@ proc eco_split_loads {net_name limit buffer_cell prefix} {
 # Parasitics for the nets that the ECO added or changed. Every net gets a placement
 # estimate, and sign-off's extraction then goes back on every net that the ECO left
 # alone, so that no net is timed without wires before the route.
-proc eco_estimate_changed {nets spef_dir work_dir} {
+proc eco_estimate_changed {nets spef_dir work_dir {estimate -placement}} {
   set list $work_dir/eco_changed_nets.txt
   set file [open $list w]
   foreach net $nets {
     puts $file [$net getName]
   }
   close $file
-  estimate_parasitics -placement
+  estimate_parasitics $estimate
   foreach {corner name} {slow SS fast FF} {
     exec python3 $::env(PROJECT_ROOT)/flow/common/spef_without.py \
       $spef_dir/$name.spef $list $work_dir/eco_$name.spef >@ stdout
@@ -271,7 +271,10 @@ proc eco_clock_repeaters {net_name reach_um buffer_cell prefix} {
 }
 
 # An output port that shares its net with logic gets a buffer of its own beside the
-# port, which then drives the port alone. Returns 1 if a buffer went in.
+# port, which then drives the port alone. The port keeps its net, and the driver and the
+# other loads move to a new one: moved off its net instead (run 053), the port left a net
+# of its own name inside, which the netlist wrote as the port's wire. Returns 1 if a
+# buffer went in.
 proc eco_buffer_output_port {bterm buffer_cell name} {
   set block [ord::get_db_block]
   set net [$bterm getNet]
@@ -288,13 +291,15 @@ proc eco_buffer_output_port {bterm buffer_cell name} {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set master [[ord::get_db] findMaster $buffer_cell]
   set buffer [odb::dbInst_create $block $master $name]
-  set port_net [odb::dbNet_create $block ${name}_net]
+  set inner_net [odb::dbNet_create $block ${name}_in]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $net
-  $bterm disconnect
-  $bterm connect $port_net
-  [$buffer findITerm Y] connect $port_net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $inner_net
+  }
+  [$buffer findITerm A] connect $inner_net
+  [$buffer findITerm Y] connect $net
   return 1
 }
 
@@ -380,12 +385,6 @@ proc eco_mend_slow_leaves {limit_ps driver_cell} {
   return $mended
 }
 
-proc eco_centroid {sinks} {
-  set count [expr {double([llength $sinks])}]
-  return [list [expr {round([tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / $count)}] \
-               [expr {round([tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / $count)}]]
-}
-
 # Buffers that timing repair put on clock nets (named wire*), each moved up one level of
 # the tree: its input leaves its driver's output for that driver's own input net, so the
 # leaves below it no longer carry a stage that the tree's balance did not count. Returns
@@ -419,4 +418,17 @@ proc eco_lift_repair_clock_buffers {} {
     lappend lifted [$inst getName]
   }
   return $lifted
+}
+
+# Every signal net's wires removed, so that the detailed route starts again from every
+# net's global route. Returns the number of nets.
+proc eco_destroy_signal_wires {block} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  return $destroyed
 }

@@ -77,13 +77,7 @@ global_route -end_incremental
 # changed nets stopped at DRT-1231 on an untouched register beside the new cells (run
 # 041), and so did rerouting them with every net within 1 um of a changed cell, 24,847
 # nets, after 30 minutes (run 042, a scan enable pin in slot 0's registers).
-set rerouted 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
+set rerouted [eco_destroy_signal_wires [ord::get_db_block]]
 utl::info FLW 984 "Tile ECO: the wires of $rerouted further nets removed; every signal net is routed again."
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 20 -verbose 1
 filler_placement $::env(FILL_CELLS)

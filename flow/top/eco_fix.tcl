@@ -103,11 +103,7 @@ if {$mode eq "func"} {
 # access point (DRT-1231, as in run 040), every signal net is routed again instead.
 if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_fix_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
   utl::warn FLW 1017 "ECO fix: the incremental route stopped ($message); every signal net is routed again."
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+  eco_destroy_signal_wires $block
   detailed_route -output_drc $::env(REPORTS_DIR)/5_fix_drc.rpt -droute_end_iter 64 -verbose 1
 }
 filler_placement $::env(FILL_CELLS)

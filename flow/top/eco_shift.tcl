@@ -64,18 +64,7 @@ global_route -end_incremental
 # their global routes, with sign-off's extraction on the nets left alone, and repaired.
 # The slew limits come from the Liberty alone, so the shift constraints serve here.
 lassign [eco_touched_nets ::place_before ::pins_before] changed changed_nets
-estimate_parasitics -global_routing
-set list $::env(RESULTS_DIR)/eco_routed_changed_nets.txt
-set file [open $list w]
-foreach net $changed_nets {
-  puts $file [$net getName]
-}
-close $file
-foreach {corner name} {slow SS fast FF} {
-  exec python3 $::env(PROJECT_ROOT)/flow/common/spef_without.py \
-    $::env(ECO_SPEF_DIR)/$name.spef $list $::env(RESULTS_DIR)/eco_routed_$name.spef >@ stdout
-  read_spef -corner $corner $::env(RESULTS_DIR)/eco_routed_$name.spef
-}
+eco_estimate_changed $changed_nets $::env(ECO_SPEF_DIR) $::env(RESULTS_DIR) -global_routing
 set slew_nets [eco_slew_nets $::env(REPORTS_DIR)/5_eco_slew_routed.rpt]
 utl::info FLW 1006 "ECO shift: [llength $slew_nets] nets over the slew limit on their global routes: [lrange $slew_nets 0 9]"
 if {[llength $slew_nets]} {
@@ -85,10 +74,8 @@ if {[llength $slew_nets]} {
   lassign [eco_touched_nets ::place_before ::pins_before] changed touched
   eco_destroy_wires $touched
   global_route -end_incremental
-  estimate_parasitics -global_routing
-  foreach {corner name} {slow SS fast FF} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/eco_routed_$name.spef
-  }
+  lassign [eco_touched_nets ::place_before ::pins_before] changed changed_nets
+  eco_estimate_changed $changed_nets $::env(ECO_SPEF_DIR) $::env(RESULTS_DIR) -global_routing
   set slew_nets [eco_slew_nets $::env(REPORTS_DIR)/5_eco_slew_repaired.rpt]
   utl::info FLW 1007 "ECO shift: [llength $slew_nets] nets over the slew limit after repair: [lrange $slew_nets 0 9]"
 }
@@ -100,13 +87,7 @@ if {[llength $slew_nets]} {
 # The detailed route starts again from every net's global route. Rerouting only the
 # touched nets stopped in its third iteration at DRT-1231 (a scan enable pin of an
 # untouched register left without an access point beside the new cells, run 040).
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
+set rerouted [eco_destroy_signal_wires $block]
 utl::info FLW 970 "ECO: the wires of $rerouted further nets removed; every signal net is routed again."
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
