@@ -183,3 +183,11 @@ The slew pin ``wire24723/A`` (472.1 ps at SS) is the ECO's repeater on the
 scan net into ``u_tile_r1_c1``, placed at the Steiner midpoint in the channel
 between the tile rows. Its first half is routed round the tiles (228 um). The
 global-route slew check did not flag it.
+
+After the run
+=============
+
+A review after this run (commit f1edac3) changed the scripts that made it, without running
+them through an ECO again. The scan_out port buffer now keeps the port on its net, so the
+rename is no longer needed for it. It was checked on a scratch copy of the final database
+only. The estimate and full-reroute loops now come from shared procedures.

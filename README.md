@@ -6,7 +6,7 @@ Norris-EKF is the extended-Kalman track fitter of an endcap track-trigger ASIC. 
 
 **Release 1.0 is commit 7964f1e, and it is not signed off.** `signoff run --release` at that commit gave SIGNOFF FAIL at both levels: `ekf_tile` 25 passed (rtl, clocks and electrical fail), `norris_ekf` 22 passed (equiv, rtl, routing, ir, slack, clocks, electrical and levels fail). The hand-off views of the release were made with `make handoff` from run 044's tile and run 046's top (`runs/handoff_manifest.txt`).
 
-After release 1.0 both levels were built again from an empty `build/` (runs 050 and 051), with synthesis that keeps every RTL register. In run 053 the tile, with its spread clock leaves cut in two, signs off: **`ekf_tile` SIGNOFF PASS, 27 passed** (commit 8e9e820). The top's ECO was run again with the causes of run 051's misses removed, followed by a last hold stage on sign-off's extraction. Its whole sign-off gives **`norris_ekf` SIGNOFF OPEN, 26 passed**. Setup, hold in both modes, IR drop, DRC, LVS, the gate-level bench, rtl, equiv and levels pass. Three items stay open: port-register skew (64.9 ps against 47.2), one slew pin (472.1 ps against 320) and one router violation beside an SRAM pin. **The design is not signed off.** The stages were run one by one from the committed scripts, not as one `make signoff`. Every open item is in `signoff/pending` with its figure and cause.
+After release 1.0 both levels were built again from an empty `build/` (runs 050 and 051), with synthesis that keeps every RTL register. In run 053 the tile, with its spread clock leaves cut in two, signs off: **`ekf_tile` SIGNOFF PASS, 27 passed** (commit 8e9e820). The top's ECO was run again with the causes of run 051's misses removed, followed by a last hold stage on sign-off's extraction. Its whole sign-off gives **`norris_ekf` SIGNOFF OPEN, 26 passed**. Setup, hold in both modes, IR drop, DRC, LVS, the gate-level bench, rtl, equiv and levels pass. Three items stay open: port-register skew (64.9 ps against 47.2), one slew pin (472.1 ps against 320) and one router violation beside an SRAM pin. **The design is not signed off.** The stages were run one by one from the committed scripts, not as one `make signoff`; commit f1edac3 later tidied the ECO scripts that made run 053 (records in `runs/053-top-eco.rst`), and they have not been run again since. Every open item is in `signoff/pending` with its figure and cause.
 
 ## Targets and measured results
 
