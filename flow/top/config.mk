@@ -155,6 +155,22 @@ export PRE_FILLCELL_TCL = $(PROJECT_ROOT)/flow/common/route_cleanup.tcl
 export ECO_FIX_SPEF_DIR    = $(PROJECT_ROOT)/build/signoff/norris_ekf.prefix/parasitics
 export ECO_FIX_HOLD_MARGIN = 10
 
+# Its mends (eco_mend.tcl), ahead of hold repair: clock gates with a port register later
+# than sign-off's bound less ECO_FIX_CLOCK_MARGIN ps take ECO_FIX_GATE_CELL; the ECO's port
+# delay chains lose a buffer for each ECO_FIX_CHAIN_STEP ps that a register behind them
+# stands over that; repeaters whose input is over ECO_FIX_SLEW_LIMIT ps, driven round a
+# block, move beside it; and drivers named in the router's last report whose loads stand
+# across a block move to them. Registers that a tile's output reaches take
+# ECO_FIX_TILE_HOLD_MARGIN ps more hold margin, the gap that flat timing showed.
+export ECO_FIX_MEND               ?= 1
+export ECO_FIX_CLOCK_MARGIN       = 10
+export ECO_FIX_GATE_CELL          = ICGx2_ASAP7_75t_SL
+export ECO_FIX_CHAIN_STEP         = 14
+export ECO_FIX_SLEW_LIMIT         = 300
+export ECO_FIX_CHANNEL_CLEARANCE  = 4
+export ECO_FIX_DRC_REPORT         ?= $(REPORTS_DIR)/5_eco_drc.rpt
+export ECO_FIX_TILE_HOLD_MARGIN   = 15
+
 # ============================================================================
 # Final report
 # ============================================================================

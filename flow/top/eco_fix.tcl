@@ -72,8 +72,42 @@ report_worst_slack -min
 report_worst_slack -max
 
 # ============================================================================
+# Mends (func session only)
+# ============================================================================
+
+# Each mend judges on sign-off's extraction what sign-off left open (eco_mend.tcl). The
+# nets that they change then take estimates, as the ECO's own did.
+if {$mode eq "func" && $::env(ECO_FIX_MEND)} {
+  source $::env(PROJECT_ROOT)/flow/top/eco_mend.tcl
+  set margin $::env(ECO_FIX_CLOCK_MARGIN)
+  set gates [eco_fast_late_gates clk $margin $::env(ECO_FIX_GATE_CELL)]
+  utl::info FLW 1023 "ECO mend: [llength $gates] clock gates with late port registers take $::env(ECO_FIX_GATE_CELL): $gates"
+  set removed [eco_shorten_port_delay_chains clk $margin $::env(ECO_FIX_CHAIN_STEP)]
+  utl::info FLW 1024 "ECO mend: [llength $removed] port delay buffers removed: $removed"
+  set moved [eco_repeaters_round_blocks $::env(ECO_FIX_SLEW_LIMIT) $::env(ECO_FIX_CHANNEL_CLEARANCE)]
+  utl::info FLW 1025 "ECO mend: [llength $moved] repeaters moved beside the blocks that their inputs round: $moved"
+  set pulled [eco_pull_drivers_across_blocks $::env(ECO_FIX_DRC_REPORT)]
+  utl::info FLW 1026 "ECO mend: [llength $pulled] drivers moved across a block to their loads: $pulled"
+  lassign [eco_touched_nets place_before pins_before] changed changed_nets
+  eco_estimate_changed $changed_nets $::env(ECO_FIX_SPEF_DIR) $::env(RESULTS_DIR)
+  source $::env(PROJECT_ROOT)/flow/top/port_registers.tcl
+  lassign [arrival_summary [port_register_arrivals clk]] own low high
+  utl::info FLW 1027 [format "ECO mend: port registers %.1f to %.1f ps against a mean of %.1f ps over all registers; %d cells changed so far." \
+    $low $high [clock_mean_arrival clk] $changed]
+  report_worst_slack -min
+  report_worst_slack -max
+}
+
+# ============================================================================
 # Hold
 # ============================================================================
+
+if {$::env(ECO_FIX_TILE_HOLD_MARGIN) > 0} {
+  source $::env(PROJECT_ROOT)/flow/top/eco_mend.tcl
+  set pins [tile_fed_register_clock_pins]
+  set_clock_uncertainty -hold $::env(ECO_FIX_TILE_HOLD_MARGIN) [get_pins $pins]
+  utl::info FLW 1028 "ECO fix ($mode): [llength $pins] registers fed by the tiles take $::env(ECO_FIX_TILE_HOLD_MARGIN) ps more hold margin."
+}
 
 repair_timing -hold -hold_margin $::env(ECO_FIX_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
 utl::info FLW 1015 [format "ECO fix (%s): worst hold %.1f ps after repair." $mode \
