@@ -132,3 +132,8 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,no
 053,f1437a6,both,flat-timing,11.9,,-4.5,,,,,"make flat-timing on runs 053 (4 sessions, 10.9 to 13.6 min each on 2 threads): func setup +11.9 ps at SS; hold -4.5 ps at FF tile to spine (23 endpoints, u_tile_r0_c1 trk_out_data to u_collector.entry[1]) in func and shift; make clock-report: skew 162.0 ps, tile pins spread 30.6 ps, tiles' latest register 262.3 ps after the pin, AXI skew 100.5 ps fail; insertion met (top 585.5 ps, AXI 710.2 ps)"
 053,f1437a6,both,slvt-share,,,,,,,,make slvt-share on run 053: tile 4.81%; top 8.05%
 053,779246d,top,analysis,,,,,,,,"read-only timer sessions on run 051's final database with sign-off's parasitics: port registers grouped by clock gate (disks 0 to 3's word groups 78 to 97 ps late, under wire10783); the flow's shift view without and with the clock gates' SE held at 0 (AXI registers untimed; then -88.9 ps at FF and -125.9 ps at SS against sign-off's -84.0 and -112.6); stub2_valid's hold at the clock gate enable +94 ps at FF"
+054,f7dc907,top,analysis,1.3,,,,,,,"read-only timer sessions on run 053's final database with sign-off's SS extraction: 258 port registers late, worst +68.3 ps; 6 late gates to ICGx2 in SLVT left 115 (+69.5 ps, behind three port delay buffers); wire24723 fed round tile u_tile_r0_c1; net9550's driver across disk 3's SRAM; tile pins row 0 292.0 to 304.4 ps, row 1 about 273 ps"
+054,589457d-dirty,top,fix,,,10.1,,0,,,"make top-do-fix NUM_CORES=12 on run 053's routed top with its sign-off extraction and router report: 6 gates to ICGx2 in SLVT, 3 port delay buffers removed, 2 repeaters and 1 driver moved, 1577 tile-fed registers +15 ps hold margin; 19 hold buffers; port registers 483.2 to 556.5 ps against 509.9 ps (flow's estimate); 66 nets routed again in 31 min 38 s (19 GB), 0 violations; started two minutes before the commit, without its escaped-name change"
+054,589457d,top,finish,,,,,,,,"finish and GDS on 12 threads; design area 157,929 um2; the flow's own IR report 3.67% (its own sources)"
+054,589457d,top,own-checks,,,,,,,,make pin-offset: 1562 links at zero offset; 1 jogs (relay_data[363]); make check-floorplan-top: 13 of 13
+054,589457d,top,signoff-stopped,,,,,,,,"whole signoff run --record on 8 threads: lock, corners, grid, bench, rtl, power, gatesim and coverage passed in the first ten minutes; the machine was then replaced, which ended the run with no verdict and lost build/"
