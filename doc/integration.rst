@@ -57,6 +57,7 @@ lower left corner along that edge. The rows run edge by edge (south, east,
 north, west) and along each edge from the corner. Supply pins are left out.
 The committed tables come from the final databases of run 046 (top) and run
 044 (tile), and must be generated again whenever a final database changes.
+They have not been generated from the databases of run 050 or later.
 
 The block's 1,321 signal pins are summarised in the following table. The
 north edge has no pin.
@@ -113,12 +114,16 @@ x = 32.460 and 53.580 um and the track link between x = 116.220 and
 sit between x = 81.900 and 85.164 um on the south edge. The pass-through
 pins lie between y = 69.324 and 98.704 um.
 
-``make pin-offset`` (``scripts/handoff/pin_offset.tcl``, record
-``runs/pin_offset.txt``) judged the 1,562 tile-to-tile links of run 046's
-top. All 1,562 are at zero offset. Of these, 1,349 cross their channel
-straight and 213 jog inside it, which the requirements do not allow. The
-router changes layer inside the channel, and the flow has no straight
-pre-route of the links yet.
+``make pin-offset`` (``scripts/handoff/pin_offset.tcl``) judged the 1,562
+tile-to-tile links of run 053's top. All 1,562 are at zero offset and 1,561
+cross their channel straight. One link jogs inside its channel, which the
+requirements do not allow. It is ``relay_data[363]`` on M5, from
+``u_tile_r1_c3``'s ``trk_out_data[75]`` to ``u_tile_r0_c3``'s
+``trk_in_data[75]``. Run 046's top had 213 such jogs, 196 of them where a
+link met a piece of the top's grid. Since run 048 the top's grid keeps the
+links' tracks clear (``flow/top/link_keepouts.tcl``), but the links are
+still not pre-routed. Run 054's top gives the same result, and its report is
+kept as ``runs/pin_offset.txt``.
 
 2 Supplies and power grid
 =========================
@@ -182,12 +187,14 @@ tile's analysis measures it from those pins to its cells. The limit is
 therefore split as 1% in the tile and 2% in the top (specification, section
 11), and each level's locked limits hold its share.
 
-In the top's analysis each tile draws its own workload power, 19.31 mW from
-run 044, at its M6 supply pins, and each SRAM draws 3 mW.
+In the top's analysis each tile draws, at its M6 supply pins, the workload
+power of the tile's own sign-off run (19.31 mW from run 044 in the top's run
+046, 19.1 mW from run 053 in its run 053), and each SRAM draws 3 mW.
 
 The drop measured by sign-off's IR check at each level is given in the
 following table. Figures of the top rest on the tile's abstract and on fixed
-SRAM power, and are estimates.
+SRAM power, and are estimates. The records of run 053 give one figure for
+each level, the worse of its two rails, so each rail is at most that figure.
 
 ============================ ===== ============== ============== ============= ======
 Level                        Limit VDD            VSS            Run           Result
@@ -196,13 +203,22 @@ ekf_tile                     1%    0.32%          0.33%          044           m
 norris_ekf, grid of run 040  2%    6.78%          5.81%          040           missed
 norris_ekf, grid of run 045  2%    3.13%          2.49%          046           missed
 tile and top added           3%    3.45%          2.83%          044 and 046   missed
+ekf_tile                     1%    at most 0.38%  at most 0.38%  053           met
+norris_ekf, grid of run 048  2%    under 2%       2.38%          051           missed
+norris_ekf, grid of run 048  2%    at most 1.99%  at most 1.99%  053           met
+tile and top added           3%    at most 2.37%  at most 2.37%  053           met
 ============================ ===== ============== ============== ============= ======
 
 The top's peak drop in run 040 lay at the stub buffer SRAM of disk 3
 (``g_disk[3]``), whose current reached the mesh only through its M5 straps.
 With the straps and via stacks over the SRAMs (section 2) the peak moved to
 the spine's port-register clock delay buffers at (395, 48) um, 3.13% on VDD
-in run 046, still over the top's 2%.
+in run 046, still over the top's 2%. Since run 048 the grid also leaves the
+tile links' tracks clear (section 1.2). Run 051's drop of 2.38% on VSS was
+traced to some fifteen ``BUFx12f`` of the clock root's delay chain, which
+stood within 3 um of (351.5, 95.0) um, each switching on every edge. Run 053
+spread the chain's inner cells over four columns 6 um
+apart on every fourth row, and the top's drop fell to 1.99%, inside its 2%.
 
 4 Clocks, resets, scan and modes
 ================================
@@ -244,6 +260,42 @@ the cycle after (interface document, section 2.1). The master's clock and
 28 ps of setup and 8 ps of hold uncertainty and 5% derates, and the paths
 between them are timed as synchronous. The skew across tiles and top must
 stay within 100 ps (requirements, Targets).
+
+The clock arrivals of run 053 are given in the following table. They were
+read by ``make clock-report`` in the functional sessions of the flat timing
+(section 5), on the netlists of both levels with sign-off's extraction. Tile
+insertion is counted from the tile's clock pin to its latest register.
+
+================================ =============== =============== ==========
+Figure                           Slow (ps)       Fast (ps)       Limit (ps)
+================================ =============== =============== ==========
+clk insertion, top registers     585.5           417.0           595
+clk insertion, tile registers    539.5 to 571.3  371.1 to 404.6  595
+clk insertion, SRAMs             552.5           391.7           595
+axi_clk insertion                710.2           479.1           714
+clk skew                         162.0           129.4           100
+axi_clk skew                     100.5           71.6            100
+tile clock pin arrival           308.9           231.1           335
+tile clock pin spread            30.6            32.0            10
+tile insertion                   262.2 to 262.4  173.3 to 173.5  260
+================================ =============== =============== ==========
+
+Every insertion is met at both corners except the tile's own at the slow
+corner. The skew of ``clk`` and the spread of the tile clock pins miss at
+both corners, and the skew of ``axi_clk`` misses at the slow corner only.
+
+Sign-off's own clock checks of run 053 are given in the following table.
+The port registers' skew is counted from the mean clock arrival over every
+register on ``clk``.
+
+============================== ============ ======================= ==========
+Figure                         ekf_tile     norris_ekf              Limit (ps)
+============================== ============ ======================= ==========
+clock pin slew, typical        34.0 ps      54.8 ps                 60
+port-register skew, slow       18.3 ps      64.9 ps, 243 of 682     47.2
+clock arrival mean, slow       214.2 ps     476.0 ps
+clock skew, slow               81.2 ps      not recorded
+============================== ============ ======================= ==========
 
 The port budgets of the functional constraints are given in the following
 table. Each is the part of the period that the chip may use outside the
@@ -301,6 +353,8 @@ clock gate takes ``scan_en`` on its test enable. The chains are stitched by
 placement (``flow/common/scan.tcl``, with ``SCAN_CHAINS`` in each level's
 ``config.mk``) and exist only in the netlists. In the RTL ``scan_in`` is
 unread and ``scan_out`` is 0. The chains are given in the following table.
+The lengths are those of runs 044 and 046, and the lengths of run 053 were
+not recorded.
 
 =========== ====== ===================== ============================================= =====
 Level       Chains Ports                 Length                                        Run
@@ -324,9 +378,9 @@ tile's chains 0 and 1 for even c and chains 2 and 3 for odd c. A lockup latch
 strip of the top's flops, and the last of them drives ``scan_out[c]``.
 
 The scan shift simulation (``scripts/scan_flush.mk``) passed on the final
-netlists through the 4 chains of run 044's tile and the 16 chains of run
-046's top. It holds ``scan_en``, ``rst_n`` and ``axi_aresetn`` at 1 and
-``axi_clk_en`` at 0.
+netlists through the 4 chains of run 053's tile and the 16 chains of run
+053's top (``make scan-flush-tile`` and ``make scan-flush-top``). It holds
+``scan_en``, ``rst_n`` and ``axi_aresetn`` at 1 and ``axi_clk_en`` at 0.
 
 4.4 Modes
 ---------
@@ -395,6 +449,26 @@ parasitics before the constraints and write the Liberty with OpenSTA's
   in the model, so the top's views are estimates wherever a port path meets
   an SRAM.
 
+The flat timing of run 053 (``make flat-timing``, record
+``runs/flat_timing.txt``) is given in the following table as the worst
+slack of each class of path, in ps. A class is named by the owners of the
+path's start and end.
+
+=============== ============== ============= =============== ==============
+Class           Func setup, SS Func hold, FF Shift setup, SS Shift hold, FF
+=============== ============== ============= =============== ==============
+tile to tile    380.9          2.2           9,437.9         2.2
+tile to spine   146.8          -4.5          4,675.3         -4.5
+spine to tile   26.7           37.5          7,408.9         28.0
+within spine    11.9           10.3          4,592.3         10.3
+within tile     23.1           9.6           9,080.1         9.6
+=============== ============== ============= =============== ==============
+
+Setup is met in both modes. Hold misses by 4.5 ps at FF in both modes on 23
+tile-to-spine endpoints, from ``u_tile_r0_c1``'s ``trk_out_data`` to
+``u_collector.entry[1]``. The top's own sign-off sees the tile through its
+Liberty and reads hold met on those paths.
+
 6 Workload power
 ================
 
@@ -406,14 +480,14 @@ following table.
 ============================ ========= ========================================== =====
 Level                        Power     Counted in it                              Run
 ============================ ========= ========================================== =====
-ekf_tile, one copy           19.31 mW  the tile's cells and clock tree            044
-norris_ekf, estimate         222.3 mW  the spine, eight tiles at 19.31 mW and     046
+ekf_tile, one copy           19.1 mW   the tile's cells and clock tree            053
+norris_ekf, estimate         220.2 mW  the spine, eight tiles at 19.1 mW and      053
                                        seven SRAMs at 3 mW
 ============================ ========= ========================================== =====
 
 The top's figure is an estimate, because the SRAM views are typical only and
 the SRAMs are counted at the fixed 3 mW of the requirements (Targets). By
-that count the spine's cells draw 222.3 - 8 x 19.31 - 7 x 3 = 46.8 mW.
+that count the spine's cells draw 220.2 - 8 x 19.1 - 7 x 3, about 46 mW.
 Power at the slow and fast corners has not been measured, and neither has
 the split into leakage, clock and logic.
 
@@ -456,51 +530,61 @@ hand-off views. The SDC files source ``/opt/signoff/sdc.tcl`` and read only
 where it is installed. The manifest gives each file's size, SHA-256,
 sources, the sources' modification times and the commit.
 
-Both GDS files passed sign-off's DRC and LVS, the tile in run 044 and the
-top in run 046. LVS traced metal and vias to the cells' pins, since the kit
-has no LVS deck, and the top's DRC ran on 426 of the die's 2,130 windows.
-``make handoff`` wrote the views of run 044's tile and run 046's top (24
-files, ``runs/handoff_manifest.txt``). The pin order tables are the only
-hand-off files in the repository.
+The final GDS of both levels passed sign-off's DRC and LVS in run 053. LVS
+traced metal and vias to the cells' pins, since the kit has no LVS deck. The
+top's DRC ran on 426 of the die's 2,130 windows in runs 040 and 051, and the
+record of run 053 does not give the count.
+
+``make handoff`` builds the views from the final databases and the
+extraction of a whole sign-off run of each level. It was last run on the
+databases of release 1.0 (run 044's tile and run 046's top) and wrote 24
+files, which ``runs/handoff_manifest.txt`` lists with their sizes, hashes
+and sources. The views have not been written again from run 053 or any
+later run, so no hand-off view exists for the databases whose figures this
+document gives. The release's own files are no longer in ``build/``, which
+was started afresh when the machine was replaced. The pin order tables are
+the only hand-off files in the repository.
 
 8 Open items
 ============
 
-The design is not signed off. The views handed off are those of release
-1.0, whose whole sign-off runs (tile run 044, top run 046) ended in SIGNOFF
-FAIL, and the following table gives the open items of that release. The
-rebuilds after it (tile run 050, SIGNOFF OPEN on clock pin slew alone; top
-run 051, checked without a verdict) closed several of them; the items open
-now are listed in ``signoff/pending`` with their figures and causes. Every top-level figure rests on the tile's abstract
+The design is not signed off. The tile signs off at run 053 (SIGNOFF PASS,
+27 passed). The top's whole sign-off of run 053 ends in SIGNOFF OPEN with
+26 passed, and three of its items stay open. Run 054 ran mends for those
+three in the top's fix stage, but its sign-off ended with no verdict when
+the machine was replaced, so it gives no sign-off figures. The views last handed off
+(section 7) are those of release 1.0 (tile run 044, top run 046), whose
+whole sign-off ended in SIGNOFF FAIL at both levels.
+
+The open items are given in the following table, one for each row of
+``signoff/pending``. Every top-level figure rests on the tile's abstract
 views and on the SRAMs' typical-only views and is an estimate in that sense.
 
-======================================== ========================================================================= ==================
-Item                                     State                                                                     Source
-======================================== ========================================================================= ==================
-``fit_quality``                          21 of 1,000 simulated tracks saturate an intermediate result and 52 end   ``make
-                                         more than one standard deviation from a floating-point fit                fit-quality``, seed 7
-``reload_interval``                      11.06 cycles per track across a stub buffer reload at an event boundary,  bench run
-                                         against 10 (the sustained workload gives 9.70)                            ``reload``
-``hold_buffers``                         10,043 hold buffers in the tile after its tree, 8,730 of them on scan     run 044
-                                         hops between clock branches
-``ekf_tile:rtl``                         sign-off's rtl check pairs registers by name, and synthesis renames the   run 044
-                                         packet pool's array, so 3,840 registers differ
-``ekf_tile:clocks``                      clock pin slew 95.2 ps at one register placed 50 um from its leaf,        run 044
-                                         against 60 ps
-``ekf_tile:electrical``                  4 pins over the 320 ps slew limit at SS, worst 348 ps                     run 044
-``norris_ekf:slack``                     setup -276.4 ps at the collector's port registers behind delay cells of   run 046
-                                         the fast-corner hold repair, and shift hold -203.8 ps at the AXI clock
-                                         gates' enables
-``norris_ekf:electrical``                45 pins over the slew limit, worst 670 ps on the merged AXI clock gate's  run 046
-                                         253 um output wire, 40 at the feeder's outputs
-``norris_ekf:clocks``                    port registers' clock up to 133.6 ps after their mean against 47 ps, and  run 046
-                                         clock pin slew 92.1 ps at two lockup latches
-``norris_ekf:ir``                        static drop 3.13% on VDD and 2.49% on VSS against 2% (section 3)          run 046
-``norris_ekf:equiv``, ``norris_ekf:rtl`` the tiles' ``scan_in`` pins differ between netlist and RTL, and 602 of    run 046
-                                         5,340 registers differ because synthesis does not keep the flops' names
-``norris_ekf:routing``                   one M4 end-of-line keep-out at stub buffer 2's ``read_data[60]``          run 046
-``norris_ekf:levels``                    the top's levels check fails while the tile's own run fails               run 046
-``pin_offset``                           213 of 1,562 links jog in their channel, all at zero offset               run 046
-``flat_timing``                          flat setup and hold by path class across the tile boundaries, see       run 046
-                                         ``runs/flat_timing.txt``
-======================================== ========================================================================= ==================
+========================== ================================================================ ======================
+Item                       State                                                            Source
+========================== ================================================================ ======================
+``fit_quality``            21 of 1,000 simulated tracks saturate an intermediate result and ``make fit-quality``,
+                           52 end more than one standard deviation from a floating-point    seed 7
+                           fit. In each of the 21 the residual weight ``w0`` saturates
+                           first.
+``reload_interval``        11.06 cycles per track across a stub buffer reload at an event   bench run ``reload``
+                           boundary, against 10 (the sustained workload gives 9.70)
+``norris_ekf:electrical``  one pin over the 320 ps slew limit at SS, ``wire24723/A`` at     run 053
+                           472.1 ps. It is the ECO's repeater on the scan net into
+                           ``u_tile_r1_c1``, whose first half is routed 228 um round the
+                           tiles.
+``norris_ekf:clocks``      port registers' clock up to 64.9 ps after the mean over every    run 053
+                           register at SS, against 47.2 ps, at 243 of 682. The stub
+                           buffers' gated word groups arrive a gate and two tree levels
+                           after the free registers.
+``norris_ekf:routing``     one M4 end-of-line keep-out between stub buffer 3's              run 053
+                           ``read_data[62]`` and ``net9550`` beside the SRAM's pins.
+                           The net's driver stands across the SRAM from its loads.
+``pin_offset``             1 of 1,562 tile-to-tile links jogs in its channel                ``make pin-offset``
+                           (``relay_data[363]``), every link at zero offset (section 1.2)   on run 053
+``flat_timing``            hold -4.5 ps at FF in both modes on 23 tile-to-spine endpoints,  ``make flat-timing``
+                           setup met (section 5). The clock report (section 4.1) misses on  on run 053
+                           skew (162.0 ps against 100), tile pin spread (30.6 against 10),
+                           tile insertion (262.3 against 260) and AXI skew (100.5 against
+                           100).
+========================== ================================================================ ======================
