@@ -161,7 +161,8 @@ export ECO_FIX_HOLD_MARGIN = 10
 # stands over that; repeaters whose input is over ECO_FIX_SLEW_LIMIT ps, driven round a
 # block, move beside it; and drivers named in the router's last report whose loads stand
 # across a block move to them. Registers that a tile's output reaches take
-# ECO_FIX_TILE_HOLD_MARGIN ps more hold margin, the gap that flat timing showed.
+# ECO_FIX_TILE_HOLD_MARGIN ps more hold margin, the gap that flat timing showed. The
+# tile clock pins move towards their mean, a delay buffer for each ECO_FIX_TILE_STEP ps.
 export ECO_FIX_MEND               ?= 1
 export ECO_FIX_CLOCK_MARGIN       = 10
 export ECO_FIX_GATE_CELL          = ICGx2_ASAP7_75t_SL
@@ -170,6 +171,7 @@ export ECO_FIX_SLEW_LIMIT         = 300
 export ECO_FIX_CHANNEL_CLEARANCE  = 4
 export ECO_FIX_DRC_REPORT         ?= $(REPORTS_DIR)/5_eco_drc.rpt
 export ECO_FIX_TILE_HOLD_MARGIN   = 15
+export ECO_FIX_TILE_STEP          = 14.5
 
 # ============================================================================
 # Final report

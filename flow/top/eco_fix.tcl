@@ -88,12 +88,17 @@ if {$mode eq "func" && $::env(ECO_FIX_MEND)} {
   utl::info FLW 1025 "ECO mend: [llength $moved] repeaters moved beside the blocks that their inputs round: $moved"
   set pulled [eco_pull_drivers_across_blocks $::env(ECO_FIX_DRC_REPORT)]
   utl::info FLW 1026 "ECO mend: [llength $pulled] drivers moved across a block to their loads: $pulled"
+  lassign [eco_level_tile_clock_pins $::env(ECO_FIX_TILE_STEP)] removed added
+  utl::info FLW 1029 "ECO mend: tile clock pins levelled, [llength $removed] delay buffers removed ($removed), [llength $added] added ($added)."
   lassign [eco_touched_nets place_before pins_before] changed changed_nets
   eco_estimate_changed $changed_nets $::env(ECO_FIX_SPEF_DIR) $::env(RESULTS_DIR)
   source $::env(PROJECT_ROOT)/flow/top/port_registers.tcl
   lassign [arrival_summary [port_register_arrivals clk]] own low high
   utl::info FLW 1027 [format "ECO mend: port registers %.1f to %.1f ps against a mean of %.1f ps over all registers; %d cells changed so far." \
     $low $high [clock_mean_arrival clk] $changed]
+  set values [lmap entry [tile_clock_arrivals] {lindex $entry 1}]
+  utl::info FLW 1030 [format "ECO mend: tile clock pins now at %.1f to %.1f ps." \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
   report_worst_slack -min
   report_worst_slack -max
 }

@@ -7,6 +7,7 @@
 # sign-off's extraction, so each one judges what sign-off judged.
 
 source $::env(PROJECT_ROOT)/flow/top/port_registers.tcl
+source $::env(PROJECT_ROOT)/flow/top/tile_clock.tcl
 
 # ============================================================================
 # Late port registers
@@ -228,6 +229,35 @@ proc eco_pull_drivers_across_blocks {report} {
 }
 
 # ============================================================================
+# Delay buffers taken out
+# ============================================================================
+
+# The buffer that drives $net goes when its name matches $pattern: its loads move to its
+# input net. Returns the buffer's name and that net, or an empty name and $net.
+proc eco_bypass_driver {net pattern} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match $pattern [$driver getName]]} {
+    return [list "" $net]
+  }
+  set input [[$driver findITerm A] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $driver} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  set name [$driver getName]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  return [list $name $input]
+}
+
+# ============================================================================
 # Port delay chains that now make their registers late
 # ============================================================================
 
@@ -256,26 +286,11 @@ proc eco_shorten_port_delay_chains {clock margin step_ps} {
     set net [$block findNet $name]
     set count [expr {int(ceil($over / $step_ps))}]
     for {set index 0} {$index < $count} {incr index} {
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        }
-      }
-      if {$driver eq "" || ![string match port_clock_delay_* [$driver getName]]} {
+      lassign [eco_bypass_driver $net port_clock_delay_*] name net
+      if {$name eq ""} {
         break
       }
-      set input [[$driver findITerm A] getNet]
-      foreach iterm [$net getITerms] {
-        if {[$iterm getInst] ne $driver} {
-          $iterm disconnect
-          $iterm connect $input
-        }
-      }
-      lappend removed [$driver getName]
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $net
-      set net $input
+      lappend removed $name
     }
   }
   return $removed
@@ -330,4 +345,42 @@ proc tile_fed_register_clock_pins {} {
     set frontier $next
   }
   return [dict keys $found]
+}
+
+# ============================================================================
+# Tile clock pins levelled
+# ============================================================================
+
+# The ECO levels the eight tile clock pins on estimated clock wires (tile_clock.tcl). On
+# sign-off's extraction of run 053 they stood at 292.0 to 304.4 ps in row 0 and about
+# 273 ps in row 1 at SS, against the specification's 10 ps. Each pin moves towards the
+# pins' mean: a late pin loses the ECO's delay buffers in front of it, an early pin takes
+# new ones, one for each $step_ps. Returns the buffers removed and added.
+proc eco_level_tile_clock_pins {step_ps} {
+  set arrivals [tile_clock_arrivals]
+  set values [lmap entry $arrivals {lindex $entry 1}]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set removed {}
+  set added {}
+  foreach entry $arrivals {
+    lassign $entry pin arrival
+    set count [expr {int(round(($arrival - $mean) / $step_ps))}]
+    set tile [lindex [split [get_full_name $pin] /] 0]
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    for {set index 0} {$index < $count} {incr index} {
+      lassign [eco_bypass_driver $net tile_clock_delay_*] name net
+      if {$name eq ""} {
+        break
+      }
+      lappend removed $name
+    }
+    for {set index 0} {$index < -$count} {incr index} {
+      # insert_buffer takes the names as bases and adds a number of its own
+      set name tile_clock_level_${tile}_$index
+      set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [list $pin] \
+        -buffer_name $name -net_name ${name}_net]
+      lappend added [get_full_name $buffer]
+    }
+  }
+  return [list $removed $added]
 }
