@@ -137,3 +137,15 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,no
 054,589457d,top,finish,,,,,,,,"finish and GDS on 12 threads; design area 157,929 um2; the flow's own IR report 3.67% (its own sources)"
 054,589457d,top,own-checks,,,,,,,,make pin-offset: 1562 links at zero offset; 1 jogs (relay_data[363]); make check-floorplan-top: 13 of 13
 054,589457d,top,signoff-stopped,,,,,,,,"whole signoff run --record on 8 threads: lock, corners, grid, bench, rtl, power, gatesim and coverage passed in the first ten minutes; the machine was then replaced, which ended the run with no verdict and lost build/"
+055,589457d,tile,place,,,,,,10761,,"new machine, empty build/: synthesis to placement in 16 min on 8 threads; design area 10761 um2, as run 050"
+055,589457d,tile,cts,,,,,,11147,,"8 threads, 7 min 23 s: 70 leaves over 40 um cut in two, 3 remote sinks buffered, 574 buffers on 203 spread nets, as run 053"
+055,589457d,tile,grt,20.7,0,15.0,0,,,,"8 threads, 13 min 21 s; 596.5 mm; setup +20.7 ps and hold +15.0 ps after repair, as run 053"
+055,589457d,tile,route,,,,0,0,,,detailed route 2 h 07 min on 8 threads beside the top's (26.3 GB peak)
+055,589457d,tile,eco,,,,,,,,"make tile-final: threshold-swap ECO on sign-off's extraction (0 nets over the slew limit; 5 swaps; every wire kept), finish and GDS, 18 min in all; make tile-abstract on the final database"
+055,589457d,tile,signoff,20.6,,5.9,,0,11457,82912,"whole signoff run --record on 4 threads (35 min): SIGNOFF PASS, 27 passed; every figure in runs/signoff.csv as run 053's (setup +20.591 ps, hold +5.892 ps, 19.1077 mW, 462.5 mm)"
+055,589457d,tile,own-checks,,,,,,,,make check-floorplan: 12 of 12; make scan-flush-tile: 4 chains pass (209 s)
+055,7ce771a,top,place,,,,,,,,"synthesis to placement in 10 min on 6 threads, on the placed tile's views"
+055,677e9e8,top,cts,,,,,,,,"on the views after the tile's tree, 6 threads, 3 min 28 s: top registers 507.3 ps, tile pins 299.9 ps (spread 2.1 ps), tile insertion 211.7 ps in the view"
+055,677e9e8,top,grt,-2.4,-2.4,,0,,,,"6 threads, 11 min 50 s; 491.0 mm; setup repair -183.6 to -2.4 ps at core_open_axi (both corners loaded, the AXI clock's generated-clock latency)"
+055,677e9e8,top,route,,,,0,0,,,detailed route 1 h 56 min on 4 threads beside the tile's (14.3 GB peak); 0 violations
+055,677e9e8,top,extraction-before-eco,,,,,,,,make top-eco-parasitics on 6 threads: finish and signoff --only parasitics PASS 3 of 3 (77 s)
