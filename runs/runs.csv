@@ -149,3 +149,7 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,no
 055,677e9e8,top,grt,-2.4,-2.4,,0,,,,"6 threads, 11 min 50 s; 491.0 mm; setup repair -183.6 to -2.4 ps at core_open_axi (both corners loaded, the AXI clock's generated-clock latency)"
 055,677e9e8,top,route,,,,0,0,,,detailed route 1 h 56 min on 4 threads beside the tile's (14.3 GB peak); 0 violations
 055,677e9e8,top,extraction-before-eco,,,,,,,,make top-eco-parasitics on 6 threads: finish and signoff --only parasitics PASS 3 of 3 (77 s)
+055,cf44ecd,both,fourstate,,,,,,,,make fourstate on the RTL: FOURSTATE PASS
+055,677e9e8,top,eco,,,,,0,,,"make top-do-eco on 10 threads with the tile's final views (1 h 03 min): 1 clock gate clone merged; 4 scan_out ports buffered; 8 root cells spread; 3 leaves mended; tile pins 292.5 to 296.0 ps with 36 delay buffers; 49 port delay buffers, 1 port register late by 66.5 ps (flow's view); fast-corner hold -7.6 ps after the AXI paths; 1264 cells new or changed; full reroute to 0 violations"
+055,677e9e8,top,extraction-before-fix,,,,,,,,make top-fix-parasitics on 10 threads (9 min)
+055,677e9e8,top,fix-stopped,,,,,,,,"make top-do-fix on 12 threads: the func session stopped at the tile pin mend (EST-0104, inconsistent parasitics state) on insert_buffer after the earlier mends had changed the database; 2 gates to ICGx2, 1 port delay buffer removed, 2 repeaters moved before it; nothing written"

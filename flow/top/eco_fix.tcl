@@ -79,6 +79,13 @@ report_worst_slack -max
 # nets that they change then take estimates, as the ECO's own did.
 if {$mode eq "func" && $::env(ECO_FIX_MEND)} {
   source $::env(PROJECT_ROOT)/flow/top/eco_mend.tcl
+  # The tile pins go first, while the parasitics are as read: the mends after them
+  # change the database under the estimator.
+  set values [lmap entry [tile_clock_arrivals] {lindex $entry 1}]
+  utl::info FLW 1031 [format "ECO mend: tile clock pins at %.1f to %.1f ps." \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  lassign [eco_level_tile_clock_pins $::env(ECO_FIX_TILE_STEP)] removed added
+  utl::info FLW 1029 "ECO mend: tile clock pins levelled, [llength $removed] delay buffers removed ($removed), [llength $added] added ($added)."
   set margin $::env(ECO_FIX_CLOCK_MARGIN)
   set gates [eco_fast_late_gates clk $margin $::env(ECO_FIX_GATE_CELL)]
   utl::info FLW 1023 "ECO mend: [llength $gates] clock gates with late port registers take $::env(ECO_FIX_GATE_CELL): $gates"
@@ -88,8 +95,6 @@ if {$mode eq "func" && $::env(ECO_FIX_MEND)} {
   utl::info FLW 1025 "ECO mend: [llength $moved] repeaters moved beside the blocks that their inputs round: $moved"
   set pulled [eco_pull_drivers_across_blocks $::env(ECO_FIX_DRC_REPORT)]
   utl::info FLW 1026 "ECO mend: [llength $pulled] drivers moved across a block to their loads: $pulled"
-  lassign [eco_level_tile_clock_pins $::env(ECO_FIX_TILE_STEP)] removed added
-  utl::info FLW 1029 "ECO mend: tile clock pins levelled, [llength $removed] delay buffers removed ($removed), [llength $added] added ($added)."
   lassign [eco_touched_nets place_before pins_before] changed changed_nets
   eco_estimate_changed $changed_nets $::env(ECO_FIX_SPEF_DIR) $::env(RESULTS_DIR)
   source $::env(PROJECT_ROOT)/flow/top/port_registers.tcl

@@ -360,12 +360,28 @@ proc eco_level_tile_clock_pins {step_ps} {
   set arrivals [tile_clock_arrivals]
   set values [lmap entry $arrivals {lindex $entry 1}]
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  set removed {}
-  set added {}
+  set counts {}
   foreach entry $arrivals {
     lassign $entry pin arrival
-    set count [expr {int(round(($arrival - $mean) / $step_ps))}]
+    lappend counts $pin [expr {int(round(($arrival - $mean) / $step_ps))}]
+  }
+
+  # Buffers go in first: after a net is destroyed in the database, insert_buffer stops
+  # on the estimator's state (EST-0104, run 055).
+  set added {}
+  foreach {pin count} $counts {
     set tile [lindex [split [get_full_name $pin] /] 0]
+    for {set index 0} {$index < -$count} {incr index} {
+      # insert_buffer takes the names as bases and adds a number of its own
+      set name tile_clock_level_${tile}_$index
+      set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [list $pin] \
+        -buffer_name $name -net_name ${name}_net]
+      lappend added [get_full_name $buffer]
+    }
+  }
+
+  set removed {}
+  foreach {pin count} $counts {
     set net [[sta::sta_to_db_pin $pin] getNet]
     for {set index 0} {$index < $count} {incr index} {
       lassign [eco_bypass_driver $net tile_clock_delay_*] name net
@@ -373,13 +389,6 @@ proc eco_level_tile_clock_pins {step_ps} {
         break
       }
       lappend removed $name
-    }
-    for {set index 0} {$index < -$count} {incr index} {
-      # insert_buffer takes the names as bases and adds a number of its own
-      set name tile_clock_level_${tile}_$index
-      set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [list $pin] \
-        -buffer_name $name -net_name ${name}_net]
-      lappend added [get_full_name $buffer]
     }
   }
   return [list $removed $added]
