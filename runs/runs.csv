@@ -142,8 +142,8 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,no
 055,589457d,tile,grt,20.7,0,15.0,0,,,,"8 threads, 13 min 21 s; 596.5 mm; setup +20.7 ps and hold +15.0 ps after repair, as run 053"
 055,589457d,tile,route,,,,0,0,,,detailed route 2 h 07 min on 8 threads beside the top's (26.3 GB peak)
 055,589457d,tile,eco,,,,,,,,"make tile-final: threshold-swap ECO on sign-off's extraction (0 nets over the slew limit; 5 swaps; every wire kept), finish and GDS, 18 min in all; make tile-abstract on the final database"
-055,589457d,tile,signoff,20.6,,5.9,,0,11457,82912,"whole signoff run --record on 4 threads (35 min): SIGNOFF PASS, 27 passed; every figure in runs/signoff.csv as run 053's (setup +20.591 ps, hold +5.892 ps, 19.1077 mW, 462.5 mm)"
-055,589457d,tile,own-checks,,,,,,,,make check-floorplan: 12 of 12; make scan-flush-tile: 4 chains pass (209 s)
+055,677e9e8,tile,signoff,20.6,,5.9,,0,11457,82912,"whole signoff run --record on 4 threads (35 min): SIGNOFF PASS, 27 passed; every figure in runs/signoff.csv as run 053's (setup +20.591 ps, hold +5.892 ps, 19.1077 mW, 462.5 mm)"
+055,677e9e8,tile,own-checks,,,,,,,,make check-floorplan: 12 of 12; make scan-flush-tile: 4 chains pass (209 s)
 055,7ce771a,top,place,,,,,,,,"synthesis to placement in 10 min on 6 threads, on the placed tile's views"
 055,677e9e8,top,cts,,,,,,,,"on the views after the tile's tree, 6 threads, 3 min 28 s: top registers 507.3 ps, tile pins 299.9 ps (spread 2.1 ps), tile insertion 211.7 ps in the view"
 055,677e9e8,top,grt,-2.4,-2.4,,0,,,,"6 threads, 11 min 50 s; 491.0 mm; setup repair -183.6 to -2.4 ps at core_open_axi (both corners loaded, the AXI clock's generated-clock latency)"
@@ -153,3 +153,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,no
 055,677e9e8,top,eco,,,,,0,,,"make top-do-eco on 10 threads with the tile's final views (1 h 03 min): 1 clock gate clone merged; 4 scan_out ports buffered; 8 root cells spread; 3 leaves mended; tile pins 292.5 to 296.0 ps with 36 delay buffers; 49 port delay buffers, 1 port register late by 66.5 ps (flow's view); fast-corner hold -7.6 ps after the AXI paths; 1264 cells new or changed; full reroute to 0 violations"
 055,677e9e8,top,extraction-before-fix,,,,,,,,make top-fix-parasitics on 10 threads (9 min)
 055,677e9e8,top,fix-stopped,,,,,,,,"make top-do-fix on 12 threads: the func session stopped at the tile pin mend (EST-0104, inconsistent parasitics state) on insert_buffer after the earlier mends had changed the database; 2 gates to ICGx2, 1 port delay buffer removed, 2 repeaters moved before it; nothing written"
+055,541386f,top,fix-stopped,,,10.4,,,,,"make top-do-fix on 12 threads, started again with the tile pin mend first: tile pins levelled (3 delay buffers removed in row 0, 4 added in row 1; 287.1 to 295.5 ps in the stage's view); 2 gates to ICGx2; 1 port delay buffer removed; 2 repeaters moved; port registers 483.1 to 548.6 ps against 509.2 ps; hold +10.4 ps in both modes; 64 cells, 136 nets; the incremental route stopped on DRT-1231 at an untouched register and fell back to routing every signal net, which the end of the session stopped"

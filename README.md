@@ -6,7 +6,9 @@ Norris-EKF is the extended-Kalman track fitter of an endcap track-trigger ASIC. 
 
 **Release 1.0 is commit 7964f1e, and it is not signed off.** `signoff run --release` at that commit gave SIGNOFF FAIL at both levels: `ekf_tile` 25 passed (rtl, clocks and electrical fail), `norris_ekf` 22 passed (equiv, rtl, routing, ir, slack, clocks, electrical and levels fail). The hand-off views of the release were made with `make handoff` from run 044's tile and run 046's top (`runs/handoff_manifest.txt`).
 
-After release 1.0 both levels were built again from an empty `build/` (runs 050 and 051), with synthesis that keeps every RTL register. In run 053 the tile, with its spread clock leaves cut in two, signs off: **`ekf_tile` SIGNOFF PASS, 27 passed** (commit 8e9e820). The top's ECO was run again with the causes of run 051's misses removed, followed by a last hold stage on sign-off's extraction. Its whole sign-off gives **`norris_ekf` SIGNOFF OPEN, 26 passed**. Setup, hold in both modes, IR drop, DRC, LVS, the gate-level bench, rtl, equiv and levels pass. Three items stay open: port-register skew (64.9 ps against 47.2), one slew pin (472.1 ps against 320) and one router violation beside an SRAM pin. **The design is not signed off.** The stages were run one by one from the committed scripts, not as one `make signoff`; commit f1edac3 later tidied the ECO scripts that made run 053 (records in `runs/053-top-eco.rst`), and they have not been run again since. Every open item is in `signoff/pending` with its figure and cause.
+After release 1.0 both levels were built again from an empty `build/` (runs 050 and 051), with synthesis that keeps every RTL register. In run 053 the tile, with its spread clock leaves cut in two, signs off: **`ekf_tile` SIGNOFF PASS, 27 passed** (commit 8e9e820). The top's ECO was run again with the causes of run 051's misses removed, followed by a last hold stage on sign-off's extraction. Its whole sign-off gives **`norris_ekf` SIGNOFF OPEN, 26 passed**. Setup, hold in both modes, IR drop, DRC, LVS, the gate-level bench, rtl, equiv and levels pass. Three items stay open: port-register skew (64.9 ps against 47.2), one slew pin (472.1 ps against 320) and one router violation beside an SRAM pin. **The design is not signed off.** Every open item is in `signoff/pending` with its figure and cause.
+
+The top's last stage now mends those three items and the tile clock pins' spread on sign-off's extraction before its hold repair (`flow/top/eco_mend.tcl`). Run 054 ran the first mends on run 053's routed top and routed them to no violation, but the machine was replaced during its sign-off, which left no verdict (`runs/054-top-mend.rst`). Run 055 then built both levels again from an empty `build/` with the committed files (`runs/055-clean-rebuild.rst`). The tile gave **SIGNOFF PASS, 27 passed** again, with every recorded figure equal to run 053's. The top was routed and its ECO routed to no violation. Its fix stage put the port registers within 39.4 ps of their mean and the tile pins within 8.4 ps in the flow's own view, and then fell back to routing every net again, which the end of the session stopped. So the top has no sign-off verdict from run 055, and the top's figures below are still run 053's. The two levels were run one stage at a time, overlapped by hand, and not as one `make signoff`, which takes about 9 h 30 min here.
 
 ## Targets and measured results
 
@@ -23,7 +25,7 @@ Each figure names the run and commit that made it. Earlier figures are in `runs/
 | Tile rtl and equiv checks | pass | pass (every RTL register kept by synthesis) | same |
 | Tile power, workload | reported | 19.1 mW | same |
 | Tile clock insertion | at most 260 ps (split of 595 ps) | 214.2 ps mean at SS, skew 81.2 ps (flat: latest register 262.3 ps after the pin, a miss of 2.3 ps) | same; `make clock-report` on run 053, f7dc907 |
-| Tile whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 pass | run 053, 8e9e820 |
+| Tile whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 pass | run 053, 8e9e820; again from an empty `build/` in run 055, 677e9e8, with every recorded figure the same |
 | Top setup, SS | 943 ps | +0.6 ps (stub4_valid to a clock gate's enable) | run 053, whole sign-off, f7dc907 |
 | Top hold | met in every mode and corner | func +10.3 ps at FF; shift +35.5 ps at SS, +10.3 ps at FF | same |
 | Top slew | at most 320 ps | 1 pin over at SS, 472.1 ps (wire24723/A) | same |
@@ -36,7 +38,7 @@ Each figure names the run and commit that made it. Earlier figures are in `runs/
 | Top whole sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 pass; routing, clocks and electrical open | run 053, f7dc907 |
 | Channels: pin offset | zero on every link, straight | 1562 of 1562 links at zero offset; 1 jogs | `make pin-offset` on run 053, f7dc907 |
 | SLVT share | at most 28% per level | tile 4.81%, top 8.05% | `make slvt-share` on run 053, f7dc907 |
-| Scan flush, four-state reset | every chain; pass | 4 tile and 16 top chains pass (run 053); pass (RTL, 06dd06c) | `make scan-flush-tile scan-flush-top` on run 053, f7dc907; `make fourstate`, 06dd06c |
+| Scan flush, four-state reset | every chain; pass | 4 tile and 16 top chains pass (run 053; the tile's 4 again in run 055); pass (RTL) | `make scan-flush-tile scan-flush-top` on run 053, f7dc907; `make scan-flush-tile` on run 055, 677e9e8; `make fourstate`, cf44ecd |
 | Floorplan checks | all targets | pass at both levels (12 and 13 checks) | `make check-floorplan`, `check-floorplan-top`, run 053, f7dc907 |
 | Flat timing, func SS | setup met across tile boundaries | met: all +11.9 ps, spine to tile +26.7 ps, tile to spine +146.8 ps, tile to tile +380.9 ps | `make flat-timing` on run 053, f7dc907 |
 | Flat timing, func FF | hold met across tile boundaries | tile to spine -4.5 ps (23 endpoints, u_tile_r0_c1 to u_collector.entry[1]); tile to tile +2.2 ps, spine to tile +37.5 ps, within spine +10.3 ps, within tiles +9.6 ps | same |
@@ -45,9 +47,9 @@ Each figure names the run and commit that made it. Earlier figures are in `runs/
 
 ## Closed and open
 
-Closed: the tile's whole sign-off (SIGNOFF PASS, run 053), with its clock pin slew; at the top, setup, hold in both modes, clock pin slew, IR drop, the scan_out buffers, DRC, LVS, the gate-level bench, rtl, equiv and levels (run 053); zero pin offset on every link, the scan flush of every chain at both levels, the SLVT share and the floorplan checks. Open, each in `signoff/pending` with its figure and cause: the top's port-register skew, one slew pin and one router violation; one jogging link; flat timing (run 053: clock skew, tile pin spread and tile insertion); the reload interval and the fit-quality item.
+Closed: the tile's whole sign-off (SIGNOFF PASS, run 053, and again in run 055 from an empty `build/`), with its clock pin slew; at the top, setup, hold in both modes, clock pin slew, IR drop, the scan_out buffers, DRC, LVS, the gate-level bench, rtl, equiv and levels (run 053); zero pin offset on every link, the scan flush of every chain at both levels, the SLVT share and the floorplan checks. Open, each in `signoff/pending` with its figure and cause: the top's port-register skew, one slew pin and one router violation (mended in the fix stage since run 054, not yet judged by sign-off); one jogging link; flat timing (run 053: hold -4.5 ps tile to spine, clock skew, tile pin spread, tile insertion and AXI skew); the reload interval and the fit-quality item.
 
-Release 1.0 (commit 7964f1e) holds runs 044 and 046. Runs 050 to 053 came after it and are not part of the release. The hand-off views were not made again on run 053; `make handoff` builds them from the final databases.
+Release 1.0 (commit 7964f1e) holds runs 044 and 046. Runs 050 to 055 came after it and are not part of the release. The tile's hand-off views were written again from run 055's final database into `build/handoff/` (its pin order table is unchanged); the top's were not written from run 053, and run 055's top has no final database yet. `make handoff` builds them from the final databases.
 
 ## Tools
 
