@@ -154,3 +154,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,no
 055,677e9e8,top,extraction-before-fix,,,,,,,,make top-fix-parasitics on 10 threads (9 min)
 055,677e9e8,top,fix-stopped,,,,,,,,"make top-do-fix on 12 threads: the func session stopped at the tile pin mend (EST-0104, inconsistent parasitics state) on insert_buffer after the earlier mends had changed the database; 2 gates to ICGx2, 1 port delay buffer removed, 2 repeaters moved before it; nothing written"
 055,541386f,top,fix-stopped,,,10.4,,,,,"make top-do-fix on 12 threads, started again with the tile pin mend first: tile pins levelled (3 delay buffers removed in row 0, 4 added in row 1; 287.1 to 295.5 ps in the stage's view); 2 gates to ICGx2; 1 port delay buffer removed; 2 repeaters moved; port registers 483.1 to 548.6 ps against 509.2 ps; hold +10.4 ps in both modes; 64 cells, 136 nets; the incremental route stopped on DRT-1231 at an untouched register and fell back to routing every signal net, which the end of the session stopped"
+055,cf44ecd,tile,handoff,,,,,,,,"the tile's twelve hand-off files built by make from run 055's final database and sign-off extraction into build/handoff/ekf_tile (sign-off gives one SPEF for the three corners); make pin-order left doc/generated/pin_order_ekf_tile.csv unchanged; no manifest (make handoff needs the top too)"
