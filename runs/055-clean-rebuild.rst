@@ -138,7 +138,9 @@ again:
    [WARNING FLW-1017] ECO fix: the incremental route stopped (DRT-1231); every signal net is routed again.
 
 That full route (about 50 minutes on 10 threads in the ECO) was still
-running when this record was written, and the session ended with it.
+running when this record was written, with 1,963 violations after its
+first optimization iteration and 1,311 after its second (the ECO's full
+route had 1,443 and 759 there, and ended at 0), and the session ended with it.
 
 Not run
 =======
