@@ -554,7 +554,7 @@ The design is not signed off. The tile signs off at run 053 (SIGNOFF PASS,
 three in the top's fix stage, but its sign-off ended with no verdict when
 the machine was replaced, so it gives no sign-off figures. Run 055 built both
 levels again from an empty ``build/``. The tile signed off again with the
-same figures, and the top's fix stage was still routing when its session
+same figures, and the top's fix stage was stopped while routing when its session
 ended, so the top's figures here stay those of run 053. The views last handed off
 (section 7) are those of release 1.0 (tile run 044, top run 046), whose
 whole sign-off ended in SIGNOFF FAIL at both levels.

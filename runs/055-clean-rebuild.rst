@@ -140,7 +140,24 @@ again:
 That full route (about 50 minutes on 10 threads in the ECO) was still
 running when this record was written, with 1,963 violations after its
 first optimization iteration and 1,311 after its second (the ECO's full
-route had 1,443 and 759 there, and ended at 0), and the session ended with it.
+route had 1,443 and 759 there, and ended at 0). It was stopped by hand at landing, since a stop of the
+session ends every run.
+
+The table below sets run 053's sign-off figures beside the fix stage's own
+view in run 055. The two are not the same measure: run 055's figures are
+the flow's, on sign-off's extraction with estimates on the changed nets, and
+before the stage's route.
+
+=============================== ======================== ============================
+Figure                          Run 053, whole sign-off  Run 055, fix stage's view
+=============================== ======================== ============================
+Port registers after the mean   64.9 ps, 243 of 682      39.4 ps at most
+Tile clock pin spread, SS       30.6 ps (clock report)   8.4 ps
+Hold, func FF                   +10.3 ps                 +10.4 ps
+Hold, shift                     +10.3 ps at FF           +10.4 ps
+Router violations               1                        0 after the ECO; fix stage's
+                                                         route not finished
+=============================== ======================== ============================
 
 Not run
 =======

@@ -153,5 +153,7 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,no
 055,677e9e8,top,eco,,,,,0,,,"make top-do-eco on 10 threads with the tile's final views (1 h 03 min): 1 clock gate clone merged; 4 scan_out ports buffered; 8 root cells spread; 3 leaves mended; tile pins 292.5 to 296.0 ps with 36 delay buffers; 49 port delay buffers, 1 port register late by 66.5 ps (flow's view); fast-corner hold -7.6 ps after the AXI paths; 1264 cells new or changed; full reroute to 0 violations"
 055,677e9e8,top,extraction-before-fix,,,,,,,,make top-fix-parasitics on 10 threads (9 min)
 055,677e9e8,top,fix-stopped,,,,,,,,"make top-do-fix on 12 threads: the func session stopped at the tile pin mend (EST-0104, inconsistent parasitics state) on insert_buffer after the earlier mends had changed the database; 2 gates to ICGx2, 1 port delay buffer removed, 2 repeaters moved before it; nothing written"
-055,541386f,top,fix-stopped,,,10.4,,,,,"make top-do-fix on 12 threads, started again with the tile pin mend first: tile pins levelled (3 delay buffers removed in row 0, 4 added in row 1; 287.1 to 295.5 ps in the stage's view); 2 gates to ICGx2; 1 port delay buffer removed; 2 repeaters moved; port registers 483.1 to 548.6 ps against 509.2 ps; hold +10.4 ps in both modes; 64 cells, 136 nets; the incremental route stopped on DRT-1231 at an untouched register and fell back to routing every signal net, which the end of the session stopped"
+055,541386f,top,fix-stopped,,,10.4,,,,,"make top-do-fix on 12 threads, started again with the tile pin mend first: tile pins levelled (3 delay buffers removed in row 0, 4 added in row 1; 287.1 to 295.5 ps in the stage's view); 2 gates to ICGx2; 1 port delay buffer removed; 2 repeaters moved; port registers 483.1 to 548.6 ps against 509.2 ps; hold +10.4 ps in both modes; 64 cells, 136 nets; the incremental route stopped on DRT-1231 at an untouched register and fell back to routing every signal net, stopped by hand at landing with 1311 violations after its second iteration"
 055,cf44ecd,tile,handoff,,,,,,,,"the tile's twelve hand-off files built by make from run 055's final database and sign-off extraction into build/handoff/ekf_tile (sign-off gives one SPEF for the three corners); make pin-order left doc/generated/pin_order_ekf_tile.csv unchanged; no manifest (make handoff needs the top too)"
+055,677e9e8,top,level-test,,,,,,,,"read-only sessions of eco_level_tile_clock_pins on run 055's top after its tree (placement estimates, slow corner), four starts: the first named a database path the session could not find; the next two stopped on the proc's returned names (insert_buffer adds a number to the name; it returns an sta instance); the fourth passed: a pin made 21 ps late lost one delay buffer (294.5 to 279.0 ps), and with a 1 ps step the early pins took six buffers"
+055,cf44ecd,top,lock,,,,,,,,signoff run --only lock into a scratch folder after signoff/pending was edited: PASS 2 of 2

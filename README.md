@@ -8,7 +8,7 @@ Norris-EKF is the extended-Kalman track fitter of an endcap track-trigger ASIC. 
 
 After release 1.0 both levels were built again from an empty `build/` (runs 050 and 051), with synthesis that keeps every RTL register. In run 053 the tile, with its spread clock leaves cut in two, signs off: **`ekf_tile` SIGNOFF PASS, 27 passed** (commit 8e9e820). The top's ECO was run again with the causes of run 051's misses removed, followed by a last hold stage on sign-off's extraction. Its whole sign-off gives **`norris_ekf` SIGNOFF OPEN, 26 passed**. Setup, hold in both modes, IR drop, DRC, LVS, the gate-level bench, rtl, equiv and levels pass. Three items stay open: port-register skew (64.9 ps against 47.2), one slew pin (472.1 ps against 320) and one router violation beside an SRAM pin. **The design is not signed off.** Every open item is in `signoff/pending` with its figure and cause.
 
-The top's last stage now mends those three items and the tile clock pins' spread on sign-off's extraction before its hold repair (`flow/top/eco_mend.tcl`). Run 054 ran the first mends on run 053's routed top and routed them to no violation, but the machine was replaced during its sign-off, which left no verdict (`runs/054-top-mend.rst`). Run 055 then built both levels again from an empty `build/` with the committed files (`runs/055-clean-rebuild.rst`). The tile gave **SIGNOFF PASS, 27 passed** again, with every recorded figure equal to run 053's. The top was routed and its ECO routed to no violation. Its fix stage put the port registers within 39.4 ps of their mean and the tile pins within 8.4 ps in the flow's own view, and then fell back to routing every net again, which the end of the session stopped. So the top has no sign-off verdict from run 055, and the top's figures below are still run 053's. The two levels were run one stage at a time, overlapped by hand, and not as one `make signoff`, which takes about 9 h 30 min here.
+The top's last stage now mends those three items and the tile clock pins' spread on sign-off's extraction before its hold repair (`flow/top/eco_mend.tcl`). Run 054 ran the first mends on run 053's routed top and routed them to no violation, but the machine was replaced during its sign-off, which left no verdict (`runs/054-top-mend.rst`). Run 055 then built both levels again from an empty `build/` with the committed files (`runs/055-clean-rebuild.rst`). The tile gave **SIGNOFF PASS, 27 passed** again, with every recorded figure equal to run 053's. The top was routed and its ECO routed to no violation. Its fix stage put the port registers within 39.4 ps of their mean and the tile pins within 8.4 ps in the flow's own view, and then fell back to routing every net again, which was stopped unfinished when the session landed. So the top has no sign-off verdict from run 055, and the top's figures below are still run 053's. The two levels were run one stage at a time, overlapped by hand, and not as one `make signoff`, which takes about 9 h 30 min here.
 
 ## Targets and measured results
 
