@@ -422,6 +422,45 @@ proc eco_lift_repair_clock_buffers {} {
 
 # Every signal net's wires removed, so that the detailed route starts again from every
 # net's global route. Returns the number of nets.
+# Detailed route of every net without wires, as after an ECO's incremental global route.
+# An ECO's route can stop with DRT-1231 on a pin that it did not touch, whose access
+# point was lost beside the new cells (runs 040, 041 and 055). The router names the pin
+# in its log, which is caught here; the wires of every signal net on that pin's
+# instance (clock and supply nets aside) are removed and the route starts again, at
+# most $attempts times in all. Returns the attempt that routed, or 0 if every attempt
+# stopped on DRT-1231; any other stop is raised again.
+proc eco_detailed_route {block attempts args} {
+  for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$args} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return $attempt
+    }
+    set pins [lmap {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {set pin}]
+    if {![llength $pins]} {
+      error $message
+    }
+    set cleared {}
+    foreach pin $pins {
+      set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        utl::error FLW 1033 "ECO route: no instance '$inst_name' for the pin that DRT-1231 named."
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          lappend cleared [$net getName]
+        }
+      }
+    }
+    utl::warn FLW 1032 "ECO route: attempt $attempt stopped on DRT-1231 at [join $pins {, }]; the wires of [llength $cleared] nets removed ($cleared)."
+  }
+  return 0
+}
+
 proc eco_destroy_signal_wires {block} {
   set destroyed 0
   foreach net [$block getNets] {

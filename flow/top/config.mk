@@ -172,6 +172,9 @@ export ECO_FIX_CHANNEL_CLEARANCE  = 4
 export ECO_FIX_DRC_REPORT         ?= $(REPORTS_DIR)/5_eco_drc.rpt
 export ECO_FIX_TILE_HOLD_MARGIN   = 15
 export ECO_FIX_TILE_STEP          = 14.5
+# Starts of the fix stage's incremental route, each after a DRT-1231 stop, before it
+# routes every signal net again.
+export ECO_FIX_ROUTE_ATTEMPTS     = 2
 
 # ============================================================================
 # Final report

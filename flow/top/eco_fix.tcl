@@ -144,11 +144,18 @@ if {$mode eq "func"} {
 # ============================================================================
 
 # Only the changed nets are routed again. Should the router stop on a pin without an
-# access point (DRT-1231, as in run 040), every signal net is routed again instead.
-if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_fix_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-  utl::warn FLW 1017 "ECO fix: the incremental route stopped ($message); every signal net is routed again."
+# access point (DRT-1231, as in runs 040 and 055), the nets of that pin's cell are routed
+# again with them (eco_detailed_route), up to ECO_FIX_ROUTE_ATTEMPTS starts in all; after
+# that every signal net is routed again. Run 055's fallback to a full route at the first
+# DRT-1231 cost about an hour.
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_fix_drc.rpt -droute_end_iter 64 -verbose 1]
+set attempt [eco_detailed_route $block $::env(ECO_FIX_ROUTE_ATTEMPTS) {*}$route_args]
+if {$attempt == 0} {
+  utl::warn FLW 1017 "ECO fix: the incremental route stopped $::env(ECO_FIX_ROUTE_ATTEMPTS) times on DRT-1231; every signal net is routed again."
   eco_destroy_signal_wires $block
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_fix_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route {*}$route_args
+} else {
+  utl::info FLW 1034 "ECO fix: the incremental route ended in start $attempt."
 }
 filler_placement $::env(FILL_CELLS)
 check_placement
