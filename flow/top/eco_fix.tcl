@@ -147,15 +147,22 @@ if {$mode eq "func"} {
 # access point (DRT-1231, as in runs 040 and 055), the nets of that pin's cell are routed
 # again with them (eco_detailed_route), up to ECO_FIX_ROUTE_ATTEMPTS starts in all; after
 # that every signal net is routed again. Run 055's fallback to a full route at the first
-# DRT-1231 cost about an hour.
+# DRT-1231 cost about an hour. Run 056's second start ended its 64 iterations with 461
+# violations, 451 of them spacing between the spine's gated clock nets (double-spaced by
+# the tree's rules) and the M1 and M2 rails beside the new hold buffers; an incremental
+# route that ends with violations is therefore followed by a full one as well.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_fix_drc.rpt -droute_end_iter 64 -verbose 1]
 set attempt [eco_detailed_route $block $::env(ECO_FIX_ROUTE_ATTEMPTS) {*}$route_args]
 if {$attempt == 0} {
   utl::warn FLW 1017 "ECO fix: the incremental route stopped $::env(ECO_FIX_ROUTE_ATTEMPTS) times on DRT-1231; every signal net is routed again."
   eco_destroy_signal_wires $block
   detailed_route {*}$route_args
+} elseif {[drt::detailed_route_num_drvs] > 0} {
+  utl::warn FLW 1035 "ECO fix: the incremental route ended in start $attempt with [drt::detailed_route_num_drvs] violations; every signal net is routed again."
+  eco_destroy_signal_wires $block
+  detailed_route {*}$route_args
 } else {
-  utl::info FLW 1034 "ECO fix: the incremental route ended in start $attempt."
+  utl::info FLW 1034 "ECO fix: the incremental route ended in start $attempt with no violation."
 }
 filler_placement $::env(FILL_CELLS)
 check_placement
