@@ -149,8 +149,9 @@ if {$mode eq "func"} {
 # that every signal net is routed again. Run 055's fallback to a full route at the first
 # DRT-1231 cost about an hour. Run 056's second start ended its 64 iterations with 461
 # violations, 451 of them spacing between the spine's gated clock nets (double-spaced by
-# the tree's rules) and the M1 and M2 rails beside the new hold buffers; an incremental
-# route that ends with violations is therefore followed by a full one as well.
+# the tree's rules) and the M1 and M2 rails, on nets that the router had ripped up round
+# the new cells (367 within 50 um of one); an incremental route that ends with violations
+# is therefore followed by a full one as well.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_fix_drc.rpt -droute_end_iter 64 -verbose 1]
 set attempt [eco_detailed_route $block $::env(ECO_FIX_ROUTE_ATTEMPTS) {*}$route_args]
 if {$attempt == 0} {
