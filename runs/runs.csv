@@ -158,3 +158,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,no
 055,677e9e8,top,level-test,,,,,,,,"read-only sessions of eco_level_tile_clock_pins on run 055's top after its tree (placement estimates, slow corner), four starts: the first named a database path the session could not find; the next two stopped on the proc's returned names (insert_buffer adds a number to the name; it returns an sta instance); the fourth passed: a pin made 21 ps late lost one delay buffer (294.5 to 279.0 ps), and with a 1 ps step the early pins took six buffers"
 055,cf44ecd,top,lock,,,,,,,,signoff run --only lock into a scratch folder after signoff/pending was edited: PASS 2 of 2
 056,73ab5cc,top,fix-shift,,,10.4,,461,,,"the shift session of make top-do-fix alone on 12 threads (the func session's database from run 055), with the DRT-1231 restart: start 1 stopped on DRT-1231 at u_feeder.packet_data[349] D in its third iteration as in run 055, its cell's 4 nets were cleared, start 2 ran 64 iterations and ended with 461 violations (451 M1/M2 spacing between the spine's gated clock nets, which carry the tree's double-spacing rules, and the rails; stuck at 461 from iteration 4); the database was written with them; 1 h 18 min, 19.4 GB peak"
+056,d269be2,top,reroute,,,,,0,,,"make top-do-reroute on 14 threads (eco_reroute.tcl, new): the fix stage's written database with its fill and the wires of 42024 nets removed, every signal net routed again on its global route: 10569, 1502, 850, 20, 0 violations in five iterations, 42 min 37 s, 17.2 GB peak"
