@@ -40,7 +40,7 @@ ORFS_TOP = $(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-do-eco tile-do-eco-buffers tile-eco-parasitics tile-final tile-abstract
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-detail top-net-names top-eco top-eco-parasitics top-do-eco top-fix top-fix-parasitics top-do-fix top-do-reroute top-final
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-detail top-net-names top-eco top-eco-parasitics top-do-eco top-fix top-fix-parasitics top-do-fix top-do-reroute top-do-eco-final top-final
 .PHONY: tile-gds top-gds
 
 # A single stage from the saved database before it, with no rebuild of earlier stages
@@ -193,6 +193,11 @@ top-do-fix:
 # The fix stage's full route alone, on its written database (eco_reroute.tcl)
 top-do-reroute:
 	$(ORFS_TOP) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco_reroute.tcl RUN_LOG_NAME_STEM=5_8_reroute
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_SAVED)/routed.odb
+
+# The last ECO alone, on sign-off's extraction of the routed top (eco_final.tcl)
+top-do-eco-final:
+	$(ORFS_TOP) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco_final.tcl RUN_LOG_NAME_STEM=5_9_eco_final
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_SAVED)/routed.odb
 
 top-final: top-fix

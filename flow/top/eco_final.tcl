@@ -1,0 +1,242 @@
+# ============================================================================
+# eco_final.tcl : last setup and clock slew mends on sign-off's extraction
+# ============================================================================
+
+# The stage after the fix stage's route (eco_fix.tcl, or eco_reroute.tcl where that route
+# had to route every net again). It reads the routed database and sign-off's extraction of
+# it, mends what sign-off read there, times the changed nets with placement estimates,
+# and routes only them again. Unlike the fix stage it never falls back to a full route,
+# which changes every wire that sign-off has judged: a route that ends with violations
+# stops the stage.
+#
+# Run 056's sign-off after the full route read setup -72.3 ps at SS, 37 endpoints behind
+# one hold buffer (hold23043, HB4xp67) that the fix stage had put on a register's output
+# for its scan successor and that also drove the functional loads (7.1 fF, 136 ps of
+# slew); -10.7 ps on a lockup latch's half-cycle path to a scan input; and 64.5 ps of
+# clock slew at TT on two lockup latches' clock pins 90 um from their driver.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_route.odb
+set block [ord::get_db_block]
+source $::env(PROJECT_ROOT)/flow/common/eco.tcl
+
+eco_snapshot place_before pins_before
+remove_fillers
+global_route -start_incremental
+
+# ============================================================================
+# Parasitics and constraints
+# ============================================================================
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M6
+eco_estimate_changed {} $::env(ECO_FINAL_SPEF_DIR) $::env(RESULTS_DIR)
+
+set ::clock_tree_built 1
+read_sdc $::env(RESULTS_DIR)/5_route.sdc
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+set_propagated_clock [all_clocks]
+set_case_analysis 0 [get_ports scan_en]
+# As in eco_fix.tcl: with both corners loaded, axi_clk's latency mixes them.
+set axi [get_clocks axi_clk]
+set_false_path -hold -from $axi
+set_false_path -hold -to $axi
+
+proc eco_final_report {label} {
+  utl::info FLW 1040 [format "ECO final (%s): worst setup %.1f ps, %d endpoints under 0; worst hold %.1f ps." $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+    [llength [sta::find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+eco_final_report before
+
+# ============================================================================
+# Clock pins over the slew limit
+# ============================================================================
+
+# Sequential clock pins (registers and lockup latches) over ECO_FINAL_CLOCK_SLEW ps at the
+# slow corner take a buffer of their own, placed at their centre, for each net that
+# drives them. insert_buffer goes first, before any net is changed in the database
+# (EST-0104, run 055).
+proc eco_buffer_slow_clock_pins {limit_ps cell prefix} {
+  set slow [dict create]
+  set cells [get_cells -filter "ref_name =~ SDFH* || ref_name =~ DLL*"]
+  foreach pin [get_pins -of_objects $cells -filter "name == CLK"] {
+    if {[get_property $pin slew_max] > $limit_ps} {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict lappend slow [[$iterm getNet] getName] $pin
+    }
+  }
+  set added {}
+  set index 0
+  dict for {net_name pins} $slow {
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $pins \
+      -buffer_name ${prefix}_$index -net_name ${prefix}_${index}_net]
+    set inst [sta::sta_to_db_inst $buffer]
+    $inst setLocation [expr {round(([tcl::mathop::+ {*}$xs]) / [llength $xs])}] \
+      [expr {round(([tcl::mathop::+ {*}$ys]) / [llength $ys])}]
+    $inst setPlacementStatus PLACED
+    lappend added "[get_full_name $buffer] ([llength $pins] pins of $net_name)"
+    incr index
+  }
+  return $added
+}
+set added [eco_buffer_slow_clock_pins $::env(ECO_FINAL_CLOCK_SLEW) BUFx4f_ASAP7_75t_SL clock_pin_buffer]
+utl::info FLW 1041 "ECO final: [llength $added] clock pin buffers: $added"
+
+# ============================================================================
+# Clock buffers in a drop
+# ============================================================================
+
+# Sign-off's static drop map (ir/VDD.voltage.csv, each cell's supply pin) read 2.53% on
+# VDD in run 056, at clkbuf_3_6_1_clk near the dead end of an M1 rail beside an SRAM,
+# where the other cells of the row read 0.4% further right. Each clock buffer (clkbuf*)
+# whose pin reads more than ECO_FINAL_IR_DROP percent moves along its row to the point
+# within ECO_FINAL_IR_REACH um that reads the least drop; the legaliser then seats it.
+proc eco_move_clock_buffers_off_drop {csv supply_v limit_pct reach_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set file [open $csv]
+  gets $file
+  set points {}
+  while {[gets $file line] >= 0} {
+    lassign [split $line ,] name terminal layer x y voltage
+    lappend points [list $name $x $y $voltage]
+  }
+  close $file
+  set moved {}
+  foreach point $points {
+    lassign $point name x y voltage
+    if {![string match clkbuf* $name] || 100.0 * ($supply_v - $voltage) / $supply_v <= $limit_pct} {
+      continue
+    }
+    set best_x $x
+    set best_v $voltage
+    foreach other $points {
+      lassign $other - ox oy ov
+      if {$oy == $y && abs($ox - $x) <= $reach_um && $ov > $best_v} {
+        set best_x $ox
+        set best_v $ov
+      }
+    }
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] ix iy
+    $inst setLocation [expr {$ix + round(($best_x - $x) * $dbu)}] $iy
+    $inst setPlacementStatus PLACED
+    lappend moved [format "%s %.1f um (%.2f%% to %.2f%%)" $name [expr {$best_x - $x}] \
+      [expr {100.0 * ($supply_v - $voltage) / $supply_v}] [expr {100.0 * ($supply_v - $best_v) / $supply_v}]]
+  }
+  return $moved
+}
+set moved [eco_move_clock_buffers_off_drop $::env(ECO_FINAL_IR_CSV) 0.7 $::env(ECO_FINAL_IR_DROP) $::env(ECO_FINAL_IR_REACH)]
+utl::info FLW 1048 "ECO final: [llength $moved] clock buffers moved out of the drop: $moved"
+
+# ============================================================================
+# Hold buffers on setup paths
+# ============================================================================
+
+# A hold buffer (hold*) that drives a load whose setup slack is negative hands that load
+# back to its own input net, so that it delays only the loads that need it. A load whose
+# hold slack would then fall under the margin goes back.
+proc eco_hold_buffers_off_setup_loads {hold_margin_ps} {
+  set moved {}
+  foreach inst [get_cells hold*] {
+    set db_inst [sta::sta_to_db_inst $inst]
+    set output [[$db_inst findITerm Y] getNet]
+    set input [[$db_inst findITerm A] getNet]
+    if {$output eq "NULL" || $input eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $db_inst && [$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] < 2} {
+      continue
+    }
+    foreach iterm $loads {
+      set pin [sta::db_to_sta_pin $iterm]
+      set slack [get_property $pin slack_max]
+      if {$slack eq "" || $slack >= 0} {
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $input
+      set hold [get_property $pin slack_min]
+      if {$hold ne "" && $hold < $hold_margin_ps} {
+        $iterm disconnect
+        $iterm connect $output
+        continue
+      }
+      lappend moved "[$db_inst getName]:[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $moved
+}
+set moved [eco_hold_buffers_off_setup_loads $::env(ECO_FINAL_HOLD_MARGIN)]
+utl::info FLW 1042 "ECO final: [llength $moved] loads handed back from hold buffers to their drivers: $moved"
+
+lassign [eco_touched_nets place_before pins_before] changed changed_nets
+eco_estimate_changed $changed_nets $::env(ECO_FINAL_SPEF_DIR) $::env(RESULTS_DIR)
+eco_final_report mended
+
+# ============================================================================
+# Setup
+# ============================================================================
+
+# What setup misses are left are sized, no buffer added.
+repair_timing -setup -sequence "sizeup,swap" -setup_margin $::env(ECO_FINAL_SETUP_MARGIN) \
+  -hold_margin $::env(ECO_FINAL_HOLD_MARGIN) -skip_buffer_removal
+lassign [eco_touched_nets place_before pins_before] changed changed_nets
+eco_estimate_changed $changed_nets $::env(ECO_FINAL_SPEF_DIR) $::env(RESULTS_DIR)
+eco_final_report repaired
+
+# ============================================================================
+# Legalisation
+# ============================================================================
+
+proc unchanged_cell {inst} {
+  set name [$inst getName]
+  return [expr {[info exists ::place_before($name)] && $::place_before($name) eq [eco_placement $inst]}]
+}
+eco_legalise unchanged_cell
+lassign [eco_touched_nets place_before pins_before] changed changed_nets
+eco_estimate_changed $changed_nets $::env(ECO_FINAL_SPEF_DIR) $::env(RESULTS_DIR)
+eco_final_report legalised
+report_checks -path_delay max -digits 1 -format summary -group_path_count 10
+
+# Func constraints alone: an SDFH's scan input keeps its hold check with scan_en held at 0,
+# so the scan hops that the hold buffers serve are timed here too.
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+lassign [eco_touched_nets place_before pins_before] changed touched
+eco_destroy_wires $touched
+utl::info FLW 1044 "ECO final: $changed cells new or changed, [llength $touched] nets with new global routes: [lmap net $touched {$net getName}]"
+global_route -end_incremental
+
+set attempt [eco_detailed_route $block $::env(ECO_FIX_ROUTE_ATTEMPTS) \
+  -output_drc $::env(REPORTS_DIR)/5_final_drc.rpt -droute_end_iter 64 -verbose 1]
+if {$attempt == 0 || [drt::detailed_route_num_drvs] > 0} {
+  utl::error FLW 1045 "ECO final: the route of the changed nets did not end clean (start $attempt); nothing written."
+}
+utl::info FLW 1046 "ECO final: the changed nets routed with no violation in start $attempt."
+filler_placement $::env(FILL_CELLS)
+check_placement
+utl::info FLW 1047 "ECO final: [rename_clashing_nets $block] nets renamed apart from the instances and ports of their names."
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
