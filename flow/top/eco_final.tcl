@@ -158,21 +158,17 @@ proc eco_hold_buffers_off_setup_loads {hold_margin_ps} {
     if {$output eq "NULL" || $input eq "NULL"} {
       continue
     }
-    set loads {}
-    foreach iterm [$output getITerms] {
-      if {[$iterm getInst] ne $db_inst && [$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
+    set out_pin [get_pins -of_objects $inst -filter "direction == output"]
+    set loads [get_pins -of_objects [get_nets -of_objects $out_pin] -filter "direction == input"]
     if {[llength $loads] < 2} {
       continue
     }
-    foreach iterm $loads {
-      set pin [sta::db_to_sta_pin $iterm]
+    foreach pin $loads {
       set slack [get_property $pin slack_max]
       if {$slack eq "" || $slack >= 0} {
         continue
       }
+      set iterm [sta::sta_to_db_pin $pin]
       $iterm disconnect
       $iterm connect $input
       set hold [get_property $pin slack_min]
@@ -181,7 +177,7 @@ proc eco_hold_buffers_off_setup_loads {hold_margin_ps} {
         $iterm connect $output
         continue
       }
-      lappend moved "[$db_inst getName]:[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      lappend moved "[$db_inst getName]:[get_full_name $pin]"
     }
   }
   return $moved
