@@ -41,10 +41,12 @@ if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
 }
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
-# As in eco_fix.tcl: with both corners loaded, axi_clk's latency mixes them.
+# As in eco_fix.tcl: with both corners loaded, axi_clk's latency mixes them, so paths
+# from or to it are left to sign-off's figures. Here that holds for setup too: this
+# session read -117.8 ps on rst_n to core_open_axi, where run 056's sign-off read +30.9 ps.
 set axi [get_clocks axi_clk]
-set_false_path -hold -from $axi
-set_false_path -hold -to $axi
+set_false_path -from $axi
+set_false_path -to $axi
 
 proc eco_final_report {label} {
   utl::info FLW 1040 [format "ECO final (%s): worst setup %.1f ps, %d endpoints under 0; worst hold %.1f ps." $label \
@@ -188,6 +190,8 @@ utl::info FLW 1042 "ECO final: [llength $moved] loads handed back from hold buff
 lassign [eco_touched_nets place_before pins_before] changed changed_nets
 eco_estimate_changed $changed_nets $::env(ECO_FINAL_SPEF_DIR) $::env(RESULTS_DIR)
 eco_final_report mended
+report_checks -path_delay max -digits 1 -format summary -group_path_count 10
+report_checks -path_delay min -digits 1 -format summary -group_path_count 10
 
 # ============================================================================
 # Setup
@@ -213,6 +217,8 @@ lassign [eco_touched_nets place_before pins_before] changed changed_nets
 eco_estimate_changed $changed_nets $::env(ECO_FINAL_SPEF_DIR) $::env(RESULTS_DIR)
 eco_final_report legalised
 report_checks -path_delay max -digits 1 -format summary -group_path_count 10
+report_checks -path_delay min -digits 1 -format summary -group_path_count 10
+report_checks -path_delay min -digits 1 -fields {slew cap fanout}
 
 # Func constraints alone: an SDFH's scan input keeps its hold check with scan_en held at 0,
 # so the scan hops that the hold buffers serve are timed here too.
