@@ -136,11 +136,21 @@ proc eco_move_clock_buffers_off_drop {csv supply_v limit_pct reach_um} {
     lassign [$inst getLocation] ix iy
     $inst setLocation [expr {$ix + round(($best_x - $x) * $dbu)}] $iy
     $inst setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+        lappend ::eco_final_kept [[$iterm getNet] getName]
+      }
+    }
     lappend moved [format "%s %.1f um (%.2f%% to %.2f%%)" $name [expr {$best_x - $x}] \
       [expr {100.0 * ($supply_v - $voltage) / $supply_v}] [expr {100.0 * ($supply_v - $best_v) / $supply_v}]]
   }
   return $moved
 }
+# The moved buffers' clock nets keep sign-off's extraction until they are routed: their
+# wires change only by the move, where a placement estimate of a whole trunk net ran up
+# to 48 ps from sign-off's (eco_mend_slow_leaves), and put a hold miss of -17.0 ps on the
+# registers below the moved buffer in a first start of this stage.
+set ::eco_final_kept {}
 set moved [eco_move_clock_buffers_off_drop $::env(ECO_FINAL_IR_CSV) 0.7 $::env(ECO_FINAL_IR_DROP) $::env(ECO_FINAL_IR_REACH)]
 utl::info FLW 1048 "ECO final: [llength $moved] clock buffers moved out of the drop: $moved"
 
@@ -188,6 +198,7 @@ set moved [eco_hold_buffers_off_setup_loads $::env(ECO_FINAL_HOLD_MARGIN)]
 utl::info FLW 1042 "ECO final: [llength $moved] loads handed back from hold buffers to their drivers: $moved"
 
 lassign [eco_touched_nets place_before pins_before] changed changed_nets
+set changed_nets [lmap net $changed_nets {if {[$net getName] in $::eco_final_kept} continue; set net}]
 eco_estimate_changed $changed_nets $::env(ECO_FINAL_SPEF_DIR) $::env(RESULTS_DIR)
 eco_final_report mended
 report_checks -path_delay max -digits 1 -format summary -group_path_count 10
@@ -201,8 +212,19 @@ report_checks -path_delay min -digits 1 -format summary -group_path_count 10
 repair_timing -setup -sequence "sizeup,swap" -setup_margin $::env(ECO_FINAL_SETUP_MARGIN) \
   -hold_margin $::env(ECO_FINAL_HOLD_MARGIN) -skip_buffer_removal
 lassign [eco_touched_nets place_before pins_before] changed changed_nets
+set changed_nets [lmap net $changed_nets {if {[$net getName] in $::eco_final_kept} continue; set net}]
 eco_estimate_changed $changed_nets $::env(ECO_FINAL_SPEF_DIR) $::env(RESULTS_DIR)
 eco_final_report repaired
+
+# Hold misses that the mends made, if any, are repaired with no margin: sign-off passed
+# every other hold path, the closest at +4.8 ps.
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
+  repair_timing -hold -hold_margin 0 -setup_margin $::env(ECO_FINAL_SETUP_MARGIN) -skip_buffer_removal
+  lassign [eco_touched_nets place_before pins_before] changed changed_nets
+  set changed_nets [lmap net $changed_nets {if {[$net getName] in $::eco_final_kept} continue; set net}]
+  eco_estimate_changed $changed_nets $::env(ECO_FINAL_SPEF_DIR) $::env(RESULTS_DIR)
+  eco_final_report "hold repaired"
+}
 
 # ============================================================================
 # Legalisation
@@ -214,6 +236,7 @@ proc unchanged_cell {inst} {
 }
 eco_legalise unchanged_cell
 lassign [eco_touched_nets place_before pins_before] changed changed_nets
+set changed_nets [lmap net $changed_nets {if {[$net getName] in $::eco_final_kept} continue; set net}]
 eco_estimate_changed $changed_nets $::env(ECO_FINAL_SPEF_DIR) $::env(RESULTS_DIR)
 eco_final_report legalised
 report_checks -path_delay max -digits 1 -format summary -group_path_count 10
