@@ -40,7 +40,7 @@ ORFS_TOP = $(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-do-eco tile-do-eco-buffers tile-eco-parasitics tile-final tile-abstract
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-detail top-net-names top-eco top-eco-parasitics top-do-eco top-fix top-fix-parasitics top-do-fix top-do-reroute top-do-eco-final top-final
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-detail top-net-names top-eco top-eco-parasitics top-do-eco top-fix top-fix-parasitics top-do-fix top-do-reroute top-eco-final top-do-eco-final top-final
 .PHONY: tile-gds top-gds
 
 # A single stage from the saved database before it, with no rebuild of earlier stages
@@ -195,12 +195,21 @@ top-do-reroute:
 	$(ORFS_TOP) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco_reroute.tcl RUN_LOG_NAME_STEM=5_8_reroute
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_SAVED)/routed.odb
 
-# The last ECO alone, on sign-off's extraction of the routed top (eco_final.tcl)
+# The last ECO on sign-off's extraction and drop map of the routed top after its fix stage
+# (eco_final.tcl). Run 056 read them from its whole sign-off's folder; this target's own
+# --only run of the two checks has not been run yet.
+top-eco-final: top-fix
+	$(ORFS_TOP) do-finish
+	signoff run $(PROJECT_ROOT)/signoff/norris_ekf.toml --only parasitics,ir \
+	  --out $(PROJECT_ROOT)/build/signoff/norris_ekf.prefinal -j $(NUM_CORES)
+	$(MAKE) top-do-eco-final
+
+# The last ECO alone
 top-do-eco-final:
 	$(ORFS_TOP) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco_final.tcl RUN_LOG_NAME_STEM=5_9_eco_final
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_SAVED)/routed.odb
 
-top-final: top-fix
+top-final: top-eco-final
 	$(ORFS_TOP) finish
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_SAVED)/final.odb
 

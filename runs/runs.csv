@@ -159,3 +159,9 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,no
 055,cf44ecd,top,lock,,,,,,,,signoff run --only lock into a scratch folder after signoff/pending was edited: PASS 2 of 2
 056,73ab5cc,top,fix-shift,,,10.4,,461,,,"the shift session of make top-do-fix alone on 12 threads (the func session's database from run 055), with the DRT-1231 restart: start 1 stopped on DRT-1231 at u_feeder.packet_data[349] D in its third iteration as in run 055, its cell's 4 nets were cleared, start 2 ran 64 iterations and ended with 461 violations (451 M1/M2 spacing between the spine's gated clock nets, which carry the tree's double-spacing rules, and the rails; stuck at 461 from iteration 4); the database was written with them; 1 h 18 min, 19.4 GB peak"
 056,d269be2,top,reroute,,,,,0,,,"make top-do-reroute on 14 threads (eco_reroute.tcl, new): the fix stage's written database with its fill and the wires of 42024 nets removed, every signal net routed again on its global route: 10569, 1502, 850, 20, 0 violations in five iterations, 42 min 37 s, 17.2 GB peak"
+056,e6b2c81,top,finish,,,,,,,,"make top-do-finish top-do-gds on 12 threads after the full route, about 20 min; the flow's final report (both corners in one session) read setup -134.0 ps on rst_n to core_open_axi (clk to axi_clk, the mixed latencies) and -72.3 ps on u_feeder.seed[123] to p0_onehot[13]; its own drop analysis 3.85%"
+056,e6b2c81,top,checks,,,,,,,,"own checks on run 056's final top before the last ECO: make check-floorplan-top 13 of 13 pass; make slvt-share pass (tile 4.81%, top 5.23%); make scan-flush-top SCAN FLUSH PASS, 16 chains of 5337 flops, 909 s; make pin-offset: 1562 links at zero offset, 1 jogs (relay_data[363], as in run 053)"
+056,8dd4421,top,eco-final-failed,,,,,,,,"make top-do-eco-final (eco_final.tcl, new) on 10 threads, first start: stopped on a missing command (sta::db_to_sta_pin) after the clock pin buffers and the buffer move; nothing written"
+056,05bf913,top,eco-final-stopped,,,,,,,,"second start, stopped by hand before its route: with axi_clk paths timed in a session with both corners (-117.8 ps where sign-off read +30.9 ps) it handed rst_n's path back from its hold buffer, and a placement estimate of the moved clock buffer's trunk net read hold -17.0 ps below it"
+056,6d68856,top,eco-final-stopped,,,,,,,,"third start, stopped by hand at its route's start for the same hold reading (-17.0 ps) once axi_clk's paths were left to sign-off; the stage then kept sign-off's extraction on the moved buffer's nets"
+056,e6b2c81,top,signoff,-72.3,,4.8,,0,,,"signoff run signoff/norris_ekf.toml -j 10 --record on the full route's final database, 1 h 01 min: SIGNOFF FAIL, 24 passed; failed: slack (setup -72.3 ps at SS, 38 endpoints, 37 behind hold buffer hold23043 on u_feeder.seed[123]'s output and one lockup latch's half-cycle path at -10.7 ps), ir (2.53% VDD, 2.25% VSS at clkbuf_3_6_1_clk near an M1 rail's dead end), routing and electrical (each only its stale pending row: no router violation, no slew pin over); open: clocks (port registers' skew now passes; clock pin slew 64.5 ps at TT at scan_lockup_0 and 1); drc, lvs, levels, equiv, rtl, bench, gatesim pass; 220.75 mW"

@@ -180,13 +180,13 @@ export ECO_FIX_ROUTE_ATTEMPTS     = 2
 # pins over ECO_FINAL_CLOCK_SLEW ps at SS (about 61.7 ps at TT, over the specification's 60)
 # take a buffer of their own; hold buffers hand setup-failing loads back to their drivers
 # while the loads keep ECO_FINAL_HOLD_MARGIN ps of hold; sizing repairs the rest of setup.
-export ECO_FINAL_SPEF_DIR         = $(PROJECT_ROOT)/build/signoff/norris_ekf/parasitics
+export ECO_FINAL_SPEF_DIR         ?= $(PROJECT_ROOT)/build/signoff/norris_ekf.prefinal/parasitics
 export ECO_FINAL_CLOCK_SLEW       = 66
 export ECO_FINAL_HOLD_MARGIN      = 10
 export ECO_FINAL_SETUP_MARGIN     = 5
 # Clock buffers whose supply pin reads over ECO_FINAL_IR_DROP percent in sign-off's drop
 # map move along their row, at most ECO_FINAL_IR_REACH um, to its least drop.
-export ECO_FINAL_IR_CSV           = $(PROJECT_ROOT)/build/signoff/norris_ekf/ir/VDD.voltage.csv
+export ECO_FINAL_IR_CSV           ?= $(PROJECT_ROOT)/build/signoff/norris_ekf.prefinal/ir/VDD.voltage.csv
 export ECO_FINAL_IR_DROP          = 1.8
 export ECO_FINAL_IR_REACH         = 20
 
