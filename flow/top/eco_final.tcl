@@ -232,10 +232,11 @@ set changed_nets [lmap net $changed_nets {if {[$net getName] in $::eco_final_kep
 eco_estimate_changed $changed_nets $::env(ECO_FINAL_SPEF_DIR) $::env(RESULTS_DIR)
 eco_final_report repaired
 
-# Hold misses that the mends made, if any, are repaired with no margin: sign-off passed
-# every other hold path, the closest at +4.8 ps.
+# Hold misses, if any, are repaired with a margin of 3 ps: sign-off passed every other
+# hold path, the closest at +4.8 ps, and after the fifth start's route it read -2.2 ps on
+# one reset path into a scan input below the moved clock buffer.
 if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
-  repair_timing -hold -hold_margin 0 -setup_margin $::env(ECO_FINAL_SETUP_MARGIN) -skip_buffer_removal
+  repair_timing -hold -hold_margin 3 -setup_margin $::env(ECO_FINAL_SETUP_MARGIN) -skip_buffer_removal
   lassign [eco_touched_nets place_before pins_before] changed changed_nets
   set changed_nets [lmap net $changed_nets {if {[$net getName] in $::eco_final_kept} continue; set net}]
   eco_estimate_changed $changed_nets $::env(ECO_FINAL_SPEF_DIR) $::env(RESULTS_DIR)
