@@ -549,13 +549,14 @@ the only hand-off files in the repository.
 ============
 
 The design is not signed off. The tile signs off at run 053 (SIGNOFF PASS,
-27 passed). The top's whole sign-off of run 053 ends in SIGNOFF OPEN with
-26 passed, and three of its items stay open. Run 054 ran mends for those
-three in the top's fix stage, but its sign-off ended with no verdict when
-the machine was replaced, so it gives no sign-off figures. Run 055 built both
-levels again from an empty ``build/``. The tile signed off again with the
-same figures, and the top's fix stage was stopped while routing when its session
-ended, so the top's figures here stay those of run 053. The views last handed off
+27 passed), and again with the same figures in run 055. The top's last whole
+sign-off is run 056's, on its database after the fix stage and a full route:
+SIGNOFF FAIL with 24 passed. There the port registers' skew, the slew limit
+and the router's checker pass, which run 053 had left open. It failed on
+setup (-72.3 ps), one clock pin slew (64.5 ps at two lockup latches) and the
+static drop (2.53% at one clock buffer). The last ECO stage of run 056 mends
+these three, and its result has only been judged by a partial sign-off (see
+``runs/056-top-last-eco.rst``). The views last handed off
 (section 7) are those of release 1.0 (tile run 044, top run 046), whose
 whole sign-off ended in SIGNOFF FAIL at both levels.
 
@@ -572,22 +573,11 @@ Item                       State                                                
                            first.
 ``reload_interval``        11.06 cycles per track across a stub buffer reload at an event   bench run ``reload``
                            boundary, against 10 (the sustained workload gives 9.70)
-``norris_ekf:electrical``  one pin over the 320 ps slew limit at SS, ``wire24723/A`` at     run 053
-                           472.1 ps. It is the ECO's repeater on the scan net into
-                           ``u_tile_r1_c1``, whose first half is routed 228 um round the
-                           tiles.
-``norris_ekf:clocks``      port registers' clock up to 64.9 ps after the mean over every    run 053
-                           register at SS, against 47.2 ps, at 243 of 682. The stub
-                           buffers' gated word groups arrive a gate and two tree levels
-                           after the free registers.
-``norris_ekf:routing``     one M4 end-of-line keep-out between stub buffer 3's              run 053
-                           ``read_data[62]`` and ``net9550`` beside the SRAM's pins.
-                           The net's driver stands across the SRAM from its loads.
 ``pin_offset``             1 of 1,562 tile-to-tile links jogs in its channel                ``make pin-offset``
-                           (``relay_data[363]``), every link at zero offset (section 1.2)   on run 053
-``flat_timing``            hold -4.5 ps at FF in both modes on 23 tile-to-spine endpoints,  ``make flat-timing``
-                           setup met (section 5). The clock report (section 4.1) misses on  on run 053
-                           skew (162.0 ps against 100), tile pin spread (30.6 against 10),
-                           tile insertion (262.3 against 260) and AXI skew (100.5 against
-                           100).
+                           (``relay_data[363]``), every link at zero offset (section 1.2)   on run 056
+``flat_timing``            hold and setup met across every tile boundary in both modes      ``make flat-timing``
+                           (tile to spine hold +0.1 ps at FF). The clock report (section    on run 056 before
+                           4.1) misses on skew (167.6 ps at slow against 100), AXI skew     its last ECO
+                           (109.7 against 100), tile pin spread at fast (11.5 against 10;
+                           7.2 at slow) and tile insertion (262.3 against 260).
 ========================== ================================================================ ======================

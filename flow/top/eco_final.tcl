@@ -122,7 +122,7 @@ utl::info FLW 1041 "ECO final: [llength $added] clock pin buffers: $added"
 # where the other cells of the row read 0.4% further right. Each clock buffer (clkbuf*)
 # whose pin reads more than ECO_FINAL_IR_DROP percent moves along its row to the point
 # within ECO_FINAL_IR_REACH um that reads the least drop; the legaliser then seats it.
-proc eco_move_clock_buffers_off_drop {csv supply_v limit_pct reach_um} {
+proc eco_move_clock_buffers_off_drop {csv reference_v supply_v limit_pct reach_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set file [open $csv]
@@ -136,14 +136,14 @@ proc eco_move_clock_buffers_off_drop {csv supply_v limit_pct reach_um} {
   set moved {}
   foreach point $points {
     lassign $point name x y voltage
-    if {![string match clkbuf* $name] || 100.0 * ($supply_v - $voltage) / $supply_v <= $limit_pct} {
+    if {![string match clkbuf* $name] || 100.0 * abs($reference_v - $voltage) / $supply_v <= $limit_pct} {
       continue
     }
     set best_x $x
     set best_v $voltage
     foreach other $points {
       lassign $other - ox oy ov
-      if {$oy == $y && abs($ox - $x) <= $reach_um && $ov > $best_v} {
+      if {$oy == $y && abs($ox - $x) <= $reach_um && abs($reference_v - $ov) < abs($reference_v - $best_v)} {
         set best_x $ox
         set best_v $ov
       }
@@ -158,7 +158,7 @@ proc eco_move_clock_buffers_off_drop {csv supply_v limit_pct reach_um} {
       }
     }
     lappend moved [format "%s %.1f um (%.2f%% to %.2f%%)" $name [expr {$best_x - $x}] \
-      [expr {100.0 * ($supply_v - $voltage) / $supply_v}] [expr {100.0 * ($supply_v - $best_v) / $supply_v}]]
+      [expr {100.0 * abs($reference_v - $voltage) / $supply_v}] [expr {100.0 * abs($reference_v - $best_v) / $supply_v}]]
   }
   return $moved
 }
@@ -167,7 +167,10 @@ proc eco_move_clock_buffers_off_drop {csv supply_v limit_pct reach_um} {
 # to 48 ps from sign-off's (eco_mend_slow_leaves), and put a hold miss of -17.0 ps on the
 # registers below the moved buffer in a first start of this stage.
 set ::eco_final_kept {}
-set moved [eco_move_clock_buffers_off_drop $::env(ECO_FINAL_IR_CSV) 0.7 $::env(ECO_FINAL_IR_DROP) $::env(ECO_FINAL_IR_REACH)]
+# The VSS map (ir/VSS.voltage.csv beside it) reads each pin's rise above 0 V: after the
+# fifth start it read 2.01% at clkbuf_leaf_29_clk where VDD passed.
+set moved [eco_move_clock_buffers_off_drop $::env(ECO_FINAL_IR_CSV) 0.7 0.7 $::env(ECO_FINAL_IR_DROP) $::env(ECO_FINAL_IR_REACH)]
+lappend moved {*}[eco_move_clock_buffers_off_drop [file join [file dirname $::env(ECO_FINAL_IR_CSV)] VSS.voltage.csv] 0.0 0.7 $::env(ECO_FINAL_IR_DROP) $::env(ECO_FINAL_IR_REACH)]
 utl::info FLW 1048 "ECO final: [llength $moved] clock buffers moved out of the drop: $moved"
 
 # ============================================================================
