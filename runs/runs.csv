@@ -165,3 +165,7 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,no
 056,05bf913,top,eco-final-stopped,,,,,,,,"second start, stopped by hand before its route: with axi_clk paths timed in a session with both corners (-117.8 ps where sign-off read +30.9 ps) it handed rst_n's path back from its hold buffer, and a placement estimate of the moved clock buffer's trunk net read hold -17.0 ps below it"
 056,6d68856,top,eco-final-stopped,,,,,,,,"third start, stopped by hand at its route's start for the same hold reading (-17.0 ps) once axi_clk's paths were left to sign-off; the stage then kept sign-off's extraction on the moved buffer's nets"
 056,e6b2c81,top,signoff,-72.3,,4.8,,0,,,"signoff run signoff/norris_ekf.toml -j 10 --record on the full route's final database, 1 h 01 min: SIGNOFF FAIL, 24 passed; failed: slack (setup -72.3 ps at SS, 38 endpoints, 37 behind hold buffer hold23043 on u_feeder.seed[123]'s output and one lockup latch's half-cycle path at -10.7 ps), ir (2.53% VDD, 2.25% VSS at clkbuf_3_6_1_clk near an M1 rail's dead end), routing and electrical (each only its stale pending row: no router violation, no slew pin over); open: clocks (port registers' skew now passes; clock pin slew 64.5 ps at TT at scan_lockup_0 and 1); drc, lvs, levels, equiv, rtl, bench, gatesim pass; 220.75 mW"
+056,6bacd32,top,eco-final-stopped,6.9,,4.8,,842,,,"fourth start of make top-do-eco-final on 10 threads, the first to reach its route: 1 lockup clock buffer, clkbuf_3_6_1_clk moved 18.3 um (2.53% to 0.47% on sign-off's map), hold23043 handed place9573/A back to seed[123]'s output, 3 cells sized; stage's view setup +6.9 ps, hold +4.8 ps; 3 cells and 8 nets changed; its route of 8 nets read 493 and 447 markers in its first two iterations and 842 at 60% of its third, and was stopped as not converging after 1 h"
+056,45fdc47,top,eco-final,6.9,,4.8,,0,,,"fifth start of make top-do-eco-final on 12 threads, on the extraction and drop map of run 056's whole sign-off (ECO_FINAL_SPEF_DIR and ECO_FINAL_IR_CSV given on the command line), with the tree's spacing rules taken off all 238 nets that carried them before the route: the same mends as the fourth start (1 lockup clock buffer, clkbuf_3_6_1_clk moved 18.3 um, 1 load handed back from hold23043, 3 cells sized; setup +6.9 ps, hold +4.8 ps in the stage's view); 8 nets routed: 45, 0 violations in two iterations, 16 min 27 s; 21 min in all"
+056,45fdc47,top,finish,,,,,,,,"make top-do-finish top-do-gds on 12 threads after the last ECO's fifth start, 7 min"
+056,45fdc47,top,signoff-partial,-2.9,,-2.2,,0,,,"signoff run signoff/norris_ekf.toml -j 12 --only (every check but drc and mutants) into build/signoff/norris_ekf.final, 15 min: SIGNOFF FAIL, 23 passed; slack: setup -2.9 ps (scan_lockup_11 to u_registers.discards[30]/SI), hold -2.2 ps at FF in both modes (u_core_reset_logic.stage[1] to u_collector.stored[1][1]/SI); clocks pass but for the stale pending row; ir: VDD passes, VSS 2.01% at clkbuf_leaf_29_clk; routing, electrical, lvs, equiv, rtl, bench, gatesim, levels pass"

@@ -2,13 +2,13 @@
 
 Norris-EKF is the extended-Kalman track fitter of an endcap track-trigger ASIC. It takes stubs for five disks and seeds from a track finder, fits each seed's helix through the five tilted disk planes with a fixed-point Kalman filter, and returns the fitted state, covariance diagonal and chi-square. The block `norris_ekf` holds eight hardened copies of the tile `ekf_tile` in two rows above a spine with seven SRAMs, built in ASAP7 with OpenROAD-flow-scripts for 1.06 GHz (943 ps).
 
-![The top routed after its ECO: eight tiles in two rows above the spine and its seven SRAMs (run 053)](runs/norris_ekf_routed.png)
+![The top routed after its fix stage and full route: eight tiles in two rows above the spine and its seven SRAMs (run 056, e6b2c81)](runs/norris_ekf_routed.png)
 
 **Release 1.0 is commit 7964f1e, and it is not signed off.** `signoff run --release` at that commit gave SIGNOFF FAIL at both levels: `ekf_tile` 25 passed (rtl, clocks and electrical fail), `norris_ekf` 22 passed (equiv, rtl, routing, ir, slack, clocks, electrical and levels fail). The hand-off views of the release were made with `make handoff` from run 044's tile and run 046's top (`runs/handoff_manifest.txt`).
 
-After release 1.0 both levels were built again from an empty `build/` (runs 050 and 051), with synthesis that keeps every RTL register. In run 053 the tile, with its spread clock leaves cut in two, signs off: **`ekf_tile` SIGNOFF PASS, 27 passed** (commit 8e9e820). The top's ECO was run again with the causes of run 051's misses removed, followed by a last hold stage on sign-off's extraction. Its whole sign-off gives **`norris_ekf` SIGNOFF OPEN, 26 passed**. Setup, hold in both modes, IR drop, DRC, LVS, the gate-level bench, rtl, equiv and levels pass. Three items stay open: port-register skew (64.9 ps against 47.2), one slew pin (472.1 ps against 320) and one router violation beside an SRAM pin. **The design is not signed off.** Every open item is in `signoff/pending` with its figure and cause.
+After release 1.0 both levels were built again from an empty `build/` (runs 050 and 051), with synthesis that keeps every RTL register. The tile signs off: **`ekf_tile` SIGNOFF PASS, 27 passed** (run 053, commit 8e9e820, and again from an empty `build/` in run 055, 677e9e8, with every recorded figure the same).
 
-The top's last stage now mends those three items and the tile clock pins' spread on sign-off's extraction before its hold repair (`flow/top/eco_mend.tcl`). Run 054 ran the first mends on run 053's routed top and routed them to no violation, but the machine was replaced during its sign-off, which left no verdict (`runs/054-top-mend.rst`). Run 055 then built both levels again from an empty `build/` with the committed files (`runs/055-clean-rebuild.rst`). The tile gave **SIGNOFF PASS, 27 passed** again, with every recorded figure equal to run 053's. The top was routed and its ECO routed to no violation. Its fix stage put the port registers within 39.4 ps of their mean and the tile pins within 8.4 ps in the flow's own view, and then fell back to routing every net again, which was stopped unfinished when the session landed. So the top has no sign-off verdict from run 055, and the top's figures below are still run 053's. The two levels were run one stage at a time, overlapped by hand, and not as one `make signoff`, which takes about 9 h 30 min here.
+**The top is not signed off, and so the design is not.** Its last whole sign-off is run 056's (commit e6b2c81, `runs/056-top-last-eco.rst`): **`norris_ekf` SIGNOFF FAIL, 24 passed**. The fix stage's mends of runs 054 and 055, routed in full in run 056, closed the three items that run 053 left open: the port registers' skew (43.4 ps against 47.2), the slew limit (no pin over 320 ps) and the router's checker (no violation). DRC, LVS, levels, equiv, rtl, the gate-level bench and hold in both modes pass. The full route brought three new misses: setup -72.3 ps at SS (37 endpoints behind one hold buffer that also drove a register's functional loads, and one lockup latch's path), clock pin slew 64.5 ps at TT at two lockup latches (limit 60), and a static drop of 2.53% at one clock buffer (limit 2%). The routing and electrical checks fail only because their pending rows are now stale; the rows are removed. A last ECO stage (`flow/top/eco_final.tcl`, `make top-do-eco-final`) mends them on sign-off's extraction and routes only the changed nets. After it, a partial sign-off (every check but drc and mutants, commit 45fdc47) passes clocks, routing, electrical, LVS, equiv and VDD drop, and reads three small misses: setup -2.9 ps at one lockup latch's path, hold -2.2 ps at FF on one reset path into a scan input, and 2.01% on VSS at another clock buffer. A second round of the stage on that database is recorded in `runs/056-top-last-eco.rst`. Every open item is in `signoff/pending` or in the table below.
 
 ## Targets and measured results
 
@@ -26,30 +26,33 @@ Each figure names the run and commit that made it. Earlier figures are in `runs/
 | Tile power, workload | reported | 19.1 mW | same |
 | Tile clock insertion | at most 260 ps (split of 595 ps) | 214.2 ps mean at SS, skew 81.2 ps (flat: latest register 262.3 ps after the pin, a miss of 2.3 ps) | same; `make clock-report` on run 053, f7dc907 |
 | Tile whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 pass | run 053, 8e9e820; again from an empty `build/` in run 055, 677e9e8, with every recorded figure the same |
-| Top setup, SS | 943 ps | +0.6 ps (stub4_valid to a clock gate's enable) | run 053, whole sign-off, f7dc907 |
-| Top hold | met in every mode and corner | func +10.3 ps at FF; shift +35.5 ps at SS, +10.3 ps at FF | same |
-| Top slew | at most 320 ps | 1 pin over at SS, 472.1 ps (wire24723/A) | same |
-| Top port-register skew, clock slew | 47 ps; 60 ps | 64.9 ps at SS (243 of 682); 54.8 ps at TT | same |
-| Top IR drop | 2% of the 3% (split) | 1.99% | same |
+| Top setup, SS | 943 ps | **-72.3 ps**, 38 endpoints: 37 from u_feeder.seed[123] behind hold buffer hold23043, 1 lockup latch half-cycle path at -10.7 ps (run 053: +0.6 ps) | run 056, whole sign-off, e6b2c81 |
+| Top hold | met in every mode and corner | met: worst +4.8 ps (shift FF), func +15.4 ps at FF | same |
+| Top slew | at most 320 ps | none over; worst 277.6 ps at SS | same |
+| Top port-register skew, clock slew | 47 ps; 60 ps | 43.4 ps at SS (0 of 679 over; AXI 64.2 ps against 94.3); **64.5 ps at TT** at scan_lockup_0 and 1 | same |
+| Top IR drop | 2% of the 3% (split) | **2.53%** VDD, 2.25% VSS, at clkbuf_3_6_1_clk near an M1 rail's dead end (run 053: 1.99%) | same |
 | Top LVS, gate-level bench, rtl, equiv, levels | pass | pass | same |
 | Top DRC | clean | pass | same |
-| Top routing | no violation | 1 (M4 end-of-line keep-out at stub buffer 3's read_data[62]) | same |
-| Top power, workload | reported | 220.2 mW | same |
-| Top whole sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 pass; routing, clocks and electrical open | run 053, f7dc907 |
-| Channels: pin offset | zero on every link, straight | 1562 of 1562 links at zero offset; 1 jogs | `make pin-offset` on run 053, f7dc907 |
-| SLVT share | at most 28% per level | tile 4.81%, top 8.05% | `make slvt-share` on run 053, f7dc907 |
-| Scan flush, four-state reset | every chain; pass | 4 tile and 16 top chains pass (run 053; the tile's 4 again in run 055); pass (RTL) | `make scan-flush-tile scan-flush-top` on run 053, f7dc907; `make scan-flush-tile` on run 055, 677e9e8; `make fourstate`, cf44ecd |
-| Floorplan checks | all targets | pass at both levels (12 and 13 checks) | `make check-floorplan`, `check-floorplan-top`, run 053, f7dc907 |
-| Flat timing, func SS | setup met across tile boundaries | met: all +11.9 ps, spine to tile +26.7 ps, tile to spine +146.8 ps, tile to tile +380.9 ps | `make flat-timing` on run 053, f7dc907 |
-| Flat timing, func FF | hold met across tile boundaries | tile to spine -4.5 ps (23 endpoints, u_tile_r0_c1 to u_collector.entry[1]); tile to tile +2.2 ps, spine to tile +37.5 ps, within spine +10.3 ps, within tiles +9.6 ps | same |
-| Flat timing, shift | setup at SS, hold at FF | setup met (+4592.3 ps at 10 ns); hold -4.5 ps at FF, the same 23 tile-to-spine endpoints as in func; within the spine +10.3 ps | same |
-| Clock insertion and skew, slow | 595 ps (714 ps AXI), skew 100 ps, tile pins within 10 ps | top registers 585.5 ps, tiles 539.5 to 571.3 ps, SRAMs 552.5 ps, AXI 710.2 ps; skew 162.0 ps (AXI 100.5 ps); tile pins spread 30.6 ps; tiles' latest register 262.3 ps after the pin (260) | `make clock-report` on run 053, f7dc907 |
+| Top routing | no violation | 0 violations, no open or short | same |
+| Top power, workload | reported | 220.75 mW | same |
+| Top whole sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 24 pass; failed: slack, ir, and routing and electrical on stale pending rows only; open: clocks | run 056, e6b2c81 |
+| Top after the last ECO | SIGNOFF PASS | partial sign-off (all but drc and mutants): FAIL, 23 pass; setup -2.9 ps, hold -2.2 ps at FF, VSS drop 2.01%; clocks, routing, electrical, VDD drop, LVS, equiv, levels pass | run 056, 45fdc47 |
+| Channels: pin offset | zero on every link, straight | 1562 of 1562 links at zero offset; 1 jogs (relay_data[363]) | `make pin-offset` on run 056, e6b2c81 |
+| SLVT share | at most 28% per level | tile 4.81%, top 5.23% | `make slvt-share` on run 056, e6b2c81 |
+| Scan flush, four-state reset | every chain; pass | 16 top chains of 5,337 flops pass (run 056); 4 tile chains pass (run 055); pass (RTL) | `make scan-flush-top` on run 056, e6b2c81; `make scan-flush-tile` on run 055, 677e9e8; `make fourstate`, cf44ecd |
+| Floorplan checks | all targets | pass at both levels (12 and 13 checks) | `make check-floorplan` on run 055, 677e9e8; `make check-floorplan-top` on run 056, e6b2c81 |
+| Flat timing, func SS | setup met across tile boundaries | met across every boundary: spine to tile +14.1 ps, tile to spine +107.6 ps, tile to tile +380.9 ps; within the spine -72.3 ps (the top's own setup miss) | `make flat-timing`, `make clock-report` on run 056 before its last ECO, e6b2c81 |
+| Flat timing, func FF | hold met across tile boundaries | met: tile to spine +0.1 ps (run 053: -4.5 ps), tile to tile +22.2 ps, spine to tile +36.3 ps, within spine +4.8 ps, within tiles +9.6 ps | same |
+| Flat timing, shift | setup at SS, hold at FF | setup met (+4517.8 ps at 10 ns); hold met, +0.1 ps tile to spine | same |
+| Clock insertion and skew | 595 ps (714 ps AXI), skew 100 ps, tile pins within 10 ps | at slow: top registers 587.3 ps, tiles 554.8 to 563.5 ps, SRAMs 537.7 ps, AXI 684.9 ps; skew **167.6 ps** (120.2 ps at fast; latest at scan_lockup_0), AXI skew **109.7 ps**; tile pins spread 7.2 ps at slow, **11.5 ps at fast** (run 053: 30.6); tiles' latest register **262.3 ps** after the pin (260) | same |
 
 ## Closed and open
 
-Closed: the tile's whole sign-off (SIGNOFF PASS, run 053, and again in run 055 from an empty `build/`), with its clock pin slew; at the top, setup, hold in both modes, clock pin slew, IR drop, the scan_out buffers, DRC, LVS, the gate-level bench, rtl, equiv and levels (run 053); zero pin offset on every link, the scan flush of every chain at both levels, the SLVT share and the floorplan checks. Open, each in `signoff/pending` with its figure and cause: the top's port-register skew, one slew pin and one router violation (mended in the fix stage since run 054, not yet judged by sign-off); one jogging link; flat timing (run 053: hold -4.5 ps tile to spine, clock skew, tile pin spread, tile insertion and AXI skew); the reload interval and the fit-quality item.
+Closed: the tile's whole sign-off (SIGNOFF PASS, runs 053 and 055); at the top, hold in both modes, the slew and capacitance limits, the port registers' skew, the router's checker, DRC, LVS, the gate-level bench, rtl, equiv and levels (run 056); the scan flush of every chain at both levels, the SLVT share, the floorplan checks, the tile clock pins' spread (7.2 ps in flat timing) and flat hold across the tile boundaries (run 056).
 
-Release 1.0 (commit 7964f1e) holds runs 044 and 046. Runs 050 to 055 came after it and are not part of the release. The tile's hand-off views were written again from run 055's final database into `build/handoff/` (its pin order table is unchanged); the top's were not written from run 053, and run 055's top has no final database yet. `make handoff` builds them from the final databases.
+Open at the top (run 056): setup -72.3 ps at SS, clock pin slew 64.5 ps at two lockup latches and a 2.53% drop at one clock buffer, all three mended by the last ECO stage in its own view but not yet routed; one jogging link; in flat timing the clock skew across tiles and top, the AXI clock's skew and the tiles' latest register 2.3 ps over its 260 ps share; the reload interval and the fit-quality item. Each pending item is in `signoff/pending` with its figure and cause.
+
+Release 1.0 (commit 7964f1e) holds runs 044 and 046. Runs 050 to 056 came after it and are not part of any release. The tile's hand-off views were written again from run 055's final database into `build/handoff/` (its pin order table is unchanged); the top's were not written from runs 053 to 056. `make handoff` builds them from the final databases.
 
 ## Tools
 
@@ -63,7 +66,9 @@ make bench              # all testbench runs (make bench-one TEST=reload for one
 make fourstate          # four-state reset simulation
 make tile-final         # tile from synthesis to its final database, with its threshold-swap ECO
 make tile-abstract      # the tile's LEF and Liberty (one corner a session) for the top
-make top-final          # top from synthesis to its final database, with its ECO
+make top-final          # top from synthesis to its final database, with its ECO, fix and last ECO stages
+make top-do-reroute     # the fix stage's full route alone, on its written database
+make top-do-eco-final   # the last ECO alone, on sign-off's extraction and drop map (ECO_FINAL_SPEF_DIR, ECO_FINAL_IR_CSV)
 make signoff            # both levels from a clean build/, the whole signoff run of each, then the own checks
 make handoff            # hand-off views into build/handoff/ from the final databases, with a manifest
 make pin-order          # generated pin tables in doc/generated/
