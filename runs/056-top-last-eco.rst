@@ -252,4 +252,48 @@ slow 30.6 to 7.2 ps, clock skew at slow 162.0 to 167.6 ps, AXI skew 100.5 to
 Second round
 ============
 
-A second round of ``make top-do-eco-final`` on the last ECO's routed database, with the VSS map and a 3 ps hold margin, was started at commit ef1490f. Its result is given in runs.csv.
+``make top-do-eco-final`` ran again on the first round's routed database,
+with the extraction and both drop maps of its partial sign-off (commit
+ef1490f, 12 threads, about 21 min):
+
+.. code-block:: text
+
+   [INFO FLW-1040] ECO final (before): worst setup -2.9 ps, 1 endpoints under 0; worst hold -2.2 ps.
+   [INFO FLW-1048] ECO final: 2 clock buffers moved out of the drop: {clkbuf_leaf_29_clk -19.6 um (2.01% to 0.73%)} {clkbuf_leaf_37_clk -19.8 um (1.92% to 0.71%)}
+   [INFO FLW-1040] ECO final (repaired): worst setup 7.0 ps, 0 endpoints under 0; worst hold -2.2 ps.
+   [INFO RSZ-0032] Inserted 9 hold buffers.
+   [INFO FLW-1040] ECO final (hold repaired): worst setup 7.0 ps, 0 endpoints under 0; worst hold 1.8 ps.
+   [INFO DRT-0199]   Number of violations = 32.
+   [INFO DRT-0199]   Number of violations = 0.
+
+Its "before" again equals sign-off's figures. After finish and GDS (7 min),
+a partial sign-off of 14 checks into ``build/signoff/norris_ekf.final2`` (9
+min):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 53 s
+   PASS  electrical   13 of 13 items passed, 85 s
+   PASS  slack        36 of 36 items passed, 85 s
+   PASS  clocks       13 of 13 items passed, 346 s
+   PASS  ir           2 of 2 items passed, 477 s
+   PASS  routing      6 of 6 items passed, 539 s
+   SIGNOFF PARTIAL norris_ekf (not signed off): 14 passed; not run: bench, coverage, mutants, gatesim, rtl, crossings, frozen, macros, antenna, power, drc, lvs, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+
+Setup +1.7 ps at SS, hold +5.6 ps at FF in both modes, clock pin slew 57.1 ps
+at TT, port skew 42.4 ps, drop 1.98% on VDD and 1.85% on VSS, no router
+violation. Every check that was run passes. DRC, LVS, the benches, rtl,
+levels and the rest were not run on this database. The session ended before
+a whole sign-off (about 1 h, 61 min of it DRC) could run. So the top is
+**not** signed off: it needs that whole run on this database.
+
+================================ =====================
+Item                             second round (ef1490f,
+                                 partial)
+================================ =====================
+setup, worst at SS               +1.7 ps
+hold, worst at FF                +5.6 ps
+clock pin slew at TT             57.1 ps
+static drop VDD / VSS            1.98% / 1.85%
+router violations                0
+================================ =====================

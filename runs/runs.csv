@@ -169,3 +169,6 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,no
 056,45fdc47,top,eco-final,6.9,,4.8,,0,,,"fifth start of make top-do-eco-final on 12 threads, on the extraction and drop map of run 056's whole sign-off (ECO_FINAL_SPEF_DIR and ECO_FINAL_IR_CSV given on the command line), with the tree's spacing rules taken off all 238 nets that carried them before the route: the same mends as the fourth start (1 lockup clock buffer, clkbuf_3_6_1_clk moved 18.3 um, 1 load handed back from hold23043, 3 cells sized; setup +6.9 ps, hold +4.8 ps in the stage's view); 8 nets routed: 45, 0 violations in two iterations, 16 min 27 s; 21 min in all"
 056,45fdc47,top,finish,,,,,,,,"make top-do-finish top-do-gds on 12 threads after the last ECO's fifth start, 7 min"
 056,45fdc47,top,signoff-partial,-2.9,,-2.2,,0,,,"signoff run signoff/norris_ekf.toml -j 12 --only (every check but drc and mutants) into build/signoff/norris_ekf.final, 15 min: SIGNOFF FAIL, 23 passed; slack: setup -2.9 ps (scan_lockup_11 to u_registers.discards[30]/SI), hold -2.2 ps at FF in both modes (u_core_reset_logic.stage[1] to u_collector.stored[1][1]/SI); clocks pass but for the stale pending row; ir: VDD passes, VSS 2.01% at clkbuf_leaf_29_clk; routing, electrical, lvs, equiv, rtl, bench, gatesim, levels pass"
+056,ef1490f,top,eco-final,7.0,,1.8,,0,,,"second round of make top-do-eco-final on 12 threads, on the first round's routed database and the extraction and both drop maps of its partial sign-off: clkbuf_leaf_29_clk and clkbuf_leaf_37_clk moved 19.6 and 19.8 um (VSS 2.01% and 1.92% to 0.73% and 0.71% on that map), sizing to setup +7.0 ps, hold repair of 9 endpoints to +1.8 ps in the stage's view; 12 cells and 23 nets changed; 32, 0 violations in two iterations; about 21 min"
+056,ef1490f,top,finish,,,,,,,,"make top-do-finish top-do-gds on 12 threads after the second round, about 7 min"
+056,ef1490f,top,signoff-partial,1.7,,5.6,,0,,,"signoff run signoff/norris_ekf.toml -j 12 --only lock,size,placement,structure,design,equiv,parasitics,electrical,slack,corners,grid,clocks,routing,ir into build/signoff/norris_ekf.final2, 9 min: SIGNOFF PARTIAL, 14 of 14 pass: setup +1.7 ps at SS, hold +5.6 ps at FF (both modes), clock pin slew 57.1 ps at TT, port skew 42.4 ps, drop 1.98% VDD and 1.85% VSS, 0 router violations; not run: drc, lvs, mutants, bench, gatesim, rtl, crossings, power, sdc, constrained, exceptions, macros, levels and the rest"

@@ -8,7 +8,7 @@ Norris-EKF is the extended-Kalman track fitter of an endcap track-trigger ASIC. 
 
 After release 1.0 both levels were built again from an empty `build/` (runs 050 and 051), with synthesis that keeps every RTL register. The tile signs off: **`ekf_tile` SIGNOFF PASS, 27 passed** (run 053, commit 8e9e820, and again from an empty `build/` in run 055, 677e9e8, with every recorded figure the same).
 
-**The top is not signed off, and so the design is not.** Its last whole sign-off is run 056's (commit e6b2c81, `runs/056-top-last-eco.rst`): **`norris_ekf` SIGNOFF FAIL, 24 passed**. The fix stage's mends of runs 054 and 055, routed in full in run 056, closed the three items that run 053 left open: the port registers' skew (43.4 ps against 47.2), the slew limit (no pin over 320 ps) and the router's checker (no violation). DRC, LVS, levels, equiv, rtl, the gate-level bench and hold in both modes pass. The full route brought three new misses: setup -72.3 ps at SS (37 endpoints behind one hold buffer that also drove a register's functional loads, and one lockup latch's path), clock pin slew 64.5 ps at TT at two lockup latches (limit 60), and a static drop of 2.53% at one clock buffer (limit 2%). The routing and electrical checks fail only because their pending rows are now stale; the rows are removed. A last ECO stage (`flow/top/eco_final.tcl`, `make top-do-eco-final`) mends them on sign-off's extraction and routes only the changed nets. After it, a partial sign-off (every check but drc and mutants, commit 45fdc47) passes clocks, routing, electrical, LVS, equiv and VDD drop, and reads three small misses: setup -2.9 ps at one lockup latch's path, hold -2.2 ps at FF on one reset path into a scan input, and 2.01% on VSS at another clock buffer. A second round of the stage on that database is recorded in `runs/056-top-last-eco.rst`. Every open item is in `signoff/pending` or in the table below.
+**The top is not signed off, and so the design is not.** Its last whole sign-off is run 056's (commit e6b2c81, `runs/056-top-last-eco.rst`): **`norris_ekf` SIGNOFF FAIL, 24 passed**. The fix stage's mends of runs 054 and 055, routed in full in run 056, closed the three items that run 053 left open: the port registers' skew (43.4 ps against 47.2), the slew limit (no pin over 320 ps) and the router's checker (no violation). DRC, LVS, levels, equiv, rtl, the gate-level bench and hold in both modes pass. The full route brought three new misses: setup -72.3 ps at SS (37 endpoints behind one hold buffer that also drove a register's functional loads, and one lockup latch's path), clock pin slew 64.5 ps at TT at two lockup latches (limit 60), and a static drop of 2.53% at one clock buffer (limit 2%). The routing and electrical checks fail only because their pending rows are now stale; the rows are removed. A last ECO stage (`flow/top/eco_final.tcl`, `make top-do-eco-final`) mends them on sign-off's extraction and routes only the changed nets. After it, a partial sign-off (every check but drc and mutants, commit 45fdc47) passes clocks, routing, electrical, LVS, equiv and VDD drop, and reads three small misses: setup -2.9 ps at one lockup latch's path, hold -2.2 ps at FF on one reset path into a scan input, and 2.01% on VSS at another clock buffer. A second round of the stage (commit ef1490f) then closed all three in a partial sign-off of 14 checks: **every check that was run passes** (setup +1.7 ps, hold +5.6 ps, clock pin slew 57.1 ps, drop 1.98% VDD and 1.85% VSS, no router violation). DRC, LVS, the benches, rtl and levels were not run on that database, and no whole sign-off was made of it, so the top is still not signed off. Every open item is in `signoff/pending` or in the table below.
 
 ## Targets and measured results
 
@@ -37,6 +37,7 @@ Each figure names the run and commit that made it. Earlier figures are in `runs/
 | Top power, workload | reported | 220.75 mW | same |
 | Top whole sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 24 pass; failed: slack, ir, and routing and electrical on stale pending rows only; open: clocks | run 056, e6b2c81 |
 | Top after the last ECO | SIGNOFF PASS | partial sign-off (all but drc and mutants): FAIL, 23 pass; setup -2.9 ps, hold -2.2 ps at FF, VSS drop 2.01%; clocks, routing, electrical, VDD drop, LVS, equiv, levels pass | run 056, 45fdc47 |
+| Top after the last ECO, second round | SIGNOFF PASS | partial sign-off (14 checks): PARTIAL, 14 of 14 pass: setup +1.7 ps, hold +5.6 ps, clock pin slew 57.1 ps, drop 1.98% / 1.85%, 0 router violations; DRC, LVS, benches, rtl, levels not run | run 056, ef1490f |
 | Channels: pin offset | zero on every link, straight | 1562 of 1562 links at zero offset; 1 jogs (relay_data[363]) | `make pin-offset` on run 056, e6b2c81 |
 | SLVT share | at most 28% per level | tile 4.81%, top 5.23% | `make slvt-share` on run 056, e6b2c81 |
 | Scan flush, four-state reset | every chain; pass | 16 top chains of 5,337 flops pass (run 056); 4 tile chains pass (run 055); pass (RTL) | `make scan-flush-top` on run 056, e6b2c81; `make scan-flush-tile` on run 055, 677e9e8; `make fourstate`, cf44ecd |
@@ -50,7 +51,7 @@ Each figure names the run and commit that made it. Earlier figures are in `runs/
 
 Closed: the tile's whole sign-off (SIGNOFF PASS, runs 053 and 055); at the top, hold in both modes, the slew and capacitance limits, the port registers' skew, the router's checker, DRC, LVS, the gate-level bench, rtl, equiv and levels (run 056); the scan flush of every chain at both levels, the SLVT share, the floorplan checks, the tile clock pins' spread (7.2 ps in flat timing) and flat hold across the tile boundaries (run 056).
 
-Open at the top (run 056): setup -72.3 ps at SS, clock pin slew 64.5 ps at two lockup latches and a 2.53% drop at one clock buffer, all three mended by the last ECO stage in its own view but not yet routed; one jogging link; in flat timing the clock skew across tiles and top, the AXI clock's skew and the tiles' latest register 2.3 ps over its 260 ps share; the reload interval and the fit-quality item. Each pending item is in `signoff/pending` with its figure and cause.
+Open at the top: a whole sign-off of run 056's last database, on which the 14 checks that were run pass (setup, hold, clocks, drop, routing, electrical) and DRC, LVS, the benches, rtl and levels were not run; one jogging link; in flat timing the clock skew across tiles and top, the AXI clock's skew and the tiles' latest register 2.3 ps over its 260 ps share; the reload interval and the fit-quality item. Each pending item is in `signoff/pending` with its figure and cause.
 
 Release 1.0 (commit 7964f1e) holds runs 044 and 046. Runs 050 to 056 came after it and are not part of any release. The tile's hand-off views were written again from run 055's final database into `build/handoff/` (its pin order table is unchanged); the top's were not written from runs 053 to 056. `make handoff` builds them from the final databases.
 
