@@ -172,3 +172,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,no
 056,ef1490f,top,eco-final,7.0,,1.8,,0,,,"second round of make top-do-eco-final on 12 threads, on the first round's routed database and the extraction and both drop maps of its partial sign-off: clkbuf_leaf_29_clk and clkbuf_leaf_37_clk moved 19.6 and 19.8 um (VSS 2.01% and 1.92% to 0.73% and 0.71% on that map), sizing to setup +7.0 ps, hold repair of 9 endpoints to +1.8 ps in the stage's view; 12 cells and 23 nets changed; 32, 0 violations in two iterations; about 21 min"
 056,ef1490f,top,finish,,,,,,,,"make top-do-finish top-do-gds on 12 threads after the second round, about 7 min"
 056,ef1490f,top,signoff-partial,1.7,,5.6,,0,,,"signoff run signoff/norris_ekf.toml -j 12 --only lock,size,placement,structure,design,equiv,parasitics,electrical,slack,corners,grid,clocks,routing,ir into build/signoff/norris_ekf.final2, 9 min: SIGNOFF PARTIAL, 14 of 14 pass: setup +1.7 ps at SS, hold +5.6 ps at FF (both modes), clock pin slew 57.1 ps at TT, port skew 42.4 ps, drop 1.98% VDD and 1.85% VSS, 0 router violations; not run: drc, lvs, mutants, bench, gatesim, rtl, crossings, power, sdc, constrained, exceptions, macros, levels and the rest"
+056,f091542,top,lock,,,,,,,,signoff run --only lock into a scratch folder after signoff/pending was edited: PASS 2 of 2
