@@ -173,3 +173,6 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,no
 056,ef1490f,top,finish,,,,,,,,"make top-do-finish top-do-gds on 12 threads after the second round, about 7 min"
 056,ef1490f,top,signoff-partial,1.7,,5.6,,0,,,"signoff run signoff/norris_ekf.toml -j 12 --only lock,size,placement,structure,design,equiv,parasitics,electrical,slack,corners,grid,clocks,routing,ir into build/signoff/norris_ekf.final2, 9 min: SIGNOFF PARTIAL, 14 of 14 pass: setup +1.7 ps at SS, hold +5.6 ps at FF (both modes), clock pin slew 57.1 ps at TT, port skew 42.4 ps, drop 1.98% VDD and 1.85% VSS, 0 router violations; not run: drc, lvs, mutants, bench, gatesim, rtl, crossings, power, sdc, constrained, exceptions, macros, levels and the rest"
 056,f091542,top,lock,,,,,,,,signoff run --only lock into a scratch folder after signoff/pending was edited: PASS 2 of 2
+056,e6b2c81,top,flat-timing,-72.3,,0.1,,,,,"make flat-timing and make clock-report on a copy of run 056's final netlist and sign-off's SS and FF extraction before the last ECO (LEVELS_TOP, LEVELS_TOP_PARASITICS, LEVELS_OUT given on the command line), 2 threads, four sessions of 13 to 14 min under 10 GB: FAIL; hold met across every boundary in both modes (tile to spine +0.1 ps at FF), setup met across every boundary, -72.3 ps within the spine; clock skew 167.6 ps at slow and 120.2 ps at fast, AXI skew 109.7 ps, tile pins 7.2 ps at slow and 11.5 ps at fast, tile insertion 262.3 ps; runs/flat_timing.txt"
+056,e6b2c81,top,pictures,,,,,,,,"make pictures on run 056's final databases before the last ECO: runs/norris_ekf_routed.png redrawn; the tile's picture unchanged"
+056,e6b2c81,top,probes,,,,,,,,"read-only sessions: drt::check_drc in one 110 x 50 um box of the pre-ECO, ECO and fix databases (151, 159 and 163 markers, most of them of the kind that sign-off leaves out at its tiles' edges); the wires of the 284 nets in the fix stage's 461 markers compared between databases (the fix stage's route had rerouted 133 clock nets among them); an STA session on sign-off's SS extraction listing the 38 setup misses and the lockup latches' clock net"

@@ -167,6 +167,14 @@ proc eco_move_clock_buffers_off_drop {csv reference_v supply_v limit_pct reach_u
 # to 48 ps from sign-off's (eco_mend_slow_leaves), and put a hold miss of -17.0 ps on the
 # registers below the moved buffer in a first start of this stage.
 set ::eco_final_kept {}
+
+# Placement estimates for every net that the stage has changed so far, but the moved
+# clock buffers' nets, which keep sign-off's extraction until they are routed
+proc eco_final_estimate {} {
+  lassign [eco_touched_nets ::place_before ::pins_before] changed changed_nets
+  set changed_nets [lmap net $changed_nets {if {[$net getName] in $::eco_final_kept} continue; set net}]
+  eco_estimate_changed $changed_nets $::env(ECO_FINAL_SPEF_DIR) $::env(RESULTS_DIR)
+}
 # The VSS map (ir/VSS.voltage.csv beside it) reads each pin's rise above 0 V: after the
 # fifth start it read 2.01% at clkbuf_leaf_29_clk where VDD passed.
 set moved [eco_move_clock_buffers_off_drop $::env(ECO_FINAL_IR_CSV) 0.7 0.7 $::env(ECO_FINAL_IR_DROP) $::env(ECO_FINAL_IR_REACH)]
@@ -216,9 +224,7 @@ proc eco_hold_buffers_off_setup_loads {hold_margin_ps} {
 set moved [eco_hold_buffers_off_setup_loads $::env(ECO_FINAL_HOLD_MARGIN)]
 utl::info FLW 1042 "ECO final: [llength $moved] loads handed back from hold buffers to their drivers: $moved"
 
-lassign [eco_touched_nets place_before pins_before] changed changed_nets
-set changed_nets [lmap net $changed_nets {if {[$net getName] in $::eco_final_kept} continue; set net}]
-eco_estimate_changed $changed_nets $::env(ECO_FINAL_SPEF_DIR) $::env(RESULTS_DIR)
+eco_final_estimate
 eco_final_report mended
 report_checks -path_delay max -digits 1 -format summary -group_path_count 10
 report_checks -path_delay min -digits 1 -format summary -group_path_count 10
@@ -230,9 +236,7 @@ report_checks -path_delay min -digits 1 -format summary -group_path_count 10
 # What setup misses are left are sized, no buffer added.
 repair_timing -setup -sequence "sizeup,swap" -setup_margin $::env(ECO_FINAL_SETUP_MARGIN) \
   -hold_margin $::env(ECO_FINAL_HOLD_MARGIN) -skip_buffer_removal
-lassign [eco_touched_nets place_before pins_before] changed changed_nets
-set changed_nets [lmap net $changed_nets {if {[$net getName] in $::eco_final_kept} continue; set net}]
-eco_estimate_changed $changed_nets $::env(ECO_FINAL_SPEF_DIR) $::env(RESULTS_DIR)
+eco_final_estimate
 eco_final_report repaired
 
 # Hold misses, if any, are repaired with a margin of 3 ps: sign-off passed every other
@@ -240,9 +244,7 @@ eco_final_report repaired
 # one reset path into a scan input below the moved clock buffer.
 if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
   repair_timing -hold -hold_margin 3 -setup_margin $::env(ECO_FINAL_SETUP_MARGIN) -skip_buffer_removal
-  lassign [eco_touched_nets place_before pins_before] changed changed_nets
-  set changed_nets [lmap net $changed_nets {if {[$net getName] in $::eco_final_kept} continue; set net}]
-  eco_estimate_changed $changed_nets $::env(ECO_FINAL_SPEF_DIR) $::env(RESULTS_DIR)
+  eco_final_estimate
   eco_final_report "hold repaired"
 }
 
@@ -255,9 +257,7 @@ proc unchanged_cell {inst} {
   return [expr {[info exists ::place_before($name)] && $::place_before($name) eq [eco_placement $inst]}]
 }
 eco_legalise unchanged_cell
-lassign [eco_touched_nets place_before pins_before] changed changed_nets
-set changed_nets [lmap net $changed_nets {if {[$net getName] in $::eco_final_kept} continue; set net}]
-eco_estimate_changed $changed_nets $::env(ECO_FINAL_SPEF_DIR) $::env(RESULTS_DIR)
+eco_final_estimate
 eco_final_report legalised
 report_checks -path_delay max -digits 1 -format summary -group_path_count 10
 report_checks -path_delay min -digits 1 -format summary -group_path_count 10
