@@ -176,3 +176,6 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,no
 056,e6b2c81,top,flat-timing,-72.3,,0.1,,,,,"make flat-timing and make clock-report on a copy of run 056's final netlist and sign-off's SS and FF extraction before the last ECO (LEVELS_TOP, LEVELS_TOP_PARASITICS, LEVELS_OUT given on the command line), 2 threads, four sessions of 13 to 14 min under 10 GB: FAIL; hold met across every boundary in both modes (tile to spine +0.1 ps at FF), setup met across every boundary, -72.3 ps within the spine; clock skew 167.6 ps at slow and 120.2 ps at fast, AXI skew 109.7 ps, tile pins 7.2 ps at slow and 11.5 ps at fast, tile insertion 262.3 ps; runs/flat_timing.txt"
 056,e6b2c81,top,pictures,,,,,,,,"make pictures on run 056's final databases before the last ECO: runs/norris_ekf_routed.png redrawn; the tile's picture unchanged"
 056,e6b2c81,top,probes,,,,,,,,"read-only sessions: drt::check_drc in one 110 x 50 um box of the pre-ECO, ECO and fix databases (151, 159 and 163 markers, most of them of the kind that sign-off leaves out at its tiles' edges); the wires of the 284 nets in the fix stage's 461 markers compared between databases (the fix stage's route had rerouted 133 clock nets among them); an STA session on sign-off's SS extraction listing the 38 setup misses and the lockup latches' clock net"
+057,0d42e3b,top,scan-flush,,,,,,,,"make scan-flush-top on run 056's final netlist after the last ECO's second round (ef1490f): SCAN FLUSH PASS, 16 chains of 5337 flops, 64 bits each, 909 s"
+057,0d42e3b,top,own-checks,,,,,,,,"make check-floorplan-top, slvt-share and pin-offset on run 056's final database after the last ECO's second round: floorplan 13 of 13 pass; SLVT tile 4.81%, top 5.24%; pin offset FAIL, 1562 links at zero offset and 1 jogging (relay_data[363], unchanged)"
+057,0d42e3b,top,probe,-90.2,,-35.3,,,,,"four read-only sessions on run 056's final database with placement estimates (1 thread each): the func constraint blocks of eco_final.tcl and eco_fix.tcl against the shared proc eco_func_constraints that replaces them; write_sdc equal apart from its date line, worst slacks equal (-90.2/-35.3 ps and -99.2/-35.3 ps, estimates without sign-off's extraction)"
