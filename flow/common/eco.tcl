@@ -161,6 +161,26 @@ proc eco_estimate_changed {nets spef_dir work_dir {estimate -placement}} {
   }
 }
 
+# The func mode's constraints in an ECO session on the routed top: the flow's SDC with
+# the tree built, the platform's derates and scan_en held low. With both corners loaded,
+# axi_clk's latency mixes them (a generated clock, 'signoff help closing'), so the paths
+# from and to it are taken out of this session's repair for the checks in $checks
+# ("-hold" for hold alone, "" for setup and hold) and left to sign-off's figures, which
+# time one corner at a time. These are the repair session's settings, not constraints
+# of the design: the SDC that sign-off reads is the flow's, unchanged.
+proc eco_func_constraints {sdc checks} {
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+    source $::env(PLATFORM_DIR)/derate.tcl
+  }
+  set_propagated_clock [all_clocks]
+  set_case_analysis 0 [get_ports scan_en]
+  set axi [get_clocks axi_clk]
+  set_false_path {*}$checks -from $axi
+  set_false_path {*}$checks -to $axi
+}
+
 # Signal nets with more than $limit loads spread over more than $span_um (the larger side
 # of the loads' bounding box), clock nets left out. Such a net is one long tree whose far
 # loads see its whole wire: run 039's operand selects had 63 and 51 loads behind one

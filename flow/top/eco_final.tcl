@@ -50,19 +50,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M6
 eco_estimate_changed {} $::env(ECO_FINAL_SPEF_DIR) $::env(RESULTS_DIR)
 
-set ::clock_tree_built 1
-read_sdc $::env(RESULTS_DIR)/5_route.sdc
-if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
-  source $::env(PLATFORM_DIR)/derate.tcl
-}
-set_propagated_clock [all_clocks]
-set_case_analysis 0 [get_ports scan_en]
-# As in eco_fix.tcl: with both corners loaded, axi_clk's latency mixes them, so paths
-# from or to it are left to sign-off's figures. Here that holds for setup too: this
-# session read -117.8 ps on rst_n to core_open_axi, where run 056's sign-off read +30.9 ps.
-set axi [get_clocks axi_clk]
-set_false_path -from $axi
-set_false_path -to $axi
+# The AXI clock's paths are left to sign-off for setup too: this session read -117.8 ps
+# on rst_n to core_open_axi, where run 056's sign-off read +30.9 ps.
+eco_func_constraints $::env(RESULTS_DIR)/5_route.sdc {}
 
 proc eco_final_report {label} {
   utl::info FLW 1040 [format "ECO final (%s): worst setup %.1f ps, %d endpoints under 0; worst hold %.1f ps." $label \

@@ -50,17 +50,8 @@ eco_estimate_changed $changed_nets $::env(ECO_FIX_SPEF_DIR) $::env(RESULTS_DIR)
 
 set ::clock_tree_built 1
 if {$mode eq "func"} {
-  read_sdc $::env(RESULTS_DIR)/5_route.sdc
-  if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
-    source $::env(PLATFORM_DIR)/derate.tcl
-  }
-  set_propagated_clock [all_clocks]
-  set_case_analysis 0 [get_ports scan_en]
-  # With both corners loaded, axi_clk's latency mixes them (see eco.tcl); paths from or
-  # to it are left to sign-off's figures, which showed no func hold miss on them.
-  set axi [get_clocks axi_clk]
-  set_false_path -hold -from $axi
-  set_false_path -hold -to $axi
+  # Sign-off showed no func hold miss on the AXI clock's paths.
+  eco_func_constraints $::env(RESULTS_DIR)/5_route.sdc -hold
 } else {
   read_sdc $::env(ECO_SHIFT_SDC)
   set_propagated_clock [all_clocks]
