@@ -184,6 +184,8 @@ export ECO_FINAL_SPEF_DIR         ?= $(PROJECT_ROOT)/build/signoff/norris_ekf.pr
 export ECO_FINAL_CLOCK_SLEW       = 66
 export ECO_FINAL_HOLD_MARGIN      = 10
 export ECO_FINAL_SETUP_MARGIN     = 5
+# Margin of the hold repair that follows sizing, used only where hold is then under zero
+export ECO_FINAL_HOLD_REPAIR_MARGIN = 3
 # Clock buffers whose supply pin reads over ECO_FINAL_IR_DROP percent in sign-off's drop
 # map move along their row, at most ECO_FINAL_IR_REACH um, to its least drop.
 export ECO_FINAL_IR_CSV           ?= $(PROJECT_ROOT)/build/signoff/norris_ekf.prefinal/ir/VDD.voltage.csv

@@ -229,11 +229,12 @@ repair_timing -setup -sequence "sizeup,swap" -setup_margin $::env(ECO_FINAL_SETU
 eco_final_estimate
 eco_final_report repaired
 
-# Hold misses, if any, are repaired with a margin of 3 ps: sign-off passed every other
-# hold path, the closest at +4.8 ps, and after the fifth start's route it read -2.2 ps on
-# one reset path into a scan input below the moved clock buffer.
+# Hold misses, if any, are repaired with a margin of ECO_FINAL_HOLD_REPAIR_MARGIN ps (3):
+# sign-off passed every other hold path, the closest at +4.8 ps, and after the fifth
+# start's route it read -2.2 ps on one reset path into a scan input below the moved clock
+# buffer.
 if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
-  repair_timing -hold -hold_margin 3 -setup_margin $::env(ECO_FINAL_SETUP_MARGIN) -skip_buffer_removal
+  repair_timing -hold -hold_margin $::env(ECO_FINAL_HOLD_REPAIR_MARGIN) -setup_margin $::env(ECO_FINAL_SETUP_MARGIN) -skip_buffer_removal
   eco_final_estimate
   eco_final_report "hold repaired"
 }
