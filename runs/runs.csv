@@ -179,3 +179,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,no
 057,0d42e3b,top,scan-flush,,,,,,,,"make scan-flush-top on run 056's final netlist after the last ECO's second round (ef1490f): SCAN FLUSH PASS, 16 chains of 5337 flops, 64 bits each, 909 s"
 057,0d42e3b,top,own-checks,,,,,,,,"make check-floorplan-top, slvt-share and pin-offset on run 056's final database after the last ECO's second round: floorplan 13 of 13 pass; SLVT tile 4.81%, top 5.24%; pin offset FAIL, 1562 links at zero offset and 1 jogging (relay_data[363], unchanged)"
 057,0d42e3b,top,probe,-90.2,,-35.3,,,,,"four read-only sessions on run 056's final database with placement estimates (1 thread each): the func constraint blocks of eco_final.tcl and eco_fix.tcl against the shared proc eco_func_constraints that replaces them; write_sdc equal apart from its date line, worst slacks equal (-90.2/-35.3 ps and -99.2/-35.3 ps, estimates without sign-off's extraction)"
+057,0d42e3b,top,signoff,1.7,,5.6,0,0,5249.2,,"whole signoff run --record -j 10 on run 056's final database after the last ECO's second round (ef1490f), 51 min (drc 3046 s on 426 of 2130 windows, mutants 1557 s): SIGNOFF PASS, 29 passed; setup +1.7 ps at SS, hold +5.6 ps at FF, clock pin slew 57.1 ps at TT, port skew 42.4 ps, drop 1.98% VDD and 1.85% VSS, 0 router violations, mutants 26 of 30 and 15 of 20, 220.8 mW; runs/signoff.csv"
+057,c88f332,top,handoff,,,,,,,,"make handoff HANDOFF_THREADS=2: the top's GDS, LEF, netlist, Liberty at slow, typical and fast (one corner a session) and SPEF from run 057's sign-off extraction; the tile's views from run 055 up to date; manifest of 24 files"
