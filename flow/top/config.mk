@@ -182,6 +182,9 @@ export ECO_FIX_ROUTE_ATTEMPTS     = 2
 # while the loads keep ECO_FINAL_HOLD_MARGIN ps of hold; sizing repairs the rest of setup.
 export ECO_FINAL_SPEF_DIR         ?= $(PROJECT_ROOT)/build/signoff/norris_ekf.prefinal/parasitics
 export ECO_FINAL_CLOCK_SLEW       = 66
+# Latest clock pin behind a clock pin buffer, at its active edge at SS, 10 ps inside the
+# specification's 595 ps of insertion
+export ECO_FINAL_INSERTION        = 585
 export ECO_FINAL_HOLD_MARGIN      = 10
 export ECO_FINAL_SETUP_MARGIN     = 5
 # Margin of the hold repair that follows sizing, used only where hold is then under zero

@@ -104,6 +104,78 @@ set added [eco_buffer_slow_clock_pins $::env(ECO_FINAL_CLOCK_SLEW) BUFx4f_ASAP7_
 utl::info FLW 1041 "ECO final: [llength $added] clock pin buffers: $added"
 
 # ============================================================================
+# Clock pin buffers over the insertion budget
+# ============================================================================
+
+# A clock pin buffer adds a stage to its pins' clock. Behind run 056's buffer the two
+# lockup latches' falling edge came 614.6 ps after the port at SS in flat timing (587.3
+# before it), over the specification's 595 ps. Where a buffer's latest pin, at its active
+# edge, lies over ECO_FINAL_INSERTION ps, the buffer's input moves up the chain of
+# buffers ahead of it, to the first net that saves the excess. Lockup latches (DLL*) are
+# open while the clock is low, so their edge is the falling one.
+proc eco_clock_pin_arrival {pin half_period} {
+  if {[string match DLL* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    return [list fall [expr {[get_property $pin arrival_max_fall] - $half_period}]]
+  }
+  return [list rise [get_property $pin arrival_max_rise]]
+}
+
+proc eco_feed_clock_pin_buffers_earlier {limit_ps prefix} {
+  set half_period [expr {[get_property [get_clocks clk] period] / 2.0}]
+  set fed {}
+  foreach buffer [get_cells -quiet ${prefix}_*] {
+    set output [get_pins -of_objects $buffer -filter "direction == output"]
+    set worst -1e9
+    set edge rise
+    foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+      lassign [eco_clock_pin_arrival $pin $half_period] pin_edge arrival
+      if {$arrival > $worst} {
+        set worst $arrival
+        set edge $pin_edge
+      }
+    }
+    set excess [expr {$worst - $limit_ps}]
+    if {$excess <= 0} {
+      continue
+    }
+
+    # Walk up through single buffers while the saving is short of the excess
+    set input [get_pins -of_objects $buffer -filter "direction == input"]
+    set old_net [get_nets -of_objects $input]
+    set net $old_net
+    set start [get_property [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0] arrival_max_$edge]
+    set saved 0.0
+    while {$saved < $excess} {
+      set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+      if {$driver eq "" || ![string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]} {
+        break
+      }
+      set upstream [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]
+      set upstream_driver [lindex [get_pins -quiet -of_objects $upstream -filter "direction == output"] 0]
+      if {$upstream_driver eq ""} {
+        break
+      }
+      set net $upstream
+      set saved [expr {$start - [get_property $upstream_driver arrival_max_$edge]}]
+    }
+    if {$saved < $excess} {
+      utl::warn FLW 1050 [format "ECO final: %s's pins lie %.1f ps over the insertion budget, and its chain saves only %.1f ps." \
+        [get_full_name $buffer] $excess $saved]
+    }
+    if {$net eq $old_net} {
+      continue
+    }
+    disconnect_pin [get_full_name $old_net] $input
+    connect_pin [get_full_name $net] $input
+    lappend fed [format "%s from %s to %s (%.1f ps over at its %s edge, %.1f ps earlier)" \
+      [get_full_name $buffer] [get_full_name $old_net] [get_full_name $net] $excess $edge $saved]
+  }
+  return $fed
+}
+set fed [eco_feed_clock_pin_buffers_earlier $::env(ECO_FINAL_INSERTION) clock_pin_buffer]
+utl::info FLW 1051 "ECO final: [llength $fed] clock pin buffers fed from earlier in their chain: $fed"
+
+# ============================================================================
 # Clock buffers in a drop
 # ============================================================================
 
