@@ -379,28 +379,36 @@ final netlists.
 11 Mutant survivors
 ===================
 
-The sign-off mutant check, run with the first ten runs, caught 26 of 30
-mutants over all modules and 12 of 20 in control logic, against bars of 26
-and 14. Control survivors 91, 93, 97, 100, 102 and 103 were then simulated
-as copies of the RTL with their one change, limited to the instance that the
-check names, and run with all twelve runs. The check names the place of 102
-only as the feeder's slot table, so its change was applied to each of the 24
-slots in turn. Survivors 104 and 108 were judged from the RTL alone. The
-following table gives the outcome. Tiles are numbered 0 to 3 in the south
-row and 4 to 7 in the north row, by column.
+The sign-off of run 057 (commit c88f332) ran the mutant check with all
+twelve runs of ``design.json``. It caught 26 of 30 mutants over all modules
+and 15 of 20 in control logic, against bars of 26 and 14. The check did not
+try its survivors for differences that no output uses, because the design
+is too large. Each survivor over all modules was rebuilt as a copy of its
+one RTL file with the change applied, and run in the engine unit benches
+(``tb/unit/engine``). The control
+survivors keep the analysis of the earlier run, and their descriptions
+still match the check's list. Tiles are numbered 0 to 3 in the south row
+and 4 to 7 in the north row, by column.
+
+The following table gives the survivors and their outcome.
 
 ====== ============================================== ===========================
 Mutant Change                                         Outcome
 ====== ============================================== ===========================
-91     tile 7 sees its result entry 0 as free while   caught by track_stalls and
-       it is busy, so a last step can issue into a    disk_stalls, a track never
-       full queue and a waiting track is lost         arrives
-97     tile 6 issues a last step with its result      caught by track_stalls and
-       queue full, and holds other steps instead      disk_stalls, a track never
-                                                      arrives
-102    the feeder asks for a stub without comparing   caught by disk_stalls in
-       the buffer's event with the seed's, so a seed  each of the 24 slots, a
-       of the next event reads the older event's stub wrong track
+4      multiplier 0 of tile 7 issues the second of    not observable
+       the three terms of S00 as its last, so it
+       writes the partial sum one cycle before the
+       final sum
+7      the exponent unit of tile 4 inverts bit 2 of   caught by the engine unit
+       the bit length of S00 found in bits 0 to 6     bench, not by the top-level
+       when bit 7 is 0, so EA is wrong for every      runs
+       S00 from 1 to 127
+11     the adder of tile 6 ignores bit 2 of its code  not observable
+       in the test for 18-bit saturation, so code 6
+       would saturate to 18 bits
+21     the sine and cosine unit of tile 4 drops bit   not observable
+       2 of the first cosine sum's carry word from
+       the carry out of its low 16 bits
 93     multiplier 2 of tile 5 writes the partial sum  not observable
        of each two-term accumulation, one cycle
        before the final sum to the same register
@@ -415,10 +423,20 @@ Mutant Change                                         Outcome
 The mutants judged not observable change nothing at the ports, for these
 reasons.
 
-- 93: the static schedule reads no register in the cycle between a
+- 4 and 93: the static schedule reads no register in the cycle between a
   partial sum and its final sum, and no input moves that schedule while a
-  track is in flight. The lone-seed restart is taken only with nothing in
-  flight.
+  track is in flight. For 4 the partial S00 stands in step cycle 27 only.
+  S00 is read from cycle 28, and as a shared register it is read by no other
+  slot in a cycle 16 or 32 apart. Every partial-sum window of multipliers 0
+  and 2 was checked against the reads of the issue table in the same way.
+  The lone-seed restart is taken only with nothing in flight.
+- 11: the issue table gives the adder codes 0 to 4 only, for the adder
+  steps in section 6.5 of the specification. Code 6 has no defined
+  operation, so no test gives it a result.
+- 21: the low 16 bits of the first cosine sum equal 2^15 - 1 - S d, modulo
+  2^16 (S the table sine, d the residual angle), and no angle brings them
+  below 4. A lost carry bit of weight 4 never changes the carry out. The
+  sine and cosine bench, which runs every angle, passes on the mutated copy.
 - 100: the extra writes go to the slot whose exponent turn is current.
   Those made before that slot's step has written the shared S00 and S11 are
   overwritten by the scheduled write before EA and EB are read, and the
@@ -429,9 +447,33 @@ reasons.
 - 104 and 108: the top ties ``trk_in_valid`` of every north tile to 0, so no
   relay word is ever written or sent.
 
-Of the four survivors over all modules, 21 is now caught by core_reset. It
-drops stream i from the search for the latest stream, and the block then
-never aligns when stream i alone begins the latest event. Simulated for
-every pair of streams, it is caught for i from 1 to 5. For i = 0 the
-search falls back to stream 0's event, so nothing changes. Survivors 9, 12
-and 19 sit in the arithmetic of single units and were not simulated.
+Survivor 7 shows at the exponent unit's output for S00 from 1 to 127, and
+at the engine's results. The engine bench's random seeds already reach
+such values in a few steps, and 38 of its random results fail on the
+mutated copy. The vector generator of the engine benches
+(``tb/unit/engine/gen_vectors.py``) now also appends 27 tracks with a zero
+seed covariance, in which S00 equals the phi variance ``v0`` and steps
+through 1 to 127. The following table gives the unit bench runs on the
+mutated copies and on the RTL.
+
+====== ============ ================================ ====================
+Mutant Make target  Mutated copy                     RTL
+====== ============ ================================ ====================
+4      ``engine6``  pass, 2278 results               pass, 2278 results
+7      ``engine6``  FAIL, 45 errors, 7 of them in    pass, 2278 results
+                    the directed tracks
+11     ``engine6``  pass, 2278 results               pass, 2278 results
+21     ``sincos``   pass, 65536 angles               pass, 65536 angles
+====== ============ ================================ ====================
+
+The directed tracks alone fail 7 of their 27 results on the mutated copy,
+the first of them with a chi-square of 0x0020F0 against 0x0074F0. The
+engine bench at 8 multipliers passes with the same vectors on the RTL.
+
+The unit benches are not among the sign-off's runs, so the check will still
+count 7 as a survivor. The check needs a top-level run that writes
+``INIT_P00`` to ``INIT_P33`` as 0 and geometry entries with phi variances
+below 128, so that S00 equals ``v0`` in every step of every tile, and
+checks every track against the model. Because ``design.json``
+already holds the twelve runs that the sign-off accepts, this must join the
+case of an existing run. It has not been written or run.

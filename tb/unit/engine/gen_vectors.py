@@ -209,6 +209,42 @@ def engine_vectors(generator, multipliers, turns):
     return turn_words, results
 
 
+def small_variance_vectors(multipliers):
+    """Tracks with a zero seed covariance and phi variances of 1 to 127, so
+    that S00 takes every bit length up to 7 at the exponent unit."""
+    slots = 48 // (96 // multipliers)
+    generator = random.Random(multipliers)
+    source = Source(generator)
+    variances = list(range(1, 128))
+    turn_words = []
+    results = []
+    registers = [ekf_step.new_slot() for _ in range(slots)]
+    restart = 1
+    while variances:
+        truths = [gen_cases.random_track(generator) for _ in range(slots)]
+        states = [tuple(gen_cases.quantise(value, lsb, width) for value, lsb, width in
+                        zip(truth, gen_cases.STATE_LSB, gen_cases.STATE_WIDTH)) for truth in truths]
+        for step in range(STEPS_PER_TRACK):
+            for slot in range(slots):
+                load = int(step == 0)
+                capture = int(step == STEPS_PER_TRACK - 1)
+                if load:
+                    ekf_step.load_seed(registers[slot], states[slot], (0, 0, 0, 0))
+                packet = source.block.disk_packet(gen_cases.make_stub(generator, source.detector, step, truths[slot]))
+                packet["v0"] = variances.pop(0) if variances else 127
+                registers[slot].update(packet)
+                ekf_step.run_step(registers[slot])
+                if capture:
+                    r = registers[slot]
+                    results.append(pack([(slot, 2), (r["rinv"], 18), (r["phi0"], 18), (r["tanl"], 16), (r["z0"], 16),
+                                         (r["p00"], 24), (r["p11"], 24), (r["p22"], 24), (r["p33"], 24),
+                                         (r["chi2"], 24)]))
+                state = states[slot] if load else (0, 0, 0, 0)
+                turn_words.append(turn_word(restart, 0, slot, 1, load, capture, state, (0, 0, 0, 0), packet))
+                restart = 0
+    return turn_words, results
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "engine", "vectors"))
@@ -224,6 +260,9 @@ def main():
     counts = []
     for multipliers in (4, 6, 8):
         turns, results = engine_vectors(generator, multipliers, arguments.turns)
+        small_turns, small_results = small_variance_vectors(multipliers)
+        turns += small_turns
+        results += small_results
         write_words(os.path.join(arguments.out, "turns_%d.hex" % multipliers), turns, 302)
         write_words(os.path.join(arguments.out, "results_%d.hex" % multipliers), results, 192)
         counts.append("%d %d %d" % (multipliers, len(turns), len(results)))
