@@ -189,6 +189,9 @@ export ECO_FINAL_HOLD_MARGIN      = 10
 export ECO_FINAL_SETUP_MARGIN     = 5
 # Margin of the hold repair that follows sizing, used only where hold is then under zero
 export ECO_FINAL_HOLD_REPAIR_MARGIN = 3
+# Hold uncertainty of the registers fed by the tiles, in place of the SDC's 8 ps: the 20.1 ps
+# by which flat timing read hold worse than this stage (run 057), and 2 ps more
+export ECO_FINAL_TILE_HOLD_UNCERTAINTY = 30
 # Clock buffers whose supply pin reads over ECO_FINAL_IR_DROP percent in sign-off's drop
 # map move along their row, at most ECO_FINAL_IR_REACH um, to its least drop.
 export ECO_FINAL_IR_CSV           ?= $(PROJECT_ROOT)/build/signoff/norris_ekf.prefinal/ir/VDD.voltage.csv
