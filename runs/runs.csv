@@ -181,3 +181,6 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,no
 057,0d42e3b,top,probe,-90.2,,-35.3,,,,,"four read-only sessions on run 056's final database with placement estimates (1 thread each): the func constraint blocks of eco_final.tcl and eco_fix.tcl against the shared proc eco_func_constraints that replaces them; write_sdc equal apart from its date line, worst slacks equal (-90.2/-35.3 ps and -99.2/-35.3 ps, estimates without sign-off's extraction)"
 057,0d42e3b,top,signoff,1.7,,5.6,0,0,5249.2,,"whole signoff run --record -j 10 on run 056's final database after the last ECO's second round (ef1490f), 51 min (drc 3046 s on 426 of 2130 windows, mutants 1557 s): SIGNOFF PASS, 29 passed; setup +1.7 ps at SS, hold +5.6 ps at FF, clock pin slew 57.1 ps at TT, port skew 42.4 ps, drop 1.98% VDD and 1.85% VSS, 0 router violations, mutants 26 of 30 and 15 of 20, 220.8 mW; runs/signoff.csv"
 057,c88f332,top,handoff,,,,,,,,"make handoff HANDOFF_THREADS=2: the top's GDS, LEF, netlist, Liberty at slow, typical and fast (one corner a session) and SPEF from run 057's sign-off extraction; the tile's views from run 055 up to date; manifest of 24 files"
+057,c88f332,top,flat-timing,17.9,,-12.2,,,,,"make flat-timing LEVELS_THREADS=2 and make clock-report on run 057's signed-off database (the last ECO's second round) with sign-off's SS and FF extraction, four sessions of 12 to 14 min under 10 GB: FAIL; setup met across every boundary (+17.9 ps); hold -12.2 ps at FF tile to spine, 183 endpoints (u_tile_r0_c1 trk_out_data to u_collector.entry[1], +0.9 ps before the last ECO), where the top with the tile's views reads +7.9 ps; clock: top insertion 614.6 ps at the lockup latches behind the last ECO's clock pin buffer (595), skew 193.0 ps, AXI skew 109.7 ps, tile pins 7.2/11.5 ps, tile insertion 262.3 ps; runs/flat_timing.txt"
+057,ffb6011,top,eco-final,1.7,,5.6,,0,,,"make top-do-eco-final NUM_CORES=8 (third round) on the signed-off database with its sign-off's extraction (snapshot), ECO_FINAL_IR_DROP=2.0 on the command line: clock_pin_buffer_023144 fed from clk_free_delay_38_3_net instead of 38_5 (29.6 ps over at its fall edge, 38.3 ps earlier), no other change; 2 nets routed clean in 11 min; finish and GDS 8 min"
+057,c88f332,top,probes,,,,,,,,"read-only sessions on run 057's databases: the lockup latches' clock path (614.6 ps at the falling edge behind the clock pin buffer, 156 ps of setup and 35 ps of hold at their D); hold at FF into u_collector.entry[1] with the tile's views (+7.9 ps, flat -12.2 ps); set_clock_uncertainty -hold on a pin replaces the SDC's 8 ps rather than adding to it (+7.9 to -14.1 ps with 30 ps)"
