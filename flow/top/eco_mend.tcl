@@ -304,7 +304,8 @@ proc eco_shorten_port_delay_chains {clock margin step_ps} {
 # cells only. Flat timing of run 053 (both netlists, each with its own extraction) read
 # hold 14.8 ps worse on such paths than the top's own run with the tile's timing views:
 # -4.5 ps at FF against +10.3 ps, from u_tile_r0_c1's trk_out_data to
-# u_collector.entry[1]. Their capture clocks take extra hold uncertainty in the fix stage.
+# u_collector.entry[1]. Their capture clocks take a hold uncertainty of their own in the
+# fix stage and the last ECO, which replaces the SDC's on those pins.
 proc tile_fed_register_clock_pins {} {
   set found [dict create]
   set frontier {}
