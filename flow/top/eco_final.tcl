@@ -314,7 +314,11 @@ eco_final_report repaired
 # hold uncertainty in this session, in place of the SDC's.
 source $::env(PROJECT_ROOT)/flow/top/eco_mend.tcl
 set tile_fed [tile_fed_register_clock_pins]
-set_clock_uncertainty -hold $::env(ECO_FINAL_TILE_HOLD_UNCERTAINTY) [get_pins $tile_fed]
+set tile_fed_pins [get_pins -quiet $tile_fed]
+if {[llength $tile_fed_pins] != [llength $tile_fed]} {
+  utl::error FLW 1053 "ECO final: [llength $tile_fed_pins] of [llength $tile_fed] registers fed by the tiles found by name."
+}
+set_clock_uncertainty -hold $::env(ECO_FINAL_TILE_HOLD_UNCERTAINTY) $tile_fed_pins
 utl::info FLW 1052 "ECO final: [llength $tile_fed] registers fed by the tiles take $::env(ECO_FINAL_TILE_HOLD_UNCERTAINTY) ps of hold uncertainty."
 eco_final_report "tile hold margin"
 if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {

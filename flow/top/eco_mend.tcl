@@ -305,7 +305,9 @@ proc eco_shorten_port_delay_chains {clock margin step_ps} {
 # hold 14.8 ps worse on such paths than the top's own run with the tile's timing views:
 # -4.5 ps at FF against +10.3 ps, from u_tile_r0_c1's trk_out_data to
 # u_collector.entry[1]. Their capture clocks take a hold uncertainty of their own in the
-# fix stage and the last ECO, which replaces the SDC's on those pins.
+# fix stage and the last ECO, which replaces the SDC's on those pins. The database escapes
+# the brackets of a register's name, which get_pins then reads as a pattern that matches
+# nothing: the names are returned without the escapes.
 proc tile_fed_register_clock_pins {} {
   set found [dict create]
   set frontier {}
@@ -333,7 +335,7 @@ proc tile_fed_register_clock_pins {} {
           continue
         }
         if {[is_register $inst]} {
-          dict set found "[$inst getName]/CLK" 1
+          dict set found "[string map {\\ {}} [$inst getName]]/CLK" 1
           continue
         }
         foreach other [$inst getITerms] {
