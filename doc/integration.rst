@@ -55,9 +55,9 @@ its generator as ``doc/generated/pin_order_norris_ekf.csv`` and
 direction, edge and layer, and the offset of its centre from the die's
 lower left corner along that edge. The rows run edge by edge (south, east,
 north, west) and along each edge from the corner. Supply pins are left out.
-The committed tables come from the final databases of run 046 (top) and run
-044 (tile), and must be generated again whenever a final database changes.
-They have not been generated from the databases of run 050 or later.
+The tables must be generated again whenever a final database changes, and
+``make handoff`` does so. Generated from run 055's tile and run 057's top,
+they are equal to the committed tables.
 
 The block's 1,321 signal pins are summarised in the following table. The
 north edge has no pin.
@@ -115,15 +115,15 @@ sit between x = 81.900 and 85.164 um on the south edge. The pass-through
 pins lie between y = 69.324 and 98.704 um.
 
 ``make pin-offset`` (``scripts/handoff/pin_offset.tcl``) judged the 1,562
-tile-to-tile links of run 053's top. All 1,562 are at zero offset and 1,561
-cross their channel straight. One link jogs inside its channel, which the
-requirements do not allow. It is ``relay_data[363]`` on M5, from
-``u_tile_r1_c3``'s ``trk_out_data[75]`` to ``u_tile_r0_c3``'s
-``trk_in_data[75]``. Run 046's top had 213 such jogs, 196 of them where a
-link met a piece of the top's grid. Since run 048 the top's grid keeps the
-links' tracks clear (``flow/top/link_keepouts.tcl``), but the links are
-still not pre-routed. Run 054's top gives the same result, and its report is
-kept as ``runs/pin_offset.txt``.
+tile-to-tile links of run 057's top, on its database as first signed off
+(commit 0d42e3b). All 1,562 are at zero offset and 1,561 cross their channel
+straight. One link jogs inside its channel, which the requirements do not
+allow. It is ``relay_data[363]`` on M5, from ``u_tile_r1_c3``'s
+``trk_out_data[75]`` to ``u_tile_r0_c3``'s ``trk_in_data[75]``. The top's
+grid keeps the links' tracks clear (``flow/top/link_keepouts.tcl``), but the
+links are not pre-routed. The report is kept as ``runs/pin_offset.txt``.
+The check has not been run on the final database, after the last two rounds
+of the last ECO.
 
 2 Supplies and power grid
 =========================
@@ -146,20 +146,17 @@ norris_ekf  M1, M2    0.018        cell rows     rails
 norris_ekf  M5, M6    0.12, 0.288  10.8          straps
 norris_ekf  M7        0.544        10.8          straps over the whole die,
                                                  joined to the tiles' M6 pins
-norris_ekf  M8, M9    1.6          5 (run 040:   mesh, M9 the block's pins
-                                   25)
+norris_ekf  M8, M9    1.6          5             mesh, M9 the block's pins
 top SRAMs   M5        0.12         2.16          straps over each SRAM
-top SRAMs   M6, M7    0.288, 0.544 4.05, 4.18    straps over each SRAM, added
-                                                 after run 040
+top SRAMs   M6, M7    0.288, 0.544 4.05, 4.18    straps over each SRAM
 =========== ========= ============ ============= ===============================
 
-The SRAMs' supply pins are M4 bars across their width. In run 040 each SRAM
-was joined to the grid only by M5 straps of its own over those bars, and the
-mesh pitch was 25 um. Since run 045 (``flow/top/pdn.tcl``) each SRAM also
-gets M6 and M7 straps and a via stack to every M8 strap above it, and the
-mesh pitch (``TOP_MESH_PITCH`` in ``flow/top/config.mk``) is 5 um, with the
-M8 pairs placed across the feed rows so that each feed point sits on an M8 to
-M9 via array.
+The SRAMs' supply pins are M4 bars across their width. Each SRAM is joined
+to the grid by M5, M6 and M7 straps of its own over those bars and a via
+stack to every M8 strap above it. The mesh pitch (``TOP_MESH_PITCH`` in
+``flow/top/config.mk``) is 5 um, with the M8 pairs placed across the feed
+rows so that each feed point sits on an M8 to M9 via array. The top's grid
+also keeps the tracks of the tile-to-tile links clear (section 1.2).
 
 The drop analysis feeds each net at points on the M9 straps, 50 um apart in
 both directions, where the chip's bumps are expected to meet the block
@@ -352,17 +349,18 @@ Every register is a scan flop, including the pass-through stages, and every
 clock gate takes ``scan_en`` on its test enable. The chains are stitched by
 placement (``flow/common/scan.tcl``, with ``SCAN_CHAINS`` in each level's
 ``config.mk``) and exist only in the netlists. In the RTL ``scan_in`` is
-unread and ``scan_out`` is 0. The chains are given in the following table.
-The lengths are those of runs 044 and 046, and the lengths of run 053 were
-not recorded.
+unread and ``scan_out`` is 0. The chains of run 055's tile and run 057's
+final top, as the scan shift simulation traced them, are given in the
+following table.
 
 =========== ====== ===================== ============================================= =====
 Level       Chains Ports                 Length                                        Run
 =========== ====== ===================== ============================================= =====
-ekf_tile    4      ``scan_in[3:0]``,     2,463 or 2,464 flops, of 9,854 scan flops     044
+ekf_tile    4      ``scan_in[3:0]``,     2,493 flops each, of 9,972 scan flops         055
                    ``scan_out[3:0]``
-norris_ekf  16     ``scan_in[15:0]``,    5,278 flops: two tile chains (4,927), one     046
-                   ``scan_out[15:0]``    lockup latch and 351 of the top's flops
+norris_ekf  16     ``scan_in[15:0]``,    5,337 flops (5,336 in chain 0): two tile      057
+                   ``scan_out[15:0]``    chains (4,986), one lockup latch and 351 of
+                                         the top's 5,615 scan flops (350 in chain 0)
 =========== ====== ===================== ============================================= =====
 
 The tile's flops are cut by x into four strips of equal count, one a chain.
@@ -378,9 +376,10 @@ tile's chains 0 and 1 for even c and chains 2 and 3 for odd c. A lockup latch
 strip of the top's flops, and the last of them drives ``scan_out[c]``.
 
 The scan shift simulation (``scripts/scan_flush.mk``) passed on the final
-netlists through the 4 chains of run 053's tile and the 16 chains of run
-053's top (``make scan-flush-tile`` and ``make scan-flush-top``). It holds
-``scan_en``, ``rst_n`` and ``axi_aresetn`` at 1 and ``axi_clk_en`` at 0.
+netlists through the 4 chains of run 055's tile (``make scan-flush-tile``)
+and the 16 chains of run 057's final top (``make scan-flush-top``, 5,401
+shift cycles). It holds ``scan_en``, ``rst_n`` and ``axi_aresetn`` at 1 and
+``axi_clk_en`` at 0.
 
 4.4 Modes
 ---------
@@ -527,23 +526,17 @@ simulation needs behavioural models of them (the project's are in
 ``rtl/models``). The top's netlist instantiates ``ekf_tile``, whose netlist
 is a separate file. The top's Liberty views see the tile through the tile's
 hand-off views. The SDC files source ``/opt/signoff/sdc.tcl`` and read only
-where it is installed. The manifest gives each file's size, SHA-256,
-sources, the sources' modification times and the commit.
+where it is installed.
 
-The final GDS of both levels passed sign-off's DRC and LVS in run 053. LVS
-traced metal and vias to the cells' pins, since the kit has no LVS deck. The
-top's DRC ran on 426 of the die's 2,130 windows in runs 040 and 051, and the
-record of run 053 does not give the count.
+The views handed off are written by ``make handoff`` from run 055's tile and
+run 057's top. The top is run 057's final database, after the last two
+rounds of the last ECO, and its sign-off extraction comes from that
+database's whole sign-off. The manifest lists each of the 24 files with its
+source and the source's modification time, together with its size, SHA-256
+and the commit, so every view can be traced to the database that it was
+written from. The manifest is committed as ``runs/handoff_manifest.txt``.
 
-``make handoff`` builds the views from the final databases and the
-extraction of a whole sign-off run of each level. It was last run on the
-databases of release 1.0 (run 044's tile and run 046's top) and wrote 24
-files, which ``runs/handoff_manifest.txt`` lists with their sizes, hashes
-and sources. The views have not been written again from run 053 or any
-later run, so no hand-off view exists for the databases whose figures this
-document gives. The release's own files are no longer in ``build/``, which
-was started afresh when the machine was replaced. The pin order tables are
-the only hand-off files in the repository.
+@@DRCLVS@@
 
 8 Open items
 ============

@@ -186,6 +186,6 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,no
 057,c88f332,top,probes,,,,,,,,"read-only sessions on run 057's databases: the lockup latches' clock path (614.6 ps at the falling edge behind the clock pin buffer, 156 ps of setup and 35 ps of hold at their D); hold at FF into u_collector.entry[1] with the tile's views (+7.9 ps, flat -12.2 ps); set_clock_uncertainty -hold on a pin replaces the SDC's 8 ps rather than adding to it (+7.9 to -14.1 ps with 30 ps)"
 057,6366089,top,eco-final-stopped,1.7,,5.6,,,,,"make top-do-eco-final NUM_CORES=8 (fourth round, first start) with 30 ps of hold uncertainty on the tile-fed registers: the uncertainty reached none of them (STA-0363 on 1,578 bracketed names, worst hold unchanged at +5.6 ps), 0 cells changed; stopped by hand before its empty route"
 057,1c509b3,top,eco-final,7.0,,-10.3,,0,,,"make top-do-eco-final NUM_CORES=8 (fourth round) on the third round's database, ECO_FINAL_IR_DROP=2.0: 1578 tile-fed registers at 30 ps of hold uncertainty, 1431 endpoints under the 3 ps margin, 1210 hold buffers (the repair's table ended at +3.1 ps; re-estimated, 8 endpoints behind three four-load trk_out_data outputs of u_tile_r0_c1 at -10.3 ps with the uncertainty); 2404 nets routed clean in 22 min (1662, 111, 76, 0 violations); finish and GDS 8 min"
-057,1c509b3,tile,signoff-release-trial,20.6,,5.9,,0,11457,82912,"signoff run signoff/ekf_tile.toml --release -j 3 into build/signoff/ekf_tile.release at 14f3581 (tile inputs as at 1c509b3), 40 min: SIGNOFF PASS, 28 passed, record 16 of 16 figures as recorded"
+057,14f3581,tile,signoff-release-trial,20.6,,5.9,,0,11457,82912,"signoff run signoff/ekf_tile.toml --release -j 3 into build/signoff/ekf_tile.release, 40 min: SIGNOFF PASS, 28 passed, record 16 of 16 figures as recorded"
 057,320c597,top,scan-flush,,,,,,,,"make scan-flush-top on the fourth round's final netlist: SCAN FLUSH PASS, 16 chains of 5337 flops, 938 s"
 057,320c597,top,flat-timing-killed,,,,,,,,"make flat-timing beside the whole sign-off and the scan flush: the func slow session killed by the out-of-memory killer at 9.2 GB after 513 s, during sign-off's mutant check; make clock-report's retry killed after 48 s; started again alone beside the sign-off at 07:27"
