@@ -189,3 +189,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,no
 057,14f3581,tile,signoff-release-trial,20.6,,5.9,,0,11457,82912,"signoff run signoff/ekf_tile.toml --release -j 3 into build/signoff/ekf_tile.release, 40 min: SIGNOFF PASS, 28 passed, record 16 of 16 figures as recorded"
 057,320c597,top,scan-flush,,,,,,,,"make scan-flush-top on the fourth round's final netlist: SCAN FLUSH PASS, 16 chains of 5337 flops, 938 s"
 057,320c597,top,flat-timing-killed,,,,,,,,"make flat-timing beside the whole sign-off and the scan flush: the func slow session killed by the out-of-memory killer at 9.2 GB after 513 s, during sign-off's mutant check; make clock-report's retry killed after 48 s; started again alone beside the sign-off at 07:27"
+057,320c597,top,own-checks,,,,,,,,"make check-floorplan-top, slvt-share and pin-offset on the fourth round's final database: floorplan 13 of 13 pass; SLVT tile 4.81%, top 5.08% (40197 cells); pin offset FAIL, 1562 links at zero offset and 1 jogging (relay_data[363], unchanged)"
+057,320c597,top,pictures,,,,,,,,"scripts/layout_picture.tcl on the fourth round's final database (the top only; the tile's picture unchanged): runs/norris_ekf_routed.png"
