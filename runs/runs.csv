@@ -191,3 +191,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,no
 057,320c597,top,flat-timing-killed,,,,,,,,"make flat-timing beside the whole sign-off and the scan flush: the func slow session killed by the out-of-memory killer at 9.2 GB after 513 s, during sign-off's mutant check; make clock-report's retry killed after 48 s; started again alone beside the sign-off at 07:27"
 057,320c597,top,own-checks,,,,,,,,"make check-floorplan-top, slvt-share and pin-offset on the fourth round's final database: floorplan 13 of 13 pass; SLVT tile 4.81%, top 5.08% (40197 cells); pin offset FAIL, 1562 links at zero offset and 1 jogging (relay_data[363], unchanged)"
 057,320c597,top,pictures,,,,,,,,"scripts/layout_picture.tcl on the fourth round's final database (the top only; the tile's picture unchanged): runs/norris_ekf_routed.png"
+057,320c597,top,signoff,2.3,,5.5,0,0,5372.7,,"whole signoff run --record -j 10 on the final database after the fourth round, 49 min (drc 2927 s, mutants 1645 s): SIGNOFF PASS, 29 passed; setup +2.3 ps at SS, hold +5.5 ps at FF, clock pin slew 57.1 ps at TT, port skew 41.8 ps, drop 1.92% VDD and 1.85% VSS, 0 router violations on 43284 nets, mutants 26 of 30 and 15 of 20, 220.8 mW; runs/signoff.csv"
