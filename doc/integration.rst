@@ -184,38 +184,29 @@ tile's analysis measures it from those pins to its cells. The limit is
 therefore split as 1% in the tile and 2% in the top (specification, section
 11), and each level's locked limits hold its share.
 
-In the top's analysis each tile draws, at its M6 supply pins, the workload
-power of the tile's own sign-off run (19.31 mW from run 044 in the top's run
-046, 19.1 mW from run 053 in its run 053), and each SRAM draws 3 mW.
+In the top's analysis each tile draws, at its M6 supply pins, the 19.11 mW
+of the tile's own sign-off, and each SRAM draws what its typical Liberty and
+the 3 mW of the specification's limits state.
 
 The drop measured by sign-off's IR check at each level is given in the
-following table. Figures of the top rest on the tile's abstract and on fixed
-SRAM power, and are estimates. The records of run 053 give one figure for
-each level, the worse of its two rails, so each rail is at most that figure.
+following table. The tile's figures are those of run 055's final database.
+The top's come from the whole sign-off of run 057's final database. They rest
+on the tile's abstract and on estimated SRAM power, and are estimates.
 
-============================ ===== ============== ============== ============= ======
-Level                        Limit VDD            VSS            Run           Result
-============================ ===== ============== ============== ============= ======
-ekf_tile                     1%    0.32%          0.33%          044           met
-norris_ekf, grid of run 040  2%    6.78%          5.81%          040           missed
-norris_ekf, grid of run 045  2%    3.13%          2.49%          046           missed
-tile and top added           3%    3.45%          2.83%          044 and 046   missed
-ekf_tile                     1%    at most 0.38%  at most 0.38%  053           met
-norris_ekf, grid of run 048  2%    under 2%       2.38%          051           missed
-norris_ekf, grid of run 048  2%    at most 1.99%  at most 1.99%  053           met
-tile and top added           3%    at most 2.37%  at most 2.37%  053           met
-============================ ===== ============== ============== ============= ======
+============================ ===== ======= ======= ============= ======
+Level                        Limit VDD     VSS     Run           Result
+============================ ===== ======= ======= ============= ======
+ekf_tile                     1%    0.38%   0.32%   055           met
+norris_ekf                   2%    1.92%   1.85%   057           met
+tile and top added           3%    2.30%   2.17%   055 and 057   met
+============================ ===== ======= ======= ============= ======
 
-The top's peak drop in run 040 lay at the stub buffer SRAM of disk 3
-(``g_disk[3]``), whose current reached the mesh only through its M5 straps.
-With the straps and via stacks over the SRAMs (section 2) the peak moved to
-the spine's port-register clock delay buffers at (395, 48) um, 3.13% on VDD
-in run 046, still over the top's 2%. Since run 048 the grid also leaves the
-tile links' tracks clear (section 1.2). Run 051's drop of 2.38% on VSS was
-traced to some fifteen ``BUFx12f`` of the clock root's delay chain, which
-stood within 3 um of (351.5, 95.0) um, each switching on every edge. Run 053
-spread the chain's inner cells over four columns 6 um
-apart on every fourth row, and the top's drop fell to 1.99%, inside its 2%.
+The top's worst point on both rails is the clock buffer ``clk_memory_3`` at
+(104.7, 48.3) um, 13.4 mV on ``VDD`` and 13.0 mV on ``VSS``. The tile's
+worst points are clock buffers too, ``clkbuf_4_10__f_clk_regs`` at
+(144.6, 31.6) um on ``VDD`` and ``clkbuf_4_14__f_clk_regs`` at
+(140.3, 81.5) um on ``VSS``. The sum in the last row adds each level's
+worst point, which need not lie above one another, so it bounds the drop.
 
 4 Clocks, resets, scan and modes
 ================================
@@ -258,41 +249,49 @@ the cycle after (interface document, section 2.1). The master's clock and
 between them are timed as synchronous. The skew across tiles and top must
 stay within 100 ps (requirements, Targets).
 
-The clock arrivals of run 053 are given in the following table. They were
-read by ``make clock-report`` in the functional sessions of the flat timing
-(section 5), on the netlists of both levels with sign-off's extraction. Tile
-insertion is counted from the tile's clock pin to its latest register.
+The clock arrivals are read by ``make clock-report`` in the functional
+sessions of the flat timing (section 5), on the netlists of both levels with
+sign-off's extraction. Tile insertion is counted from the tile's clock pin to
+its latest register. The arrivals of run 057's top as first signed off
+(commit 0d42e3b), before the last two rounds of the last ECO, are given in
+the following table. The clock report of the final database ended without a
+result (section 5).
 
 ================================ =============== =============== ==========
 Figure                           Slow (ps)       Fast (ps)       Limit (ps)
 ================================ =============== =============== ==========
-clk insertion, top registers     585.5           417.0           595
-clk insertion, tile registers    539.5 to 571.3  371.1 to 404.6  595
-clk insertion, SRAMs             552.5           391.7           595
-axi_clk insertion                710.2           479.1           714
-clk skew                         162.0           129.4           100
-axi_clk skew                     100.5           71.6            100
-tile clock pin arrival           308.9           231.1           335
-tile clock pin spread            30.6            32.0            10
-tile insertion                   262.2 to 262.4  173.3 to 173.5  260
+clk insertion, top registers     614.6           425.1           595
+clk insertion, tile registers    554.8 to 563.5  385.0 to 396.6  595
+clk insertion, SRAMs             542.2           371.9           595
+axi_clk insertion                685.1           459.9           714
+clk skew                         193.0           133.9           100
+axi_clk skew                     109.7           76.1            100
+tile clock pin arrival           301.3           223.2           335
+tile clock pin spread            7.2             11.5            10
+tile insertion                   262.2 to 262.3  173.3 to 173.4  260
 ================================ =============== =============== ==========
 
-Every insertion is met at both corners except the tile's own at the slow
-corner. The skew of ``clk`` and the spread of the tile clock pins miss at
-both corners, and the skew of ``axi_clk`` misses at the slow corner only.
+The top's insertion misses at the slow corner at ``scan_lockup_0`` and
+``scan_lockup_1``, whose clock pin buffer was then fed from the end of the
+free-running branch's delay chain. The third round of the last ECO feeds
+that buffer from earlier in the chain, 38.3 ps earlier in the stage's own
+timing, and no clock report has measured the result. The skew of ``clk``
+misses at both corners (earliest ``u_registers.discards[16]``, latest
+``scan_lockup_0``), the skew of ``axi_clk`` and the tile's own insertion at
+the slow corner, and the spread of the tile clock pins at the fast corner.
 
-Sign-off's own clock checks of run 053 are given in the following table.
-The port registers' skew is counted from the mean clock arrival over every
-register on ``clk``.
+Sign-off's own clock checks are given in the following table, for run
+055's tile and run 057's final top. The port registers' skew is counted from
+the mean clock arrival over every register on its clock.
 
-============================== ============ ======================= ==========
-Figure                         ekf_tile     norris_ekf              Limit (ps)
-============================== ============ ======================= ==========
-clock pin slew, typical        34.0 ps      54.8 ps                 60
-port-register skew, slow       18.3 ps      64.9 ps, 243 of 682     47.2
-clock arrival mean, slow       214.2 ps     476.0 ps
-clock skew, slow               81.2 ps      not recorded
-============================== ============ ======================= ==========
+=================================== ============ ============ ==========
+Figure                              ekf_tile     norris_ekf   Limit (ps)
+=================================== ============ ============ ==========
+clock pin slew, typical             34.0 ps      57.1 ps      60
+port-register skew, slow, clk       18.3 ps      41.8 ps      47.2
+port-register skew, slow, axi_clk   none         64.2 ps      94.3
+clock arrival mean, slow, clk       214.2 ps     474.1 ps
+=================================== ============ ============ ==========
 
 The port budgets of the functional constraints are given in the following
 table. Each is the part of the period that the chip may use outside the
@@ -448,47 +447,58 @@ parasitics before the constraints and write the Liberty with OpenSTA's
   in the model, so the top's views are estimates wherever a port path meets
   an SRAM.
 
-The flat timing of run 053 (``make flat-timing``, record
-``runs/flat_timing.txt``) is given in the following table as the worst
-slack of each class of path, in ps. A class is named by the owners of the
-path's start and end.
+``make flat-timing`` times both levels flat, on their netlists with
+sign-off's extraction, and keeps its summary in ``runs/flat_timing.txt``.
+Its run on run 057's final database, after the last two rounds of the last
+ECO, ended without a result because its STA session was killed. The worst
+slack of each class of path on run 057's top as first signed off (commit
+0d42e3b) is given in the following table, in ps. A class is named by the
+owners of the path's start and end.
 
 =============== ============== ============= =============== ==============
 Class           Func setup, SS Func hold, FF Shift setup, SS Shift hold, FF
 =============== ============== ============= =============== ==============
-tile to tile    380.9          2.2           9,437.9         2.2
-tile to spine   146.8          -4.5          4,675.3         -4.5
-spine to tile   26.7           37.5          7,408.9         28.0
-within spine    11.9           10.3          4,592.3         10.3
+tile to tile    380.9          22.2          9,437.9         22.2
+tile to spine   107.7          -12.2         4,636.2         -12.2
+spine to tile   18.9           36.2          7,440.5         34.9
+within spine    17.9           5.6           4,530.2         5.6
 within tile     23.1           9.6           9,080.1         9.6
 =============== ============== ============= =============== ==============
 
-Setup is met in both modes. Hold misses by 4.5 ps at FF in both modes on 23
-tile-to-spine endpoints, from ``u_tile_r0_c1``'s ``trk_out_data`` to
-``u_collector.entry[1]``. The top's own sign-off sees the tile through its
-Liberty and reads hold met on those paths.
+Setup is met in both modes. Hold misses by 12.2 ps at FF in both modes on
+183 of the 1,853 tile-to-spine endpoints, from ``u_tile_r0_c1``'s
+``trk_out_data`` to ``u_collector.entry[1]``. The top's own sign-off sees
+the tile through its Liberty and reads +7.9 ps on the same path, because
+the views' clock-to-output arcs are taken from the late arrival. The fourth
+round of the last ECO gives the 1,578 registers that a tile output reaches
+30 ps of hold uncertainty in its hold repair, in place of the SDC's 8 ps, and
+inserted 1,210 hold buffers there. No flat timing has measured the result.
 
 6 Workload power
 ================
 
 Sign-off's power check runs the sustained workload of the top-level
 testbench on the final netlist with extracted parasitics, at the typical
-corner, and gives the power of each level. The results are given in the
-following table.
+corner, and gives the power of each level. The results of run 055's tile and
+run 057's final top are given in the following table.
 
 ============================ ========= ========================================== =====
-Level                        Power     Counted in it                              Run
+Part                         Power     Counted in it                              Run
 ============================ ========= ========================================== =====
-ekf_tile, one copy           19.1 mW   the tile's cells and clock tree            053
-norris_ekf, estimate         220.2 mW  the spine, eight tiles at 19.1 mW and      053
-                                       seven SRAMs at 3 mW
+ekf_tile, one copy           19.11 mW  the tile's cells: clock tree 5.22 mW,      055
+                                       registers 4.96 mW, logic 8.93 mW
+norris_ekf, estimate         220.8 mW  the sum of the four rows below             057
+eight tiles                  152.9 mW  8 x 19.11 mW, from the tile's own run      057
+SRAMs, Liberty               35.1 mW   the seven SRAMs' typical Liberty power     057
+SRAMs, fixed                 21.0 mW   7 x 3 mW, the specification's limits       057
+spine cells                  11.8 mW   clock tree 8.14 mW, registers 2.45 mW,     057
+                                       logic 1.18 mW
 ============================ ========= ========================================== =====
 
-The top's figure is an estimate, because the SRAM views are typical only and
-the SRAMs are counted at the fixed 3 mW of the requirements (Targets). By
-that count the spine's cells draw 220.2 - 8 x 19.1 - 7 x 3, about 46 mW.
-Power at the slow and fast corners has not been measured, and neither has
-the split into leakage, clock and logic.
+The top's figure is an estimate, because the SRAM views are typical only.
+Note that the SRAMs enter it twice, by their Liberty power and by the fixed
+3 mW each, so their part may be counted high by up to 21 mW. Power at the
+slow and fast corners has not been measured.
 
 7 Hand-off views
 ================
@@ -536,41 +546,50 @@ source and the source's modification time, together with its size, SHA-256
 and the commit, so every view can be traced to the database that it was
 written from. The manifest is committed as ``runs/handoff_manifest.txt``.
 
-@@DRCLVS@@
+The final GDS of both levels passed sign-off's DRC and LVS, the tile's in
+run 055 and the top's in run 057. LVS traced metal and vias to the cells'
+pins, since the kit has no LVS deck, and at the top it took the tile and the
+SRAMs as their LEF pins. The DRC deck ran on 41 of the tile's 204 windows and
+on 426 of the top's 2,130 windows, with no violation. Markers in the rules
+that stock blocks break too are not judged (377,985 in 20 rules at the top).
 
 8 Open items
 ============
 
-The design is not signed off. The tile signs off at run 053 (SIGNOFF PASS,
-27 passed), and again with the same figures in run 055. The top's last whole
-sign-off is run 056's, on its database after the fix stage and a full route:
-SIGNOFF FAIL with 24 passed. There the port registers' skew, the slew limit
-and the router's checker pass, which run 053 had left open. It failed on
-setup (-72.3 ps), one clock pin slew (64.5 ps at two lockup latches) and the
-static drop (2.53% at one clock buffer). The last ECO stage of run 056 mends
-these three, and its result has only been judged by a partial sign-off (see
-``runs/056-top-last-eco.rst``). The views last handed off
-(section 7) are those of release 1.0 (tile run 044, top run 046), whose
-whole sign-off ended in SIGNOFF FAIL at both levels.
+Both levels pass the sign-off. The tile, unchanged since run 055, gave
+SIGNOFF PASS with 27 passed in runs 053 and 055, and SIGNOFF PASS with 28
+passed in a ``--release`` run at commit 14f3581. The whole sign-off of run
+057's final top database, the one handed off, gave ``SIGNOFF PASS
+norris_ekf: 29 passed`` (not applicable: frozen, antenna, rebuilt, faults,
+record). Its worst slack is +2.3 ps for setup at SS and +5.5 ps for hold at
+FF. The routing, electrical, mutant (26 of 30 and 15 of 20 caught) and power
+checks pass with the figures of sections 3, 4.1 and 6.
 
-The open items are given in the following table, one for each row of
-``signoff/pending``. Every top-level figure rests on the tile's abstract
-views and on the SRAMs' typical-only views and is an estimate in that sense.
+The items that remain open are given in the following table, one for each
+row of ``signoff/pending``. Every top-level figure rests on the tile's
+abstract views and on the SRAMs' typical-only views and is an estimate in
+that sense.
 
-========================== ================================================================ ======================
-Item                       State                                                            Source
-========================== ================================================================ ======================
-``fit_quality``            21 of 1,000 simulated tracks saturate an intermediate result and ``make fit-quality``,
-                           52 end more than one standard deviation from a floating-point    seed 7
-                           fit. In each of the 21 the residual weight ``w0`` saturates
-                           first.
-``reload_interval``        11.06 cycles per track across a stub buffer reload at an event   bench run ``reload``
-                           boundary, against 10 (the sustained workload gives 9.70)
-``pin_offset``             1 of 1,562 tile-to-tile links jogs in its channel                ``make pin-offset``
-                           (``relay_data[363]``), every link at zero offset (section 1.2)   on run 056
-``flat_timing``            hold and setup met across every tile boundary in both modes      ``make flat-timing``
-                           (tile to spine hold +0.1 ps at FF). The clock report (section    on run 056 before
-                           4.1) misses on skew (167.6 ps at slow against 100), AXI skew     its last ECO
-                           (109.7 against 100), tile pin spread at fast (11.5 against 10;
-                           7.2 at slow) and tile insertion (262.3 against 260).
-========================== ================================================================ ======================
+=================== ================================================================ ========================
+Item                State                                                            Source
+=================== ================================================================ ========================
+``fit_quality``     21 of 1,000 simulated tracks saturate an intermediate result,    ``make fit-quality``,
+                    and 52 end more than one standard deviation from a               seed 7
+                    floating-point fit. In each of the 21 the residual weight
+                    ``w0`` saturates first, after the first update has left the
+                    24-bit covariance not positive definite.
+``reload_interval`` 11.06 cycles per track across a stub buffer reload at an event   bench run ``reload``
+                    boundary, against 10. The sustained workload gives 9.70.
+``pin_offset``      1 of 1,562 tile-to-tile links jogs in its channel                ``make pin-offset`` on
+                    (``relay_data[363]``), and every link is at zero offset          run 057, 0d42e3b
+                    (section 1.2).
+``flat_timing``     Setup is met across every boundary. Hold misses by 12.2 ps at    ``make flat-timing`` on
+                    FF from ``u_tile_r0_c1`` into ``u_collector.entry[1]``, on 183   run 057, 0d42e3b
+                    endpoints. The clock report misses on the top's insertion
+                    (614.6 ps against 595), skew (193.0 ps at slow against 100),
+                    AXI skew (109.7 against 100), tile pin spread at fast (11.5
+                    against 10) and tile insertion (262.3 against 260). The
+                    third and fourth rounds of the last ECO are aimed at the
+                    hold miss and the top's insertion. The flat timing of the
+                    final database ended without a result (section 5).
+=================== ================================================================ ========================
