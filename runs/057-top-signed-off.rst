@@ -134,3 +134,83 @@ estimates on every changed net and sign-off's extraction on the rest, the
 stage read 8 endpoints under zero, all behind three four-load outputs of
 ``u_tile_r0_c1`` (``trk_out_data[2]``, ``[65]`` and ``[70]``), the worst at
 -10.3 ps with the 30 ps uncertainty.
+
+The 2,404 changed nets routed clean in 22 min (1662, 111, 76 and 0
+violations), and finish and GDS took 8 min.
+
+Whole sign-off of the final database (commit 320c597)
+=====================================================
+
+``signoff run signoff/norris_ekf.toml -j 10 --record`` took 49 min (DRC 2927
+s, mutants 1645 s):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 107 s
+   PASS  clocks       13 of 13 items passed, 477 s
+   PASS  routing      6 of 6 items passed, 756 s
+   PASS  ir           2 of 2 items passed, 823 s
+   PASS  lvs          7 of 7 items passed, 995 s
+   PASS  mutants      2 of 2 items passed, 1645 s
+   PASS  drc          3 of 3 items passed, 2927 s
+   SIGNOFF PASS norris_ekf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Flat timing of it (``make flat-timing``, four sessions of 9 to 13 min) now
+passes all 40 of its figures, and the clock report reads the insertion
+within the specification:
+
+.. code-block:: text
+
+   PASS timing func_fast hold_tile_to_spine    4.3 ps >= 0 ps  0 endpoints failing of 1853, worst u_tile_r0_c1/u_track_sender/trk_out_data[70]$_DFFE_PP_/QN to u_collector.entry[1][358]$_DFFE_PP_/D
+   PASS clocks func_slow clk_insertion_top     564.8 ps <= 595 ps  5522 pins, early 353.1 ps at u_registers.discards[16]$_SDFF_PN0_/CLK, late at scan_lockup_0/CLK
+   FAIL clocks func_slow clk_skew              146.4 ps <= 100 ps  85298 registers, 381.3 ps at u_registers.discards[16]$_SDFF_PN0_/CLK, 527.7 ps at scan_lockup_0/CLK
+
+The first start of this flat timing ran beside the sign-off's mutant check
+and the scan flush, and the out-of-memory killer ended its first session at
+9.2 GB. It ran again once the scan flush had ended.
+
+The following table gives the figures of the signed-off database and of
+the final one.
+
+================================ ===================== =====================
+Item                             0d42e3b (second       320c597 (fourth
+                                 round)                round)
+================================ ===================== =====================
+sign-off verdict                 PASS, 29 passed       PASS, 29 passed
+setup, worst at SS               +1.7 ps               +2.3 ps
+hold, worst at FF                +5.6 ps               +5.5 ps
+static drop VDD / VSS            1.98% / 1.85%         1.92% / 1.85%
+cell area                        5249.2 um2            5372.7 um2
+flat hold, tile to spine at FF   -12.2 ps, 183 failing +4.3 ps
+flat setup, worst at SS          +17.9 ps              +17.4 ps
+top clock insertion at SS        614.6 ps              564.8 ps
+clock skew at SS / FF            193.0 / 133.9 ps      146.4 / 109.1 ps
+================================ ===================== =====================
+
+Own checks and views of the final database
+==========================================
+
+``make scan-flush-top`` (16 chains of 5,337 flops, 938 s), ``make
+check-floorplan-top`` (13 of 13) and ``make slvt-share`` (top 5.08%) pass.
+``make pin-offset`` finds every link at zero offset and ``relay_data[363]``
+jogging, as before. ``make handoff`` wrote the top's views again from this
+database and its sign-off's extraction (``runs/handoff_manifest.txt``).
+
+Open and not run
+================
+
+- The clock report misses on skew (146.4 ps at slow, 109.1 ps at fast),
+  the AXI clock's skew (109.7 ps), the tile pins' spread at fast (11.5 ps)
+  and the tiles' latest register (262.3 ps after the pin). The tile's own
+  registers span about 150 ps at slow, so the skew needs the tile's tree
+  built again; no ECO here changes it.
+- The fix stage's tile hold uncertainty had not reached its registers in
+  runs 054 to 056. The fix is committed but has not been run through that
+  stage.
+- The third and fourth rounds ran with ``ECO_FINAL_IR_DROP=2.0`` on the
+  command line, and all four rounds read sign-off's extraction from
+  snapshots given on the command line. ``make top-final`` has not been run
+  with this stage.
+- The hold repair of the fourth round added 1,210 buffers for the 183
+  failing endpoints, since the 30 ps uncertainty reaches every tile-fed
+  register alike. A margin per path class was not tried.
