@@ -115,15 +115,12 @@ sit between x = 81.900 and 85.164 um on the south edge. The pass-through
 pins lie between y = 69.324 and 98.704 um.
 
 ``make pin-offset`` (``scripts/handoff/pin_offset.tcl``) judged the 1,562
-tile-to-tile links of run 057's top, on its database as first signed off
-(commit 0d42e3b). All 1,562 are at zero offset and 1,561 cross their channel
+tile-to-tile links of run 057's final top (commit 320c597). All 1,562 are at zero offset and 1,561 cross their channel
 straight. One link jogs inside its channel, which the requirements do not
 allow. It is ``relay_data[363]`` on M5, from ``u_tile_r1_c3``'s
 ``trk_out_data[75]`` to ``u_tile_r0_c3``'s ``trk_in_data[75]``. The top's
 grid keeps the links' tracks clear (``flow/top/link_keepouts.tcl``), but the
 links are not pre-routed. The report is kept as ``runs/pin_offset.txt``.
-The check has not been run on the final database, after the last two rounds
-of the last ECO.
 
 2 Supplies and power grid
 =========================
@@ -252,33 +249,31 @@ stay within 100 ps (requirements, Targets).
 The clock arrivals are read by ``make clock-report`` in the functional
 sessions of the flat timing (section 5), on the netlists of both levels with
 sign-off's extraction. Tile insertion is counted from the tile's clock pin to
-its latest register. The arrivals of run 057's top as first signed off
-(commit 0d42e3b), before the last two rounds of the last ECO, are given in
-the following table. The clock report of the final database ended without a
-result (section 5).
+its latest register. The arrivals of run 057's final database are given in
+the following table.
 
 ================================ =============== =============== ==========
 Figure                           Slow (ps)       Fast (ps)       Limit (ps)
 ================================ =============== =============== ==========
-clk insertion, top registers     614.6           425.1           595
-clk insertion, tile registers    554.8 to 563.5  385.0 to 396.6  595
-clk insertion, SRAMs             542.2           371.9           595
-axi_clk insertion                685.1           459.9           714
-clk skew                         193.0           133.9           100
+clk insertion, top registers     564.8           398.9           595
+clk insertion, tile registers    554.6 to 563.5  385.0 to 396.5  595
+clk insertion, SRAMs             542.3           371.4           595
+axi_clk insertion                685.0           459.8           714
+clk skew                         146.4           109.1           100
 axi_clk skew                     109.7           76.1            100
 tile clock pin arrival           301.3           223.2           335
-tile clock pin spread            7.2             11.5            10
+tile clock pin spread            7.4             11.5            10
 tile insertion                   262.2 to 262.3  173.3 to 173.4  260
 ================================ =============== =============== ==========
 
-The top's insertion misses at the slow corner at ``scan_lockup_0`` and
-``scan_lockup_1``, whose clock pin buffer was then fed from the end of the
-free-running branch's delay chain. The third round of the last ECO feeds
-that buffer from earlier in the chain, 38.3 ps earlier in the stage's own
-timing, and no clock report has measured the result. The skew of ``clk``
-misses at both corners (earliest ``u_registers.discards[16]``, latest
-``scan_lockup_0``), the skew of ``axi_clk`` and the tile's own insertion at
-the slow corner, and the spread of the tile clock pins at the fast corner.
+Every insertion is met at both corners except the tile's own at the slow
+corner. The skew of ``clk`` misses at both corners, from
+``u_registers.discards[16]`` to ``scan_lockup_0`` at the slow corner and to
+``u_feeder.age_order[142]`` at the fast corner. The skew of ``axi_clk``
+misses at the slow corner and the spread of the tile clock pins at the fast
+corner. These misses come from the clock trees as built (the tile's own
+registers span about 150 ps at the slow corner), and no ECO stage rebuilds a
+tree.
 
 Sign-off's own clock checks are given in the following table, for run
 055's tile and run 057's final top. The port registers' skew is counted from
@@ -448,31 +443,29 @@ parasitics before the constraints and write the Liberty with OpenSTA's
   an SRAM.
 
 ``make flat-timing`` times both levels flat, on their netlists with
-sign-off's extraction, and keeps its summary in ``runs/flat_timing.txt``.
-Its run on run 057's final database, after the last two rounds of the last
-ECO, ended without a result because its STA session was killed. The worst
-slack of each class of path on run 057's top as first signed off (commit
-0d42e3b) is given in the following table, in ps. A class is named by the
-owners of the path's start and end.
+sign-off's extraction, and keeps its summary in ``runs/flat_timing.txt``. The
+worst slack of each class of path on run 057's final database is given in the
+following table, in ps. A class is named by the owners of the path's start
+and end.
 
 =============== ============== ============= =============== ==============
 Class           Func setup, SS Func hold, FF Shift setup, SS Shift hold, FF
 =============== ============== ============= =============== ==============
 tile to tile    380.9          22.2          9,437.9         22.2
-tile to spine   107.7          -12.2         4,636.2         -12.2
-spine to tile   18.9           36.2          7,440.5         34.9
-within spine    17.9           5.6           4,530.2         5.6
+tile to spine   107.0          4.3           4,635.5         4.3
+spine to tile   19.1           36.5          7,440.9         34.9
+within spine    17.4           5.5           4,530.8         5.5
 within tile     23.1           9.6           9,080.1         9.6
 =============== ============== ============= =============== ==============
 
-Setup is met in both modes. Hold misses by 12.2 ps at FF in both modes on
-183 of the 1,853 tile-to-spine endpoints, from ``u_tile_r0_c1``'s
-``trk_out_data`` to ``u_collector.entry[1]``. The top's own sign-off sees
-the tile through its Liberty and reads +7.9 ps on the same path, because
-the views' clock-to-output arcs are taken from the late arrival. The fourth
-round of the last ECO gives the 1,578 registers that a tile output reaches
-30 ps of hold uncertainty in its hold repair, in place of the SDC's 8 ps, and
-inserted 1,210 hold buffers there. No flat timing has measured the result.
+Setup and hold are met across every boundary in both modes. The tightest
+boundary is hold at FF from ``u_tile_r0_c1``'s ``trk_out_data`` into
+``u_collector.entry[1]`` (+4.3 ps). The top's own sign-off sees the tile
+through its Liberty views. On run 057's database as first signed off
+(commit 0d42e3b) the top with those views read hold on these paths 20.1 ps
+better than flat timing did, and the cause of the gap was not traced. The last ECO
+therefore repairs hold on the 1,578 registers that a tile output reaches
+with 30 ps of hold uncertainty in place of the SDC's 8 ps.
 
 6 Workload power
 ================
@@ -581,15 +574,13 @@ Item                State                                                       
 ``reload_interval`` 11.06 cycles per track across a stub buffer reload at an event   bench run ``reload``
                     boundary, against 10. The sustained workload gives 9.70.
 ``pin_offset``      1 of 1,562 tile-to-tile links jogs in its channel                ``make pin-offset`` on
-                    (``relay_data[363]``), and every link is at zero offset          run 057, 0d42e3b
+                    (``relay_data[363]``), and every link is at zero offset          run 057, 320c597
                     (section 1.2).
-``flat_timing``     Setup is met across every boundary. Hold misses by 12.2 ps at    ``make flat-timing`` on
-                    FF from ``u_tile_r0_c1`` into ``u_collector.entry[1]``, on 183   run 057, 0d42e3b
-                    endpoints. The clock report misses on the top's insertion
-                    (614.6 ps against 595), skew (193.0 ps at slow against 100),
-                    AXI skew (109.7 against 100), tile pin spread at fast (11.5
-                    against 10) and tile insertion (262.3 against 260). The
-                    third and fourth rounds of the last ECO are aimed at the
-                    hold miss and the top's insertion. The flat timing of the
-                    final database ended without a result (section 5).
+``flat_timing``     Setup and hold are met across every boundary in both modes       ``make flat-timing`` on
+                    (tile to spine hold +4.3 ps at FF). The clock report misses on   run 057's final
+                    skew (146.4 ps at slow and 109.1 ps at fast, against 100), AXI   database
+                    skew (109.7 against 100), tile pin spread at fast (11.5 against
+                    10) and tile insertion (262.3 against 260). These are set by
+                    the clock trees as built (section 4.1). Every insertion at the
+                    top is met (564.8 ps, AXI 685.0 ps).
 =================== ================================================================ ========================

@@ -181,7 +181,9 @@ session, 13 to 14 min and under 10 GB each (summary in
 - Hold at FF is met across every boundary in both modes: tile to spine
   +0.1 ps (run 053: -4.5 ps on 23 endpoints), tile to tile +22.2 ps, spine to
   tile +36.3 ps. The fix stage's extra 15 ps of hold margin on the registers
-  fed by the tiles is what moved the tile-to-spine class.
+  fed by the tiles is what moved the tile-to-spine class. (Run 057 found
+  that this margin had reached none of the bracketed register names, so
+  the cause of the move is not known.)
 - Setup at SS is met across every boundary (spine to tile +14.1 ps); the only
   miss is the top's own, within the spine (-72.3 ps).
 - The tile clock pins lie within 7.2 ps of each other at slow (run 053: 30.6

@@ -205,7 +205,7 @@ Open and not run
   registers span about 150 ps at slow, so the skew needs the tile's tree
   built again; no ECO here changes it.
 - The fix stage's tile hold uncertainty had not reached its registers in
-  runs 054 to 056. The fix is committed but has not been run through that
+  runs 055 and 056. The fix is committed but has not been run through that
   stage.
 - The third and fourth rounds ran with ``ECO_FINAL_IR_DROP=2.0`` on the
   command line, and all four rounds read sign-off's extraction from
