@@ -194,3 +194,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,no
 057,320c597,top,signoff,2.3,,5.5,0,0,5372.7,,"whole signoff run --record -j 10 on the final database after the fourth round, 49 min (drc 2927 s, mutants 1645 s): SIGNOFF PASS, 29 passed; setup +2.3 ps at SS, hold +5.5 ps at FF, clock pin slew 57.1 ps at TT, port skew 41.8 ps, drop 1.92% VDD and 1.85% VSS, 0 router violations on 43284 nets, mutants 26 of 30 and 15 of 20, 220.8 mW; runs/signoff.csv"
 057,320c597,top,flat-timing,17.4,,4.3,,,,,"make flat-timing LEVELS_THREADS=2 and make clock-report on the final database after the fourth round with its sign-off's SS and FF extraction, four sessions of 10 to 13 min under 10 GB: flat timing PASS, all 40 figures (setup +17.4 ps at SS, hold +4.3 ps at FF tile to spine, was -12.2 ps); clock report FAIL: skew 146.4 ps at slow and 109.1 ps at fast, AXI skew 109.7 ps, tile pins 7.4 ps at slow and 11.5 ps at fast, tile insertion 262.3 ps; top insertion 564.8 ps (was 614.6), AXI 685.0 ps; runs/flat_timing.txt"
 057,4596c9a,top,handoff,,,,,,,,"make handoff HANDOFF_THREADS=2 from the final database after the fourth round and its sign-off's extraction: the top's GDS, LEF, netlist, SPEF and Liberty at three corners written again, the tile's from run 055 up to date; manifest of 24 files (runs/handoff_manifest.txt)"
+057,a60effa,top,probe,,,,,,,,"tests/cases/eco_final_tile_fed_guard.tcl in the top's flow session on the final database (1 thread): eco_final.tcl's tile-fed name guard stops with FLW-1053 (1 of 2 registers found) on a name that keeps the database's escapes; eco_fix.tcl's guard FLW-1054, the same test of counts, was not run on a bad name"
