@@ -195,3 +195,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,no
 057,320c597,top,flat-timing,17.4,,4.3,,,,,"make flat-timing LEVELS_THREADS=2 and make clock-report on the final database after the fourth round with its sign-off's SS and FF extraction, four sessions of 10 to 13 min under 10 GB: flat timing PASS, all 40 figures (setup +17.4 ps at SS, hold +4.3 ps at FF tile to spine, was -12.2 ps); clock report FAIL: skew 146.4 ps at slow and 109.1 ps at fast, AXI skew 109.7 ps, tile pins 7.4 ps at slow and 11.5 ps at fast, tile insertion 262.3 ps; top insertion 564.8 ps (was 614.6), AXI 685.0 ps; runs/flat_timing.txt"
 057,4596c9a,top,handoff,,,,,,,,"make handoff HANDOFF_THREADS=2 from the final database after the fourth round and its sign-off's extraction: the top's GDS, LEF, netlist, SPEF and Liberty at three corners written again, the tile's from run 055 up to date; manifest of 24 files (runs/handoff_manifest.txt)"
 057,a60effa,top,probe,,,,,,,,"tests/cases/eco_final_tile_fed_guard.tcl in the top's flow session on the final database (1 thread): eco_final.tcl's tile-fed name guard stops with FLW-1053 (1 of 2 registers found) on a name that keeps the database's escapes; eco_fix.tcl's guard FLW-1054, the same test of counts, was not run on a bad name"
+057,a60effa,tile,signoff-release,20.6,,5.9,,0,11457,82912,"signoff run signoff/ekf_tile.toml --release -j 4 into build/signoff/ekf_tile.release, 31 min: SIGNOFF PASS, 28 passed, record 16 of 16 figures as recorded"
+057,a60effa,top,signoff-release-killed,,,,,,,,"signoff run signoff/norris_ekf.toml --release -j 10 beside the tile's release run and three 1-thread flow sessions: the command killed by the out-of-memory killer at 10.0 GB after 9 min, 20 checks passed by then; run again alone"
