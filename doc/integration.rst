@@ -546,6 +546,9 @@ SRAMs as their LEF pins. The DRC deck ran on 41 of the tile's 204 windows and
 on 426 of the top's 2,130 windows, with no violation. Markers in the rules
 that stock blocks break too are not judged (377,985 in 20 rules at the top).
 
+These views are those of release 1.1 (commit 332d530), for which
+``signoff run --release`` gave SIGNOFF PASS at both levels in run 057.
+
 8 Open items
 ============
 

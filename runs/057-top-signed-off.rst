@@ -214,3 +214,21 @@ Open and not run
 - The hold repair of the fourth round added 1,210 buffers for the 183
   failing endpoints, since the 30 ps uncertainty reaches every tile-fed
   register alike. A margin per path class was not tried.
+
+Release 1.1
+===========
+
+``signoff run signoff/NAME.toml --release`` at both levels, each into a
+folder of its own:
+
+.. code-block:: text
+
+   SIGNOFF PASS ekf_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS norris_ekf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The tile's ran at a60effa (31 min, 4 threads). The top's first start ran
+beside it and was killed by the out-of-memory killer at 10.0 GB after 9
+min, as in run 046; it ran again alone at 332d530 (41 min, 14 threads).
+The two commits differ only in ``runs/runs.csv`` and one test input, so
+the tile's inputs are the same at both. Each release run compared its 16
+recorded figures with ``runs/signoff.csv`` and found them equal.

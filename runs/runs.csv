@@ -196,4 +196,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,no
 057,4596c9a,top,handoff,,,,,,,,"make handoff HANDOFF_THREADS=2 from the final database after the fourth round and its sign-off's extraction: the top's GDS, LEF, netlist, SPEF and Liberty at three corners written again, the tile's from run 055 up to date; manifest of 24 files (runs/handoff_manifest.txt)"
 057,a60effa,top,probe,,,,,,,,"tests/cases/eco_final_tile_fed_guard.tcl in the top's flow session on the final database (1 thread): eco_final.tcl's tile-fed name guard stops with FLW-1053 (1 of 2 registers found) on a name that keeps the database's escapes; eco_fix.tcl's guard FLW-1054, the same test of counts, was not run on a bad name"
 057,a60effa,tile,signoff-release,20.6,,5.9,,0,11457,82912,"signoff run signoff/ekf_tile.toml --release -j 4 into build/signoff/ekf_tile.release, 31 min: SIGNOFF PASS, 28 passed, record 16 of 16 figures as recorded"
-057,a60effa,top,signoff-release-killed,,,,,,,,"signoff run signoff/norris_ekf.toml --release -j 10 beside the tile's release run and three 1-thread flow sessions: the command killed by the out-of-memory killer at 10.0 GB after 9 min, 20 checks passed by then; run again alone"
+057,a60effa,top,signoff-release-killed,,,,,,,,"signoff run signoff/norris_ekf.toml --release -j 10 beside the tile's release run and three 1-thread flow sessions: the command killed by the out-of-memory killer at 10.0 GB after 9 min, 22 checks passed by then; run again alone at 332d530"
+057,332d530,top,signoff-release,2.3,,5.5,0,0,5372.7,,"signoff run signoff/norris_ekf.toml --release -j 14 alone on the final database (320c597), 41 min: SIGNOFF PASS, 30 passed, record 16 of 16 figures as recorded; release 1.1"

@@ -6,7 +6,7 @@ Norris-EKF is the extended-Kalman track fitter of an endcap track-trigger ASIC. 
 
 **Both levels pass the sign-off.** `ekf_tile` gives SIGNOFF PASS with 27 passed (run 053, commit 8e9e820, and again from an empty `build/` in run 055, 677e9e8, with every recorded figure the same). `norris_ekf` gives SIGNOFF PASS with 29 passed on its final database (run 057, commit 320c597, `runs/057-top-signed-off.rst`). The project's own checks pass too, apart from the clock report and the pin offset: flat timing of both netlists meets setup and hold across every tile boundary in both modes, and the scan flush, floorplan and SLVT checks pass. Four items stay open, each in `signoff/pending` and in the table below: the clock skew across tiles and top (146.4 ps against 100) with the AXI clock's skew, the tile pins' spread at fast and the tiles' share of insertion, which the tile's own tree sets; one tile link that jogs in its channel; the reload interval at an event boundary; and the fit-quality item.
 
-Release 1.0 (commit 7964f1e) was not signed off: `signoff run --release` gave SIGNOFF FAIL at both levels on run 044's tile and run 046's top. The release that follows it is described under "Release" below.
+Release 1.1 (commit 332d530) is the signed-off release; see "Release" below. Release 1.0 (commit 7964f1e) was not signed off: `signoff run --release` gave SIGNOFF FAIL at both levels on run 044's tile and run 046's top.
 
 ## Targets and measured results
 
@@ -51,6 +51,8 @@ Open, each in `signoff/pending` with its figure and cause: the clock report's sk
 Not done: one `make signoff` run end to end. Both levels were built from an empty `build/` in run 055, in the order of `make signoff` with the two levels overlapped by hand; the top then went through its fix stage and a full route by hand (run 056) and four rounds of the last ECO (runs 056 and 057), of which the first two read inputs given on the command line and the last two ran with `ECO_FINAL_IR_DROP=2.0` there. `make top-final` chains the stages, but its feed of the last ECO (`signoff run --only parasitics,ir`) has not been run as a target. The tile's views and the top's were written again from these final databases by `make handoff` (`runs/handoff_manifest.txt`).
 
 ## Release
+
+**Release 1.1 is commit 332d530, and it is signed off at both levels.** `signoff run --release` gave SIGNOFF PASS at `norris_ekf` with 30 passed (run 057, at 332d530, on the final database of commit 320c597) and at `ekf_tile` with 28 passed (run 057, at a60effa, whose tile inputs equal 332d530's: the two commits differ only in `runs/runs.csv` and one test input). Its hand-off views are those of `runs/handoff_manifest.txt`: the tile from run 055, the top from run 057. The four own-check items under "Closed and open" are open in this release. Release 1.0 (commit 7964f1e, runs 044 and 046) was not signed off.
 
 ## Tools
 
