@@ -199,3 +199,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,no
 057,a60effa,top,signoff-release-killed,,,,,,,,"signoff run signoff/norris_ekf.toml --release -j 10 beside the tile's release run and three 1-thread flow sessions: the command killed by the out-of-memory killer at 10.0 GB after 9 min, 22 checks passed by then; run again alone at 332d530"
 057,332d530,top,signoff-release,2.3,,5.5,0,0,5372.7,,"signoff run signoff/norris_ekf.toml --release -j 14 alone on the final database (320c597), 41 min: SIGNOFF PASS, 30 passed, record 16 of 16 figures as recorded; release 1.1"
 057,ada89c4,top,lock,,,,,,,,signoff run --only lock into a scratch folder after signoff/pending was rewritten: PASS 2 of 2
+057,1874e74,top,probe,,,,,,,,"the shared guard eco_tile_fed_hold_uncertainty (eco_mend.tcl) in the top flow session on the final database, 2 threads each: FLW-1053 on tests/cases/eco_final_tile_fed_guard.tcl (1 of 2 names found), 1578 of 1578 registers found on the real names"

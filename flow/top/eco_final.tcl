@@ -308,18 +308,13 @@ eco_final_report repaired
 #
 # Flat timing of both netlists reads hold from the tiles into the spine about 20 ps worse
 # than this session does with the tile's timing views (run 057: -12.2 ps at FF against
-# +7.9 ps, u_tile_r0_c1's trk_out_data to u_collector.entry[1], where the fix stage's
-# margin had been spent by the first round's clock buffer moves). The capture clocks of
-# the registers that a tile's output reaches take ECO_FINAL_TILE_HOLD_UNCERTAINTY ps of
-# hold uncertainty in this session, in place of the SDC's.
+# +7.9 ps, u_tile_r0_c1's trk_out_data to u_collector.entry[1]; the fix stage's margin
+# for them had reached none of its registers). The capture clocks of the registers that
+# a tile's output reaches take ECO_FINAL_TILE_HOLD_UNCERTAINTY ps of hold uncertainty in
+# this session, in place of the SDC's.
 source $::env(PROJECT_ROOT)/flow/top/eco_mend.tcl
-set tile_fed [tile_fed_register_clock_pins]
-set tile_fed_pins [get_pins -quiet $tile_fed]
-if {[llength $tile_fed_pins] != [llength $tile_fed]} {
-  utl::error FLW 1053 "ECO final: [llength $tile_fed_pins] of [llength $tile_fed] registers fed by the tiles found by name."
-}
-set_clock_uncertainty -hold $::env(ECO_FINAL_TILE_HOLD_UNCERTAINTY) $tile_fed_pins
-utl::info FLW 1052 "ECO final: [llength $tile_fed] registers fed by the tiles take $::env(ECO_FINAL_TILE_HOLD_UNCERTAINTY) ps of hold uncertainty."
+set tile_fed [eco_tile_fed_hold_uncertainty $::env(ECO_FINAL_TILE_HOLD_UNCERTAINTY)]
+utl::info FLW 1052 "ECO final: $tile_fed registers fed by the tiles take $::env(ECO_FINAL_TILE_HOLD_UNCERTAINTY) ps of hold uncertainty."
 eco_final_report "tile hold margin"
 if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
   repair_timing -hold -hold_margin $::env(ECO_FINAL_HOLD_REPAIR_MARGIN) -setup_margin $::env(ECO_FINAL_SETUP_MARGIN) -skip_buffer_removal

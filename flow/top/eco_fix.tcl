@@ -105,12 +105,8 @@ if {$mode eq "func" && $::env(ECO_FIX_MEND)} {
 
 if {$::env(ECO_FIX_TILE_HOLD_MARGIN) > 0} {
   source $::env(PROJECT_ROOT)/flow/top/eco_mend.tcl
-  set pins [tile_fed_register_clock_pins]
-  if {[llength [get_pins -quiet $pins]] != [llength $pins]} {
-    utl::error FLW 1054 "ECO fix ($mode): [llength [get_pins -quiet $pins]] of [llength $pins] registers fed by the tiles found by name."
-  }
-  set_clock_uncertainty -hold $::env(ECO_FIX_TILE_HOLD_MARGIN) [get_pins $pins]
-  utl::info FLW 1028 "ECO fix ($mode): [llength $pins] registers fed by the tiles take $::env(ECO_FIX_TILE_HOLD_MARGIN) ps of hold uncertainty."
+  set count [eco_tile_fed_hold_uncertainty $::env(ECO_FIX_TILE_HOLD_MARGIN)]
+  utl::info FLW 1028 "ECO fix ($mode): $count registers fed by the tiles take $::env(ECO_FIX_TILE_HOLD_MARGIN) ps of hold uncertainty."
 }
 
 repair_timing -hold -hold_margin $::env(ECO_FIX_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal

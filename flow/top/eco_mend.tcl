@@ -350,6 +350,18 @@ proc tile_fed_register_clock_pins {} {
   return [dict keys $found]
 }
 
+# The hold uncertainty of the tile-fed registers in an ECO session. A name that get_pins
+# does not find stops the stage, since the uncertainty would silently miss that register.
+proc eco_tile_fed_hold_uncertainty {uncertainty_ps} {
+  set names [tile_fed_register_clock_pins]
+  set pins [get_pins -quiet $names]
+  if {[llength $pins] != [llength $names]} {
+    utl::error FLW 1053 "ECO: [llength $pins] of [llength $names] registers fed by the tiles found by name."
+  }
+  set_clock_uncertainty -hold $uncertainty_ps $pins
+  return [llength $pins]
+}
+
 # ============================================================================
 # Tile clock pins levelled
 # ============================================================================

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_final_tile_fed_guard.tcl : the last ECO's tile-fed name guard on a bad name
+# eco_final_tile_fed_guard.tcl : the ECO stages' tile-fed name guard on a bad name
 # ============================================================================
 
 # Run in the top's flow session, which must stop with FLW-1053:
@@ -16,13 +16,6 @@ proc tile_fed_register_clock_pins {} {
   return [list {u_collector.entry\[1\]\[96\]$_DFFE_PP_/CLK} {u_collector.entry[1][288]$_DFFE_PP_/CLK}]
 }
 
-# The guard as eco_final.tcl holds it
-set file [open $::env(PROJECT_ROOT)/flow/top/eco_final.tcl]
-set text [read $file]
-close $file
-set first [string first "set tile_fed_pins" $text]
-set last [string first "set_clock_uncertainty -hold" $text]
-set tile_fed [tile_fed_register_clock_pins]
-eval [string range $text $first [expr {$last - 1}]]
+eco_tile_fed_hold_uncertainty 30
 puts "eco_final_tile_fed_guard: the guard passed a name that matches nothing"
 exit 1
