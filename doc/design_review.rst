@@ -45,7 +45,7 @@ R8    A core reset mid-event makes a stream write   serious  Event numbers on ev
 R9    A transfer accepted at the edge where its     serious  Readies fall from the reset's first stage and    bench runs core_reset and axi_reset
       logic clears is lost but answered.                     the logic clears three cycles later.
 R10   A core reset drops the barrel fitter's words. serious  The pass-through has no reset, and the power-on  bench run passthrough, four-state
-                                                             reset lasts four cycles with valid low.          simulation
+                                                             reset lasts seven cycles with valid low.         simulation
 R11   Read by name, the tie-off rule left the north minor    The rule is stated by edge.                      bench run workload (every tile returns
       tiles' tracks open.                                                                                     tracks)
 R12   A 32-bit write to the 64-bit geometry memory  minor    The wrapper holds the low half and writes the    bench run axi_registers

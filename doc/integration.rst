@@ -331,9 +331,12 @@ Reset           Clock    Clears
 ``axi_aresetn`` axi_clk  AXI4-Lite channel state only
 =============== ======== ===================================================
 
-The power-on reset must last at least four core cycles with
-``barrel_in_valid`` at 0, since the pass-through stages have no reset and
-keep the barrel fitter's bus flowing through a core reset. After every core
+The power-on reset must last at least seven core cycles (``rst_n`` low at
+seven rising edges of ``clk``) with ``barrel_in_valid`` at 0. The
+pass-through stages have no reset and keep the barrel fitter's bus flowing
+through a core reset, and the core reset's first stage, which holds a
+shorter reset to its seventh edge, starts from a known state only after
+seven edges. After every core
 reset the block discards each stream up to its first word with the last
 flag set, so a source that starts from power-on begins each stream with one
 word that has last and empty set. The readies, the realignment of the

@@ -101,8 +101,10 @@ rising edge of ``clk``).
   section 4.4 describes.
 - The pass-through stages have no reset. The barrel fitter's bus keeps flowing
   through a core reset with its normal four-cycle delay. The power-on reset
-  must last at least four core cycles with ``barrel_in_valid`` at 0, so that
-  the pass-through valid bits are known.
+  must last at least seven core cycles (``rst_n`` low at seven rising edges
+  of ``clk``) with ``barrel_in_valid`` at 0. The pass-through valid bits need
+  four of them, and the stage that holds a short reset to its seventh edge
+  needs all seven to start from a known state.
 
 The following rules hold for an AXI reset (``axi_aresetn`` low at a rising
 edge of ``axi_clk``).

@@ -345,7 +345,8 @@ S6    edges, where the seed naming a stub beyond the last must return its
 =======================
 
 ``make fourstate`` simulates the RTL in Icarus Verilog with every input at a
-known value and both resets low for 16 core cycles. Icarus cannot read the
+known value and both resets low at seven rising edges of ``clk``, the
+minimum power-on reset of the interface (section 2.2). Icarus cannot read the
 tile's unpacked array parameters, so Yosys first elaborates the RTL and
 writes it out as plain Verilog, adding no reset or initial value. From the eighth cycle of
 the reset to 64 cycles after it, every control output must be 0 or 1: the
@@ -354,7 +355,10 @@ responses, and ``barrel_out_valid``. The run passes only on a
 ``FOURSTATE PASS`` line, so a missing tool, a build error or a crash fails.
 ``make fourstate-selftest`` runs the same bench on a stand-in top under
 ``tests/cases/fourstate_unreset/`` whose ``seed_ready`` has no reset, and
-passes only when that output is reported.
+passes only when that output is reported. ``make fourstate-short-reset``
+runs the RTL with a power-on reset of six edges, one short of the minimum,
+and passes only when the bench reports unknown outputs (six bits, the AXI
+readies at cycles 14 and 15).
 
 9 Building and running
 ======================
@@ -362,16 +366,17 @@ passes only when that output is reported.
 ``tb/bench.mk`` is included by the Makefile. The following table gives its
 targets.
 
-============================ ==========================================================
-Target                       Action
-============================ ==========================================================
-``make bench``               build with Verilator as the sign-off does, run every run
-                             of ``design.json`` and then the directed runs, and print
-                             one line each with its time and figures
-``make bench-one TEST=x``    build and run one run
-``make fourstate``           four-state reset simulation of the RTL
-``make fourstate-selftest``  the four-state bench on the unreset stand-in
-============================ ==========================================================
+============================== ==========================================================
+Target                         Action
+============================== ==========================================================
+``make bench``                 build with Verilator as the sign-off does, run every run
+                               of ``design.json`` and then the directed runs, and print
+                               one line each with its time and figures
+``make bench-one TEST=x``      build and run one run
+``make fourstate``             four-state reset simulation of the RTL
+``make fourstate-selftest``    the four-state bench on the unreset stand-in
+``make fourstate-short-reset`` the four-state bench with a reset one edge short
+============================== ==========================================================
 
 The RTL files, the bench files and the runs are read from ``design.json``,
 as the sign-off reads them. Its bench entry names ``tb/norris_ekf_tb.sv``

@@ -4,9 +4,12 @@
 
 `timescale 1ns / 1ps
 
-module norris_ekf_fourstate_tb;
+module norris_ekf_fourstate_tb #(
+    parameter int RESET_EDGES = 7
+);
 
-  localparam int RESET_CYCLES = 16;
+  // Both resets low at RESET_EDGES rising edges of clk
+  localparam int RESET_CYCLES = RESET_EDGES - 1;
   localparam int CHECK_FROM   = 8;
   localparam int RUN_CYCLES   = 64;
 
