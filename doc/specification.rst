@@ -528,11 +528,36 @@ pending items.
 13 RTL freeze
 =============
 
-The RTL is frozen at commit ``51134a6``, the last change to ``rtl/``, which
-re-pipelined the reciprocal and sine/cosine units (run 015). Every later
-change to ``rtl/`` needs a reason from a report, a review or a failing test,
-and is listed here. None has been made. From the freeze on, CI runs the
-coverage check with its function checks.
+The RTL was frozen at commit ``51134a6``, which re-pipelined the reciprocal
+and sine/cosine units (run 015). Every later change to ``rtl/`` needs a
+reason from a report, a review or a failing test, and is listed in the
+following table. From the freeze on, CI runs the coverage check with its
+function checks.
+
+======== ============================== =============================================
+Commit   Change                         Reason
+======== ============================== =============================================
+c812ecd  ``cw`` kept at 24 bits and     Section 4 saturates every product to 24 bits,
+         issued as the A operand of     but ``cw`` reached its multiply as the 18-bit
+         ``h13`` (``ekf_issue_pkg``)    B operand. The bench run ``edges`` (case
+                                        ``high_omega``) fails without the change.
+e91b256  core reset's port stage holds  A core reset of one to three edges let the
+         a short reset low to its       readies accept words while the logic behind
+         seventh edge                   them was still in reset, and left stages
+         (``ekf_reset_stretch``), and   cleared at different edges (interface,
+         the AXI readies stay 0 until   section 2.2). The bench run ``core_reset``
+         the AXI logic stage is         fails without the change.
+         released
+e91b256  ``axi_bvalid`` and             A response waiting at a one-edge AXI reset
+         ``axi_rvalid`` cleared at the  stayed valid after it (AXI4 standard, reset).
+         ``axi_clk`` edge that samples  The bench run ``axi_reset`` fails without the
+         ``axi_aresetn`` low            change.
+         (``ekf_axi_slave``)
+======== ============================== =============================================
+
+The minimum power-on reset was raised from four to seven core cycles in the
+interface (section 2.2), with no change to ``rtl/``, since the core reset's
+port stage is unknown in four-state simulation after a shorter one.
 
 The outlines at the freeze are given in the following table.
 
