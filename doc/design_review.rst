@@ -72,8 +72,10 @@ S3    Reloading a single stub buffer at an event    serious  Open. The buffers a
       boundary delays the next event's first                 read-ahead queue is not built. In the worst      across the boundary against 10, a miss
       seeds and costs slot turns.                            arrangement found of a full event followed by    (FIGURE reload_interval_cycles), the worst
                                                              one whose first seed names stub 127 on every     of about 41,000 instances (verification,
-                                                             disk, the 48 tracks span 642 cycles, 115 of      section 6), beside 9.70 of bench run
-                                                             them between the two events.                     workload
+                                                             disk, the 48 tracks span 642 cycles, 115 of      section 6); bench run workload_worst:
+                                                             them between the two events. Inside an event,    10.93 against 10, a miss, the worst of
+                                                             seeds that wait for their disk 0 stubs cost      about 38,900 workload arrangements; 9.70
+                                                             turns in the same way.                           for the workload vector alone
 S4    The top's IR-drop analysis sees no tile       serious  The top's analysis loads each tile with its      planned: the top's signoff run (power and
       current.                                               own workload power at its supply pins.           ir), first full pass
 S5    An enable high in the master clock's high     serious  axi_clk_en is high in the core cycle before      bench: its AXI clock comes from its own

@@ -335,6 +335,14 @@ consecutive tracks at the track port from the first to the last of the
 workload. The workload is six events of 24 seeds, with up to 48 stubs on
 each disk, sent back to back.
 
+The block does not meet 10 cycles per track for every arrangement of the
+workload. A seed waits at the port until its disk 0 stub has been written,
+and a disk packet waits for its stub, so a track whose stubs come late in
+their streams loses a turn of its slot. The widest arrangement found gives
+10.93 cycles per track, the largest of about 38,900 simulated instances
+(verification plan, section 6), and is a listed miss. It is not a proven
+bound. The workload vector of the bench gives 9.70.
+
 9.2 Latency
 -----------
 

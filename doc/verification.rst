@@ -58,32 +58,39 @@ has last and empty set, since the block discards each stream up to its
 first last-flagged word after a reset. Expected tracks are matched by tag.
 The following table lists the cases.
 
-============ ========= ====== ====== ==========================================
-Case         Events    Seeds  Errors Contents
-============ ========= ====== ====== ==========================================
-workload     6         144    0      24 seeds and up to 48 stubs per disk
-                                     in each event
-traffic      12        96     0      8 seeds per event
-latency      16        16     0      one seed per event
-edges        6         19     2      an empty disk, a seedless event, 128
-                                     stubs with a skipped disk and a seed on
-                                     stub 127, a 129th stub word, a seed
-                                     naming a stub beyond the last, a seed
-                                     with every disk skipped
-wrap         26        156    0      6 seeds per event, event numbers past 15
-                                     and back to 0, one seed far from its
-                                     track and one stub from another track
-                                     in each event
-reload       2         48     0      24 seeds and 128 stubs on every disk in
-                                     each event, every seed with a stub on
-                                     every disk, at the addresses given below
-============ ========= ====== ====== ==========================================
+============== ========= ====== ====== ==========================================
+Case           Events    Seeds  Errors Contents
+============== ========= ====== ====== ==========================================
+workload       6         144    0      24 seeds and up to 48 stubs per disk
+                                       in each event
+traffic        12        96     0      8 seeds per event
+latency        16        16     0      one seed per event
+edges          6         19     2      an empty disk, a seedless event, 128
+                                       stubs with a skipped disk and a seed on
+                                       stub 127, a 129th stub word, a seed
+                                       naming a stub beyond the last, a seed
+                                       with every disk skipped
+wrap           26        156    0      6 seeds per event, event numbers past 15
+                                       and back to 0, one seed far from its
+                                       track and one stub from another track
+                                       in each event
+reload         2         48     0      24 seeds and 128 stubs on every disk in
+                                       each event, every seed with a stub on
+                                       every disk, at the addresses given below
+workload_worst 6         144    0      24 seeds and 24 to 48 stubs per disk in
+                                       each event, every seed with a stub on
+                                       every disk, at the addresses of the
+                                       ``WORKLOAD_WORST`` table of
+                                       ``model/gen_cases.py``
+============== ========= ====== ====== ==========================================
 
 In the first event of the reload case, seed n names stub n on every disk,
 except that seed 0 names stub 35 and seed 2 stub 127 on disk 0, and seed 1
 names stub 90 on disk 1. In the second event, seed 0 names stub 127 on every
 disk and seed n names stub n - 1 for n from 1 to 23. The first event's
-addresses are those that gave the widest interval of section 6.
+addresses are those that gave the widest interval of section 6. The
+workload_worst case is the workload's arrangement with the widest interval
+found (section 6).
 
 4 Checks in every run
 =====================
@@ -133,105 +140,108 @@ The following table lists the runs. Each configures the block over AXI
 ``CTRL.ENABLE``) unless it says otherwise, and checks ``TRACKS`` and
 ``ERRORS`` at its end.
 
-============== ========== ======================================================== ==============
-Run            Case       What it checks                                           Review cases
-============== ========== ======================================================== ==============
-workload       workload   every stream as fast as the block takes words,           R1, R3, R6,
-                          ``track_ready`` always 1, every track, the mean interval R11, S1, S3
-                          between tracks, ``STATUS.ALIGNED``. Its activity is the
-                          one used for power.
-traffic        traffic    random idle cycles on every stream and a random          S1
-                          ``track_ready``, every track
-latency        latency    for each event, with the block idle, the stubs are sent  R1, R4
-                          and taken, then the seed follows 0 to 15 cycles later,
-                          one delay per event, so that its arrival covers every
-                          phase of the issue period. Latency runs from the seed
-                          transfer to the track transfer.
-edges          edges,     every track of the edge cases, ``ERRORS`` = 2 (the 129th R7, S1, S6
-               high_omega stub word and the seed beyond the last stub), and no
-                          track for the seedless event. Then a core reset and the
-                          high_omega case, whose modules have omega from 40000 to
-                          65535 and small tilts, so that cw needs 19 bits. Every
-                          track, and the first seed's track also against the
-                          figures typed into the bench.
-core_reset     traffic    streams stopped at different places in mid-event, then a R8, R9
-                          stub word, an AXI write and an AXI read presented in the
-                          last cycle before the reset. Checks the readies during
-                          the reset, the outcome of the last-cycle transfers, AXI
-                          accesses held through the reset and accepted within
-                          eight cycles after it, reset values, kept memory
-                          contents, stream readies after ``CTRL.ENABLE``, every
-                          track from the first whole event after the realignment,
-                          and ``DISCARDS``. Then six more core resets, after each
-                          of which one stream in turn begins an event later than
-                          the other five and the sources replay earlier events.
-                          Every track of the event they meet on, ``DISCARDS`` and
-                          ``TRACKS``. Then twelve short core resets in
-                          mid-traffic, of 1, 2, 3, 4, 8, 1, 3, 3, 1, 2, 3 and 1
-                          edges, sampled on and between AXI edges in turn, with
-                          ``track_ready`` held at 0 or random in turn and every
-                          source offering a word in every cycle. After each, no
-                          stream transfer until ``CTRL.ENABLE`` is written, no
-                          ``track_valid`` from the third edge until a new seed,
-                          the outcome of an AXI write and read presented in the
-                          first cycle after the reset, ``STATUS.IDLE``, reset
-                          values, geometry and field entries written and read
-                          back, then every track of the next two events,
-                          ``DISCARDS`` and ``STATUS.ALIGNED``. After the last one,
-                          every track to the end of the case and ``TRACKS``.
-wrap           wrap       random idle cycles and a random ``track_ready``, then a  R8
-                          core reset with the seeds in event 14 and tracks in
-                          flight in the tiles, so that the streams begin events on
-                          both sides of the wrap from 15 to 0. Every track from
-                          the first whole event after the realignment,
-                          ``DISCARDS``, and outlier seeds and stubs that saturate
-                          the chi-square.
-axi_reset      traffic    an AXI reset after a write's address and data were       R9
-                          accepted with its response not taken (the write takes
-                          effect), in a write whose data never came and in a read
-                          whose data was not taken, all without a response.
-                          Readies return within three AXI edges, an access in the
-                          first cycle after the reset is accepted, and the core
-                          keeps its configuration and every track. Then AXI resets
-                          of one edge with a write response, a read response and
-                          both waiting, and of five edges with both, whose valids
-                          must fall after the sampling edge (AXI4 standard).
-axi_registers  latency    reset values, read and write of every register, SLVERR   R12
-                          for unmapped addresses, read-only registers, partial
-                          strobes and memory accesses while the block is not idle,
-                          a read and a write to one register at one edge, geometry
-                          halves (low then high, low alone, a high write pairing
-                          with an older low write, the holding register cleared by
-                          a core reset), field entries, ``STATUS.IDLE`` with a
-                          track in flight and after it left
-backpressure   traffic    ``track_ready`` held at 0 for 5,000 cycles while seeds   S2
-                          keep coming. The block must stop taking seeds, hold a
-                          track at the port and lose none. Bursts of ready, low
-                          for up to 300 cycles and high for up to 40, then drain
-                          every track.
-passthrough    none       random barrel traffic from power-on and through a core   R10
-                          reset, checked at every edge
-track_stalls   workload   ``track_ready`` held at 0 for 1,200 cycles, then open    S2
-                          for exactly 1 to 7 tracks, in twelve rounds, then always
-                          1. Every tile, the north row included, finds its result
-                          queue full with either entry next while a track waits
-                          for its last step. Every track and ``TRACKS``.
-disk_stalls    workload   disk streams 1 to 4 stopped in turn for 800 cycles,      S1
-                          three quarters into an event (disk d in events d and
-                          d + 4), the other streams and ``track_ready`` free.
-                          Seeds of the next event arrive while that event's
-                          seeds wait on the stopped disk, and they ask for stubs
-                          on disks whose buffers still hold the older event.
-                          Every track, ``ERRORS`` and ``STATUS.ALIGNED``.
-reload         reload     every stream as fast as the block takes words and        S3
-                          ``track_ready`` always 1, as in workload. Each disk
-                          packet of the second event's first seed waits until
-                          that disk's buffer has been released by the first
-                          event and has taken all 128 stubs of the second.
-                          Every track, the interval between tracks across that
-                          boundary, which must not exceed 10 cycles, and
-                          ``STATUS.ALIGNED``.
-============== ========== ======================================================== ==============
+============== ============== ======================================================== ==============
+Run            Case           What it checks                                           Review cases
+============== ============== ======================================================== ==============
+workload       workload       every stream as fast as the block takes words,           R1, R3, R6,
+                              ``track_ready`` always 1, every track, the mean interval R11, S1, S3
+                              between tracks, ``STATUS.ALIGNED``. Its activity is the
+                              one used for power.
+traffic        traffic        random idle cycles on every stream and a random          S1
+                              ``track_ready``, every track
+latency        latency        for each event, with the block idle, the stubs are sent  R1, R4
+                              and taken, then the seed follows 0 to 15 cycles later,
+                              one delay per event, so that its arrival covers every
+                              phase of the issue period. Latency runs from the seed
+                              transfer to the track transfer.
+edges          edges,         every track of the edge cases, ``ERRORS`` = 2 (the 129th R7, S1, S6
+               high_omega     stub word and the seed beyond the last stub), and no
+                              track for the seedless event. Then a core reset and the
+                              high_omega case, whose modules have omega from 40000 to
+                              65535 and small tilts, so that cw needs 19 bits. Every
+                              track, and the first seed's track also against the
+                              figures typed into the bench.
+core_reset     traffic        streams stopped at different places in mid-event, then a R8, R9
+                              stub word, an AXI write and an AXI read presented in the
+                              last cycle before the reset. Checks the readies during
+                              the reset, the outcome of the last-cycle transfers, AXI
+                              accesses held through the reset and accepted within
+                              eight cycles after it, reset values, kept memory
+                              contents, stream readies after ``CTRL.ENABLE``, every
+                              track from the first whole event after the realignment,
+                              and ``DISCARDS``. Then six more core resets, after each
+                              of which one stream in turn begins an event later than
+                              the other five and the sources replay earlier events.
+                              Every track of the event they meet on, ``DISCARDS`` and
+                              ``TRACKS``. Then twelve short core resets in
+                              mid-traffic, of 1, 2, 3, 4, 8, 1, 3, 3, 1, 2, 3 and 1
+                              edges, sampled on and between AXI edges in turn, with
+                              ``track_ready`` held at 0 or random in turn and every
+                              source offering a word in every cycle. After each, no
+                              stream transfer until ``CTRL.ENABLE`` is written, no
+                              ``track_valid`` from the third edge until a new seed,
+                              the outcome of an AXI write and read presented in the
+                              first cycle after the reset, ``STATUS.IDLE``, reset
+                              values, geometry and field entries written and read
+                              back, then every track of the next two events,
+                              ``DISCARDS`` and ``STATUS.ALIGNED``. After the last one,
+                              every track to the end of the case and ``TRACKS``.
+wrap           wrap           random idle cycles and a random ``track_ready``, then a  R8
+                              core reset with the seeds in event 14 and tracks in
+                              flight in the tiles, so that the streams begin events on
+                              both sides of the wrap from 15 to 0. Every track from
+                              the first whole event after the realignment,
+                              ``DISCARDS``, and outlier seeds and stubs that saturate
+                              the chi-square.
+axi_reset      traffic        an AXI reset after a write's address and data were       R9
+                              accepted with its response not taken (the write takes
+                              effect), in a write whose data never came and in a read
+                              whose data was not taken, all without a response.
+                              Readies return within three AXI edges, an access in the
+                              first cycle after the reset is accepted, and the core
+                              keeps its configuration and every track. Then AXI resets
+                              of one edge with a write response, a read response and
+                              both waiting, and of five edges with both, whose valids
+                              must fall after the sampling edge (AXI4 standard).
+axi_registers  latency        reset values, read and write of every register, SLVERR   R12
+                              for unmapped addresses, read-only registers, partial
+                              strobes and memory accesses while the block is not idle,
+                              a read and a write to one register at one edge, geometry
+                              halves (low then high, low alone, a high write pairing
+                              with an older low write, the holding register cleared by
+                              a core reset), field entries, ``STATUS.IDLE`` with a
+                              track in flight and after it left
+backpressure   traffic        ``track_ready`` held at 0 for 5,000 cycles while seeds   S2
+                              keep coming. The block must stop taking seeds, hold a
+                              track at the port and lose none. Bursts of ready, low
+                              for up to 300 cycles and high for up to 40, then drain
+                              every track.
+passthrough    none           random barrel traffic from power-on and through a core   R10
+                              reset, checked at every edge
+track_stalls   workload       ``track_ready`` held at 0 for 1,200 cycles, then open    S2
+                              for exactly 1 to 7 tracks, in twelve rounds, then always
+                              1. Every tile, the north row included, finds its result
+                              queue full with either entry next while a track waits
+                              for its last step. Every track and ``TRACKS``.
+disk_stalls    workload       disk streams 1 to 4 stopped in turn for 800 cycles,      S1
+                              three quarters into an event (disk d in events d and
+                              d + 4), the other streams and ``track_ready`` free.
+                              Seeds of the next event arrive while that event's
+                              seeds wait on the stopped disk, and they ask for stubs
+                              on disks whose buffers still hold the older event.
+                              Every track, ``ERRORS`` and ``STATUS.ALIGNED``.
+reload         reload         every stream as fast as the block takes words and        S3
+                              ``track_ready`` always 1, as in workload. Each disk
+                              packet of the second event's first seed waits until
+                              that disk's buffer has been released by the first
+                              event and has taken all 128 stubs of the second.
+                              Every track, the interval between tracks across that
+                              boundary, which must not exceed 10 cycles, and
+                              ``STATUS.ALIGNED``.
+workload_worst workload_worst as workload. Every track, the interval from the first    R1, S3
+                              track to the last, which must not exceed 10 cycles,
+                              and ``STATUS.ALIGNED``.
+============== ============== ======================================================== ==============
 
 In core_reset and wrap the first whole event is found from the interface
 document's rule in section 4.4. For each stream the bench takes its first word not
@@ -249,19 +259,22 @@ the last stub transfer.
 6 Figures
 =========
 
-The bench prints two figures, which the sign-off configuration holds to the
-specification's goals. The following table gives them.
+The bench prints the following figures. The sign-off configuration holds
+the first two to the specification's goals, and the directed runs hold the
+other two to the throughput goal of 10 cycles per track.
 
-============================= ======== ======================================================
-Figure                        Run      Definition
-============================= ======== ======================================================
-``track_interval_cycles``     workload (cycle of the last track transfer minus that of the
-                                       first) / (tracks - 1), over the whole workload with
-                                       its event boundaries, two decimals
-``fit_latency_cycles``        latency  the largest of the 16 latencies
-``reload_interval_cycles``    reload   as ``track_interval_cycles``, over the two events of
-                                       the reload case
-============================= ======== ======================================================
+================================== ============== ======================================================
+Figure                             Run            Definition
+================================== ============== ======================================================
+``track_interval_cycles``          workload       (cycle of the last track transfer minus that of the
+                                                  first) / (tracks - 1), over the whole workload with
+                                                  its event boundaries, two decimals
+``fit_latency_cycles``             latency        the largest of the 16 latencies
+``reload_interval_cycles``         reload         as ``track_interval_cycles``, over the two events of
+                                                  the reload case
+``workload_worst_interval_cycles`` workload_worst as ``track_interval_cycles``, over the six events of
+                                                  the workload_worst case
+================================== ============== ======================================================
 
 The reload run also prints each event's first and last track cycle and the
 widest gap between two consecutive tracks.
@@ -302,6 +315,47 @@ track, the largest of about 41,000 instances of the wider case. It is not a
 proven bound. Separate searches ended at different largest values, from
 13.17 to 13.66.
 
+The workload's figure is stated for a wider case in the same way, and the
+workload_worst case is the instance of it with the widest interval found.
+The wider case holds six events of 24 seeds, sent back to back with event
+numbers 0 to 5, and 24 to 48 stubs on each disk of each event. Every seed is
+valid on every disk and names one stub there, and no two seeds of an event
+name the same stub on a disk. Seeds are sent in tag order and each disk
+sends its stubs in address order. Streams and ``track_ready`` are as in the
+workload run. The stub counts and addresses are free. The stub contents,
+seed states, geometry, field and initial covariance do not change the
+interval, which 188 runs with other contents confirmed. The workload
+vector of section 3 lies outside the case, since 24 of its 144 seeds skip
+disk 3 or 4.
+
+The cause is the one given above for the reload case. Inside each event a
+seed waits at the port for its disk 0 stub, and a disk packet waits for its
+stub, so a track can lose a turn of its slot. The widest instances all hold
+the first event's second seed on disk 0 stub 47 behind an early first seed.
+``model/throughput_search.py`` builds the bench once with Verilator, runs
+instances four at a time and stops on any run that does not pass or does not
+print its figure. The following table gives the instances that were run
+against the RTL of commit 5f963a4.
+
+======= ======= ==============================================================
+Count   Largest Instances
+======= ======= ==============================================================
+3,000   10.89   48 stubs on every disk, every address drawn at random
+3,000   10.52   24 to 48 stubs on each disk, drawn at random
+32,849  10.93   eleven searches from the widest of these by single address
+                changes, seed-order exchanges, count changes of up to 8,
+                copies of one event onto another and up to three moves at
+                once
+32      10.93   the widest instance with the first seed on stub 0
+1       10.19   seed n on stub 43n mod 48 on every disk, 48 stubs
+======= ======= ==============================================================
+
+The workload figure is therefore 10.93 cycles per track, the largest of
+about 38,900 instances of the wider case, against the goal of 10. It is
+not a proven bound. The eleven searches ended at largest values from
+10.55 to 10.93, each after 2,000 to 4,000 instances without a gain. The
+figure of 9.70 holds only for the workload vector of section 3.
+
 7 Review cases
 ==============
 
@@ -332,7 +386,7 @@ S1    workload and traffic, whose next event's stubs wait at every buffer, so
       disk. disk_stalls covers the reverse, a seed that must wait for its own
       event's stubs while the buffer still holds the older event.
 S2    backpressure and track_stalls
-S3    reload, with the workload figure beside it
+S3    reload and workload_worst
 S4    not a bench item. The top's IR-drop analysis must load each tile with its
       own current, which is a matter for the power analysis.
 S5    every run, since the bench's AXI clock is its own master clock and the
@@ -387,16 +441,16 @@ runs ``+test=workload``, ``+test=traffic``, ``+test=latency``,
 ``+test=track_stalls`` and ``+test=disk_stalls``. All runs together take
 about 8 s of simulation.
 
-The sign-off accepts twelve runs at most, so the directed run ``reload``
-is not in ``design.json``. ``tb/bench.mk`` lists it in ``BENCH_DIRECTED``,
-and ``make bench`` runs it after the others and counts its verdict with
-theirs.
+The sign-off accepts twelve runs at most, so the directed runs ``reload``
+and ``workload_worst`` are not in ``design.json``. ``tb/bench.mk`` lists
+them in ``BENCH_DIRECTED``, and ``make bench`` runs them after the others
+and counts their verdicts with theirs.
 
 10 Status
 =========
 
 The runs were last made against the RTL of the design files in
-``design.json`` with ``make bench``, which ran all thirteen. The following
+``design.json`` with ``make bench``, which ran all fourteen. The following
 table gives the results.
 
 ============== ====== ==============================================================
@@ -415,6 +469,8 @@ passthrough    pass
 track_stalls   pass
 disk_stalls    pass
 reload         FAIL   track interval 13.66 cycles across the buffer reload, limit 10
+workload_worst FAIL   track interval 10.93 cycles over the widest workload
+                      arrangement, limit 10
 ============== ====== ==============================================================
 
 Every track of every run matches the model, including the saturated
@@ -422,20 +478,21 @@ chi-squares of the wrap case.
 
 The following table gives the figures of the same runs.
 
-============================== ======== ==================
-Figure                         Value    Goal
-============================== ======== ==================
-``track_interval_cycles``      9.70     10 at most
-``fit_latency_cycles``         268      280 at most
-``reload_interval_cycles``     13.66    10 at most
-============================== ======== ==================
+================================== ======== ==================
+Figure                             Value    Goal
+================================== ======== ==================
+``track_interval_cycles``          9.70     10 at most
+``fit_latency_cycles``             268      280 at most
+``reload_interval_cycles``         13.66    10 at most
+``workload_worst_interval_cycles`` 10.93    10 at most
+================================== ======== ==================
 
-The reload run misses the throughput goal for its pattern, and the
-sustained workload's 9.70 cycles stands beside it. Every one of its tracks
-matches the model. Each event's 24 tracks leave within 297 and 230 cycles
-(cycles 2304 to 2601 and 2716 to 2946), and the widest gap, 115 cycles, lies
-between the two events. The design review keeps
-the case open (S3).
+The reload and workload_worst runs miss the throughput goal, and the
+workload vector's 9.70 cycles holds for that one arrangement only. Every
+track of both runs matches the model. In the reload run each event's 24
+tracks leave within 297 and 230 cycles (cycles 2304 to 2601 and 2716 to
+2946), and the widest gap, 115 cycles, lies between the two events. The
+design review keeps the case open (S3).
 
 The four-state simulation passes, and its self-test reports the unreset
 ``seed_ready`` of the stand-in. In the sign-off run of commit 4324730

@@ -229,16 +229,16 @@ RELOAD_FIRST_EXCEPTIONS = ((0, 0, 35), (1, 1, 90), (2, 0, 127))
 RELOAD_SEEDS = 24
 
 
-def full_event(generator, detector, number, first_tag, addresses):
+def full_event(generator, detector, number, first_tag, addresses, counts=(nm.STUB_CAPACITY,) * nm.DISKS):
     truths = [track_on_every_disk(generator) for _ in addresses]
-    stubs = [[None] * nm.STUB_CAPACITY for _ in range(nm.DISKS)]
+    stubs = [[None] * counts[disk] for disk in range(nm.DISKS)]
     for index, truth in enumerate(truths):
         for disk in range(nm.DISKS):
             stubs[disk][addresses[index][disk]] = make_stub(generator, detector, disk, truth)
 
     # other entries hold stubs of tracks without a seed
     for disk in range(nm.DISKS):
-        for address in range(nm.STUB_CAPACITY):
+        for address in range(counts[disk]):
             if stubs[disk][address] is None:
                 stubs[disk][address] = make_stub(generator, detector, disk, random_track(generator))
 
@@ -263,6 +263,64 @@ def scenario_reload(generator, detector):
 
     return [full_event(generator, detector, 0, 0x500, first),
             full_event(generator, detector, 1, 0x520, second)]
+
+
+# Stub count of each disk and the addresses of seeds 0 to 23 on it, for every
+# event of the workload_worst case. Of the arrangements that
+# model/throughput_search.py ran, this one gave the widest track interval.
+WORKLOAD_WORST = (
+    (  # event 0
+        (48, (1, 47, 40, 3, 44, 7, 23, 9, 13, 0, 37, 33, 31, 39, 36, 46, 24, 25, 5, 17, 2, 8, 6, 4)),
+        (44, (11, 5, 26, 9, 6, 14, 4, 15, 2, 12, 21, 18, 27, 0, 7, 19, 8, 1, 13, 3, 25, 22, 20, 16)),
+        (40, (9, 34, 38, 4, 3, 23, 28, 20, 21, 27, 19, 17, 0, 35, 8, 12, 2, 25, 33, 18, 10, 24, 26, 29)),
+        (31, (26, 1, 28, 11, 17, 20, 15, 22, 27, 12, 18, 7, 24, 10, 0, 29, 21, 19, 8, 25, 6, 5, 14, 3)),
+        (35, (23, 18, 14, 17, 19, 4, 16, 13, 25, 9, 24, 10, 26, 15, 3, 0, 20, 5, 6, 21, 7, 2, 22, 12)),
+    ),
+    (  # event 1
+        (42, (13, 20, 32, 18, 1, 22, 35, 8, 33, 31, 12, 4, 6, 21, 5, 2, 34, 0, 28, 11, 27, 10, 19, 25)),
+        (45, (36, 44, 6, 14, 4, 22, 40, 29, 27, 19, 28, 0, 17, 33, 37, 25, 5, 32, 18, 26, 7, 38, 30, 9)),
+        (32, (16, 17, 3, 7, 0, 11, 2, 6, 19, 25, 10, 12, 27, 22, 14, 23, 5, 18, 21, 8, 26, 1, 4, 13)),
+        (48, (16, 22, 5, 30, 17, 21, 18, 23, 9, 19, 28, 10, 37, 3, 8, 40, 38, 35, 24, 7, 47, 27, 20, 29)),
+        (47, (34, 16, 18, 32, 25, 8, 11, 1, 0, 33, 30, 21, 39, 37, 29, 3, 28, 35, 19, 12, 26, 13, 31, 14)),
+    ),
+    (  # event 2
+        (43, (40, 10, 20, 32, 33, 26, 21, 8, 4, 34, 24, 27, 1, 22, 13, 25, 16, 42, 15, 39, 30, 5, 12, 6)),
+        (34, (3, 8, 19, 0, 22, 32, 4, 14, 29, 1, 20, 18, 31, 16, 2, 25, 27, 13, 23, 7, 11, 28, 26, 6)),
+        (30, (10, 8, 9, 29, 22, 6, 0, 25, 12, 17, 4, 1, 20, 26, 3, 27, 5, 24, 14, 18, 2, 15, 11, 16)),
+        (46, (44, 32, 39, 10, 40, 30, 23, 3, 34, 8, 24, 29, 27, 17, 38, 37, 16, 0, 5, 15, 42, 12, 21, 2)),
+        (39, (16, 1, 3, 7, 0, 23, 6, 10, 17, 24, 4, 15, 11, 9, 30, 27, 2, 29, 22, 14, 12, 13, 8, 18)),
+    ),
+    (  # event 3
+        (43, (13, 39, 22, 27, 11, 38, 14, 31, 25, 34, 40, 20, 2, 23, 35, 4, 18, 21, 17, 12, 1, 19, 33, 10)),
+        (35, (30, 14, 4, 8, 16, 17, 18, 2, 11, 5, 19, 1, 6, 10, 13, 0, 26, 29, 22, 28, 7, 12, 9, 21)),
+        (36, (19, 6, 4, 17, 10, 14, 24, 5, 13, 22, 0, 20, 25, 21, 2, 12, 3, 7, 18, 11, 15, 23, 16, 8)),
+        (46, (16, 34, 17, 13, 29, 21, 27, 3, 20, 38, 8, 18, 35, 14, 22, 10, 5, 19, 37, 28, 31, 23, 25, 30)),
+        (47, (34, 42, 25, 18, 14, 19, 29, 23, 12, 2, 3, 15, 35, 37, 11, 21, 31, 32, 26, 13, 6, 16, 0, 30)),
+    ),
+    (  # event 4
+        (48, (13, 20, 1, 10, 21, 22, 35, 8, 11, 31, 12, 4, 6, 32, 5, 2, 34, 0, 28, 19, 27, 18, 25, 33)),
+        (41, (36, 5, 4, 38, 6, 22, 40, 29, 9, 19, 28, 0, 17, 33, 25, 37, 8, 32, 18, 26, 7, 14, 16, 27)),
+        (33, (16, 17, 0, 25, 3, 11, 2, 6, 13, 24, 10, 12, 27, 22, 14, 23, 5, 18, 21, 8, 26, 7, 4, 19)),
+        (39, (16, 22, 17, 27, 5, 21, 18, 23, 29, 19, 28, 10, 37, 3, 8, 33, 38, 35, 24, 7, 31, 30, 20, 9)),
+        (41, (34, 33, 25, 13, 18, 8, 11, 23, 14, 16, 30, 21, 2, 38, 29, 3, 1, 7, 19, 12, 26, 32, 31, 0)),
+    ),
+    (  # event 5
+        (48, (3, 47, 5, 1, 9, 34, 44, 46, 37, 0, 23, 33, 31, 12, 14, 36, 7, 40, 39, 25, 2, 17, 6, 4)),
+        (28, (9, 10, 14, 11, 15, 23, 19, 6, 13, 12, 4, 18, 16, 2, 22, 20, 8, 21, 0, 1, 5, 3, 7, 17)),
+        (41, (4, 34, 33, 9, 20, 23, 28, 12, 38, 27, 5, 3, 0, 21, 24, 30, 2, 19, 35, 25, 10, 18, 26, 29)),
+        (41, (11, 1, 26, 13, 24, 20, 4, 29, 28, 12, 23, 7, 15, 27, 5, 0, 21, 18, 9, 19, 22, 25, 14, 3)),
+        (32, (17, 30, 26, 27, 18, 4, 19, 0, 22, 1, 16, 10, 20, 25, 2, 3, 7, 24, 15, 5, 12, 28, 14, 29)),
+    ),
+)
+
+
+def scenario_workload_worst(generator, detector):
+    events = []
+    for number, disks in enumerate(WORKLOAD_WORST):
+        counts = [count for count, _ in disks]
+        addresses = [[disks[disk][1][seed] for disk in range(nm.DISKS)] for seed in range(len(disks[0][1]))]
+        events.append(full_event(generator, detector, number, 24 * number, addresses, counts))
+    return events
 
 
 # One seed with a stub on every disk, on modules whose omega lies above 2**15
@@ -313,6 +371,7 @@ SCENARIOS = {
     "wrap": (4, scenario_wrap),
     "reload": (5, scenario_reload),
     "high_omega": (6, scenario_high_omega),
+    "workload_worst": (7, scenario_workload_worst),
 }
 
 
@@ -328,31 +387,20 @@ def write_hex(path, words, digits):
             handle.write("%0*x\n" % (digits, word))
 
 
-def write_case(directory, name, seed_value):
-    generator = random.Random(seed_value)
-    detector = Detector(generator)
-    events = SCENARIOS[name][1](generator, detector)
-    configuration = detector.configuration()
-    block = nm.Block(configuration)
+def write_events(path, events, configuration, expected, errors):
     stub_streams = [[] for _ in range(nm.DISKS)]
     seed_stream = []
     # one marker word on every stream first, since the block discards up to the first last flag
     for disk in range(nm.DISKS):
         stub_streams[disk].append(nm.empty_stub_word(15))
     seed_stream.append(nm.empty_seed_word(15))
-    expected = []
-    tracks_per_event = []
     for event in events:
         stubs, seeds = nm.event_streams(event)
         for disk in range(nm.DISKS):
             stub_streams[disk].extend(stubs[disk])
         seed_stream.extend(seeds)
-        results = block.run_event(event)
-        expected.extend(results)
-        tracks_per_event.append(len(results))
-    expected.sort()
+    expected = sorted(expected)
 
-    path = os.path.join(directory, name)
     os.makedirs(path, exist_ok=True)
     for disk in range(nm.DISKS):
         write_hex(os.path.join(path, "stubs%d.hex" % disk), stub_streams[disk], 16)
@@ -362,12 +410,24 @@ def write_case(directory, name, seed_value):
               [(module << 64) | entry for module, entry in sorted(configuration.geometry.items())], 18)
     write_hex(os.path.join(path, "field.hex"),
               [(index << 32) | entry for index, entry in sorted(configuration.field.items())], 10)
-    write_hex(os.path.join(path, "events.hex"), tracks_per_event, 4)
-    counts = [len(stream) for stream in stub_streams] + [len(seed_stream), len(expected), block.errors,
+    write_hex(os.path.join(path, "events.hex"), [len(event.seeds) for event in events], 4)
+    counts = [len(stream) for stream in stub_streams] + [len(seed_stream), len(expected), errors,
                                                           len(configuration.geometry), len(configuration.field),
                                                           len(events)]
     write_hex(os.path.join(path, "counts.hex"), counts, 8)
     write_hex(os.path.join(path, "config.hex"), list(configuration.initial_covariance), 6)
+
+
+def write_case(directory, name, seed_value):
+    generator = random.Random(seed_value)
+    detector = Detector(generator)
+    events = SCENARIOS[name][1](generator, detector)
+    configuration = detector.configuration()
+    block = nm.Block(configuration)
+    expected = []
+    for event in events:
+        expected.extend(block.run_event(event))
+    write_events(os.path.join(directory, name), events, configuration, expected, block.errors)
     return block
 
 
@@ -378,7 +438,7 @@ def main():
     arguments = parser.parse_args()
     for name, (offset, _) in SCENARIOS.items():
         block = write_case(arguments.out, name, arguments.seed + offset)
-        print("%-10s tracks %4d errors %3d products per track %.1f"
+        print("%-14s tracks %4d errors %3d products per track %.1f"
               % (name, len(block.tracks), block.errors, block.products / max(1, len(block.tracks))))
     print("products per disk step %d" % ekf_step.count_products())
 

@@ -19,7 +19,7 @@ BENCH_RUNS    ?= $(call DESIGN_READ,";".join(d["bench"]["plusargs"]))
 
 # Directed runs that make bench adds to those of design.json, whose bench entry
 # already holds the twelve runs that the sign-off accepts
-BENCH_DIRECTED ?= +test=reload
+BENCH_DIRECTED ?= +test=reload;+test=workload_worst
 
 BENCH_BINARY  := $(BENCH_DIR)/obj/$(BENCH_TOP)
 

@@ -2178,6 +2178,38 @@ module norris_ekf_tb;
   endtask
 
   // ==========================================================================
+  // Run: widest workload arrangement
+  // ==========================================================================
+
+  // The workload run on the arrangement of the workload case with the widest
+  // interval found, held to the specification's 10 cycles per track.
+  task automatic run_workload_worst();
+    real interval;
+    watchdog_cycles = 60000;
+    load_case("workload_worst");
+    power_on();
+    program_registers();
+    program_memories();
+    release_streams();
+    enable_block();
+    wait_required(40000);
+    wait_cycles(200);
+
+    if (tracks_received > 1) begin
+      interval = real'(last_track_cycle - first_track_cycle) / real'(tracks_received - 1);
+      $display("FIGURE workload_worst_interval_cycles %0.2f", interval);
+      if (interval > 10.0)
+        fail($sformatf("track interval %0.2f cycles over the widest workload arrangement, limit 10", interval));
+    end else begin
+      fail("fewer than two tracks, no interval");
+    end
+    check_counters(case_tracks, case_errors);
+    read_expect(CTRL, 32'h1);
+    check_status(ALIGNED);
+    finish_run();
+  endtask
+
+  // ==========================================================================
   // Run: pass-through
   // ==========================================================================
 
@@ -2203,19 +2235,20 @@ module norris_ekf_tb;
     void'($value$plusargs("test=%s", test_name));
     #0;
     case (test_name)
-      "workload":      run_workload();
-      "traffic":       run_traffic();
-      "latency":       run_latency();
-      "edges":         run_edges();
-      "core_reset":    run_core_reset();
-      "wrap":          run_wrap();
-      "axi_reset":     run_axi_reset();
-      "axi_registers": run_axi_registers();
-      "backpressure":  run_backpressure();
-      "passthrough":   run_passthrough();
-      "track_stalls":  run_track_stalls();
-      "disk_stalls":   run_disk_stalls();
-      "reload":        run_reload();
+      "workload":       run_workload();
+      "traffic":        run_traffic();
+      "latency":        run_latency();
+      "edges":          run_edges();
+      "core_reset":     run_core_reset();
+      "wrap":           run_wrap();
+      "axi_reset":      run_axi_reset();
+      "axi_registers":  run_axi_registers();
+      "backpressure":   run_backpressure();
+      "passthrough":    run_passthrough();
+      "track_stalls":   run_track_stalls();
+      "disk_stalls":    run_disk_stalls();
+      "reload":         run_reload();
+      "workload_worst": run_workload_worst();
       default: begin
         $display("BENCH FAIL unknown test '%s'", test_name);
         $finish(0);
