@@ -39,7 +39,7 @@ ORFS_TOP = $(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   TILE_VIEWS=$(TILE_VIEWS) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-do-eco tile-do-eco-buffers tile-eco-parasitics tile-final tile-abstract
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-do-eco tile-do-eco-ports tile-do-eco-buffers tile-eco-parasitics tile-final tile-abstract
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-detail top-net-names top-eco top-eco-parasitics top-do-eco top-fix top-fix-parasitics top-do-fix top-do-reroute top-eco-final top-do-eco-final top-final
 .PHONY: tile-gds top-gds
 
@@ -94,6 +94,14 @@ tile-do-eco:
 	  ECO_INPUT=$(TILE_SAVED)/routed_pre_eco.odb
 	$(ORFS_TILE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tile/eco_vt_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply \
 	  ECO_INPUT=$(TILE_SAVED)/routed_pre_eco.odb
+	cp $(TILE_RESULTS)/5_route.odb $(TILE_SAVED)/routed_swapped.odb
+	$(MAKE) tile-do-eco-ports
+
+# Every scan_out port driven through a buffer of its own, on the routed tile after the
+# swaps; every signal net is routed again.
+tile-do-eco-ports:
+	$(ORFS_TILE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tile/eco_ports.tcl RUN_LOG_NAME_STEM=5_5_eco_ports \
+	  ECO_INPUT=$(TILE_SAVED)/routed_swapped.odb
 	cp $(TILE_RESULTS)/5_route.odb $(TILE_SAVED)/routed.odb
 
 # The buffer ECO (slew splits, resizing, setup and hold buffers), whose detailed route

@@ -256,21 +256,22 @@ foreach pin $register_pins {
 }
 set free  [mean_arrival $free_pins]
 set gated [mean_arrival $gated_pins]
-set count [expr {max(0, int(round(($gated - $free) / $step)))}]
-utl::info FLW 939 [format "Clock tree: %d free registers at %.1f ps, %d gated at %.1f ps, %d delay buffers on free leaves." \
-  [llength $free_pins] $free [llength $gated_pins] $gated $count]
+utl::info FLW 939 [format "Clock tree: %d free registers at %.1f ps, %d gated at %.1f ps." \
+  [llength $free_pins] $free [llength $gated_pins] $gated]
 
-# Each leaf net of free registers, with no clock gate on it, gets that many buffers
-# between its driver and its loads, so that free registers meet the gated ones' mean.
-set free_leaves {}
+# Each leaf net of free registers, with no clock gate on it, gets buffers between its
+# driver and its loads, one for each step by which its own registers' mean lies before
+# the gated registers' mean. One count for every leaf (run 058) left the free leaves'
+# spread as it was and put port registers on late leaves 128 ps after the mean, past
+# sign-off's 5% of the period, with 161 ps of setup lost at the stream readies.
+set leaf_pins [dict create]
 foreach pin $free_pins {
-  set leaf [[sta::sta_to_db_pin $pin] getNet]
-  if {[lsearch -exact $free_leaves $leaf] < 0} {
-    lappend free_leaves $leaf
-  }
+  dict lappend leaf_pins [[sta::sta_to_db_pin $pin] getNet] $pin
 }
 set delayed 0
-foreach leaf $free_leaves {
+set buffers 0
+dict for {leaf pins} $leaf_pins {
+  set count [expr {max(0, int(round(($gated - [mean_arrival $pins]) / $step)))}]
   set loads {}
   set gate_on_leaf 0
   foreach iterm [$leaf getITerms] {
@@ -285,11 +286,12 @@ foreach leaf $free_leaves {
   if {$count > 0 && !$gate_on_leaf} {
     delay_chain clk_free_delay_$delayed $count $loads
     incr delayed
+    incr buffers $count
   }
 }
 estimate_parasitics -placement
-utl::info FLW 941 [format "Clock tree: %d of %d free leaf nets delayed, free registers now at %.1f ps." \
-  $delayed [llength $free_leaves] [mean_arrival $free_pins]]
+utl::info FLW 941 [format "Clock tree: %d of %d free leaf nets delayed by %d buffers, free registers now at %.1f ps." \
+  $delayed [dict size $leaf_pins] $buffers [mean_arrival $free_pins]]
 
 for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
