@@ -1,0 +1,146 @@
+.. ============================================================================
+.. 059-power-on-reset-port-buffers.rst : reset minimum, tile ports, top tree
+.. ============================================================================
+
+==============================================================================
+Run 059: power-on reset minimum, tile port buffers, the top's tree again
+==============================================================================
+
+Input
+=====
+
+The tree of 5f963a4 with ``build/`` kept from run 058: the tile's final
+database (its threshold-swap ECO done, SIGNOFF FAIL on ``port_buffers``) and
+the top's global route at -161.6 ps in the flow's view.
+
+Power-on reset in four-state simulation
+=======================================
+
+With both resets low at four rising edges of ``clk``, the documented minimum
+until now, ``make fourstate FOURSTATE_RESET_EDGES=4`` gives ``FOURSTATE FAIL
+12 unknown control bits`` (``axi_awready``, ``axi_wready`` and
+``axi_arready`` unknown at cycles 12 to 15). The thermometer of the core
+reset's port stage has no reset of its own and is filled from the stage's
+output, so it is known only after that output has been low for six edges.
+
+No change to the stage can give all three of the following: a reset shorter
+than seven edges held to the seventh edge after its sampling edge, a longer
+reset released at the first edge that samples ``rst_n`` high, and a known
+state after four low edges from an unknown one. After four low edges from a
+quiet state the stage must still hold for three more edges, and after four
+low edges that end a reset of seven or more it must release at once, so a
+stage that starts in either state is still in one of two states that act
+differently. Four-state simulation shows exactly that. The documented
+minimum was therefore raised to seven core cycles (interface 2.2,
+integration notes 4.2), and the four-state run uses it (05c359d):
+
+.. code-block:: text
+
+   make fourstate               FOURSTATE PASS (seven edges)
+   make fourstate-short-reset   FOURSTATE FAIL 6 unknown control bits (six edges), caught
+   make fourstate-selftest      the unreset stand-in caught
+
+Sustained workload
+==================
+
+The workload's figure of 9.70 cycles per track held for the bench's one
+vector. ``model/throughput_search.py`` ran about 38,900 arrangements of the
+workload as specification 9.1 defines it against the RTL of 5f963a4, in
+about 1 h 45 min on four threads. The widest gives 10.93 cycles per track.
+It is the new case ``workload_worst`` and a directed run that fails at
+10.93, listed in ``signoff/pending`` (facbb2b). The search table is in the
+verification plan, section 6.
+
+Tile
+====
+
+The stage ``eco_ports.tcl`` (``make tile-do-eco-ports``, now part of
+``tile-final`` after the swaps) gives every ``scan_out`` port a buffer of its
+own. Two of the four ports needed one. Rerouting only the four changed nets
+ended the router's first pass with 595 spacing violations on M1 and M2 spread
+over the tile (18 min), and its second pass had mended none of them at 80%,
+so it was stopped. The stage now routes every signal net again from its
+global route, which ended clean on 11 threads in 1 h 41 min at 27.7 GB:
+
+.. code-block:: text
+
+   iteration   0      1     2     3    4   5   6   7
+   violations  24836  4251  3474  156  11  3   3   0
+
+``make tile-do-finish`` was followed by the sign-off before the GDS had been
+written again, and ``lvs`` failed on the stale GDS (665,246 shapes
+missing). That run was stopped, ``make tile-do-gds`` run, and the sign-off
+started again (``tile-final`` itself writes the GDS in its finish stage).
+
+The first full sign-off after it failed only on the stale pending row of the
+item that now passes:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 716 s
+           fail pending/port_buffers: nothing fails under the pending row ekf_tile:electrical:port_buffers: remove the row
+
+With the row removed (4a18068), ``signoff run signoff/ekf_tile.toml
+--record -j 5`` (about 40 min, beside the top's detailed route) gave:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 587 s
+   PASS  mutants      2 of 2 items passed, 2353 s
+   SIGNOFF PASS ekf_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Setup +17.7 ps, hold +9.7 ps, 19.063 mW, 11,433.6 um2 of cells, DRC on 41
+of 204 windows. ``--record`` wrote the figures to ``runs/signoff.csv``. The
+tile's views were then written again from this final database, one corner
+a session (``make tile-abstract``).
+
+Top
+===
+
+The tile's views were written from its final database before the port
+stage (only the two buffered ports' arcs differ), and the top placed and
+built again on them with the flow of 748a936.
+
+The first tree (run 059a) delayed each free leaf by its own count toward the
+gated registers' mean, where run 058 gave every free leaf the same six
+buffers. The free leaves' clock arrivals before their delay chains had
+spread over 175 ps (456 to 631 ps in a probe of run 058's tree), so the same
+count had put the leaf of ``u_registers.enable``, a port register, 128 ps
+after the mean.
+
+.. code-block:: text
+
+   [INFO FLW-0939] Clock tree: 1445 free registers at 302.3 ps, 4176 gated at 386.9 ps.
+   [INFO FLW-0941] Clock tree: 52 of 85 free leaf nets delayed by 298 buffers, free registers now at 361.5 ps.
+   [INFO FLW-0944] Clock tree: AXI registers at 565.6 ps, core registers at 481.3 ps, AXI gate clock at 411.5 ps, fed from clknet_3_7_0_clk.
+       final |      14 |     296 |  ... |  -42.890 | -5798.449 | u_feeder.age_order[45]$_SDFFE_PN1P_/SI
+       final |      14 |     581 |  ... |   15.000 |     0.000 | u_collector.entry[0][118]$_DFFE_PP_/SI
+
+The tree's hold repair needed 296 and 581 buffers, against 10,168 in run
+058, and its setup repair ended at -59.6 ps on ``stub0_ready``. Global route
+had no overflow (8.28% of the resources used) and added 1,130 hold
+buffers. In a probe at global route the misses fall in three groups:
+
+============================================ ======== =====================================
+Paths                                        Worst    Cause
+============================================ ======== =====================================
+``rst_n`` to ``core_open_axi``               -98.7 ps AXI capture in the flow's view of a
+                                                      generated clock with both corners
+``u_axi_slave.read_address`` to              -98.1 ps AXI launch at about 600 ps, read
+``u_registers.read_data``, 38 endpoints               register clock at 365 ps
+``u_registers.enable`` to the stream readies -68.0 ps 526 ps of data path from x = 618 um
+                                                      to the ports at x = 32 to 137 um
+============================================ ======== =====================================
+
+A second tree (run 059b) tried two changes at once. The enable register was
+moved beside the core reset's port register after global placement, and the
+AXI clock gate was given a buffer of its own at its pin, since its clock pin
+had 225 ps of slew on the far net that the gate step chose. The readies got
+worse (-230 ps after the tree's repair, -252 ps in a probe, since the
+register's other loads then lay far off), and the tree's hold repair needed
+9,336 buffers. Which of the two changes brought the hold buffers was not
+settled. Both were taken back, and a third tree (run 059c) on the flow of
+9d5c4f0 repeated run 059a's figures exactly (4 threads), as did its global
+route (3 threads).
+
+TOP_ROUTE
