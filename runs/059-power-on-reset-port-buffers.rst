@@ -143,4 +143,26 @@ settled. Both were taken back, and a third tree (run 059c) on the flow of
 9d5c4f0 repeated run 059a's figures exactly (4 threads), as did its global
 route (3 threads).
 
-TOP_ROUTE
+The detailed route of run 059c's global route (``make top-detail`` on 10
+threads, 1 h 17 min, 17.7 GB peak) ended with no violation:
+
+.. code-block:: text
+
+   iteration   0      1     2    3   4  5  6
+   violations  10910  1248  789  12  2  2  0
+
+For its first 20 minutes a second copy of the route, left by a stopped
+start, ran beside it, and the two shared the stage's files until that copy
+was killed. Both ORFS stages of run 059c (global and detailed route) wrote
+their databases and then stopped on a missing temporary log; the fill, the
+net names and the copy to ``routed_pre_eco.odb`` were run by hand after it.
+``runs/norris_ekf_routed.png`` is drawn from that database, and
+``runs/ekf_tile_routed.png`` from the tile's final one.
+
+Own checks
+==========
+
+``make scan-flush-tile`` on the tile's final netlist passed its four chains
+(9,978 flops, 353 s). The top's scan flush, flat timing, clock report, pin
+offset and SLVT share have not been run on the current design, since its
+ECO stages have not been run.
