@@ -14,8 +14,8 @@ The "Current design" column gives figures of the design as it stands. The "Relea
 
 | Target | Specification | Current design | Release 1.1 |
 |---|---|---|---|
-| Track interval, sustained workload | at most 10 cycles | **10.93 cycles**, the widest of about 38,900 arrangements of the workload (a listed miss); 9.70 for the bench's workload vector | 9.70 for the workload vector (run 046, 06dd06c) |
-| Track interval across a stub buffer reload | at most 10 cycles | **13.66 cycles**, the widest of about 41,000 instances (a listed miss) | not measured |
+| Track interval, sustained workload | at most 10 cycles | **10.93 cycles**, the widest of about 38,900 arrangements of the workload (a listed miss); 9.70 for the bench's workload vector | 9.70 for the workload vector (run 046, 06dd06c); not searched |
+| Track interval across a stub buffer reload | at most 10 cycles | **13.66 cycles**, the widest of about 41,000 instances (a listed miss) | 13.66 cycles: the search ran on its RTL (00584c7) |
 | Fit latency, lone seed | at most 280 cycles | 268 cycles | 268 cycles |
 | Tile whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 passed (run 059, 4a18068) | SIGNOFF PASS, 27 passed (run 053, 8e9e820; run 055, 677e9e8) |
 | Tile clock, 943 ps | setup and hold met in every mode and corner | setup +17.7 ps at SS, hold +9.7 ps at FF | setup +20.6 ps, hold +5.9 ps (run 053) |
