@@ -159,6 +159,25 @@ net names and the copy to ``routed_pre_eco.odb`` were run by hand after it.
 ``runs/norris_ekf_routed.png`` is drawn from that database, and
 ``runs/ekf_tile_routed.png`` from the tile's final one.
 
+``make top-eco-parasitics`` (the flow's final stage and ``signoff run
+--only parasitics``) then fed the ECO stage. Before it, ``signoff run
+--only slack,clocks,electrical -j 3`` on that final database gave:
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed, 189 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_out[11]
+   FAIL  slack        32 of 36 items passed, 189 s
+           fail hold/func/FF: -0.003008 ns (at least 0), u_feeder.p3_stub[13]$_SDFF_PN0_/QN to u_feeder.p4_measurement[13]$_DFF_P_/D; 1 of 14140 endpoints miss
+           fail hold/shift/SS: -0.015534 ns (at least 0), axi_wdata[15] to u_axi_slave.write_data[15]$_DFFE_PP_/D; 21 of 14140 endpoints miss
+           fail hold/shift/TT: -0.024345 ns (at least 0), axi_araddr[3] to u_axi_slave.read_address[1]$_DFFE_PP_/D; 42 of 14140 endpoints miss
+           fail hold/shift/FF: -0.026489 ns (at least 0), axi_araddr[3] to u_axi_slave.read_address[1]$_DFFE_PP_/D; 43 of 14140 endpoints miss
+
+Setup is met in every mode and corner (+20.6 ps at SS in func), so the
+flow's -98 ps at global route came from its view with both corners loaded,
+not from the paths. The ECO stage buffers every ``scan_out`` port and
+repairs hold in both modes.
+
 Own checks
 ==========
 

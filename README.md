@@ -4,7 +4,7 @@ Norris-EKF is the extended-Kalman track fitter of an endcap track-trigger ASIC. 
 
 ![The top routed: eight tiles in two rows above the spine and its seven SRAMs (run 059, before its ECO stages, 9d5c4f0)](runs/norris_ekf_routed.png)
 
-**Status: not signed off.** The design as it stands, the frozen RTL with the three changes listed in specification section 13, has passed `signoff` at the tile only. `ekf_tile` gives SIGNOFF PASS with 27 passed (run 059, 4a18068): setup +17.7 ps, hold +9.7 ps, 19.06 mW. `norris_ekf` has been placed, given its clock tree and routed with no violation (run 059). Its ECO stages and sign-off have not been run, so the top is not signed off. Release 1.1 (commit 332d530) is the last release signed off at both levels, and its RTL lacks those three changes.
+**Status: not signed off.** The design as it stands, the frozen RTL with the three changes listed in specification section 13, has passed `signoff` at the tile only. `ekf_tile` gives SIGNOFF PASS with 27 passed (run 059, 4a18068): setup +17.7 ps, hold +9.7 ps, 19.06 mW. `norris_ekf` has been placed, given its clock tree and routed with no violation (run 059). Before its ECO stages, sign-off's timing check gives setup +20.6 ps and hold misses of up to 26.5 ps, mostly in shift mode. Its ECO stages and whole sign-off have not been completed, so the top is not signed off. Release 1.1 (commit 332d530) is the last release signed off at both levels, and its RTL lacks those three changes.
 
 The throughput goal of 10 cycles per track is missed. The widest arrangement found of the sustained workload gives 10.93 cycles per track, and a stub buffer reload at an event boundary gives 13.66. Both are listed in `signoff/pending`.
 
@@ -24,7 +24,7 @@ The "Current design" column gives figures of the design as it stands. The "Relea
 | Tile clock insertion | at most 260 ps (split of 595 ps) | not measured | 214.2 ps mean at SS, skew 81.2 ps; latest register 262.3 ps after the pin (`make clock-report`, run 053) |
 | Top detailed route | no violation | 0 violations (run 059, 9d5c4f0) | 0 violations on 43,284 nets (run 057) |
 | Top whole sign-off | SIGNOFF PASS | **not run** | SIGNOFF PASS, 29 passed (run 057, 320c597); `--release` 30 passed (332d530) |
-| Top clock, 943 ps | setup and hold met in every mode and corner | not measured at sign-off; -98.0 ps in the flow's view at global route (run 059) | setup +2.3 ps at SS, hold +5.5 ps at FF (run 057) |
+| Top clock, 943 ps | setup and hold met in every mode and corner | before its ECO stages, in `signoff run --only slack,clocks,electrical`: setup +20.6 ps at SS; hold -3.0 ps at FF in func (1 endpoint) and -26.5 ps at FF in shift (43 AXI input endpoints); `scan_out[11]` without a port buffer (run 059, 9d5c4f0) | setup +2.3 ps at SS, hold +5.5 ps at FF (run 057) |
 | Top slew, port-register skew, clock slew, IR drop | 320 ps; 47 ps; 60 ps; 2% | not measured | none over; 41.8 ps; 57.1 ps; 1.92% VDD, 1.85% VSS (run 057) |
 | Top power, workload | reported | not measured | 220.8 mW (run 057) |
 | Top mutants, coverage | 85% and 70% caught | not run on the current design | 26 of 30 and 15 of 20; lines 99.2%, branches 99.0% (run 057) |
@@ -40,7 +40,7 @@ Closed on the current design: the tile's whole sign-off (run 059); the four-stat
 
 Open, each in `signoff/pending` with its figure: the sustained workload's interval (10.93 cycles) and the reload interval (13.66 cycles), both throughput misses; the fit-quality item; and release 1.1's clock report, flat timing and pin offset figures, which have not been measured on the current design.
 
-Not done: the top's ECO, fix and last ECO stages (`make top-final`), its whole sign-off, and its own checks (scan flush, flat timing, clock report, pin offset, SLVT share, hand-off), and one `make signoff` run end to end. The top's tree now balances each free leaf on its own; at global route its flow view misses setup by up to 98 ps on three groups of paths (run 059's record). The hand-given inputs of release 1.1's last ECO rounds (sign-off's extraction from a snapshot, `ECO_FINAL_IR_DROP=2.0` on the command line) ran with the scripts of commit 00584c7.
+Not done: the top's ECO, fix and last ECO stages (`make top-final`), its whole sign-off, and its own checks (scan flush, flat timing, clock report, pin offset, SLVT share, hand-off), and one `make signoff` run end to end. The top's tree now balances each free leaf on its own. At global route the flow's view missed setup by up to 98 ps on three groups of paths, where sign-off's check of the routed top before its ECO meets setup with +20.6 ps (run 059's record). The hand-given inputs of release 1.1's last ECO rounds (sign-off's extraction from a snapshot, `ECO_FINAL_IR_DROP=2.0` on the command line) ran with the scripts of commit 00584c7.
 
 ## Release
 
