@@ -173,10 +173,21 @@ net names and the copy to ``routed_pre_eco.odb`` were run by hand after it.
            fail hold/shift/TT: -0.024345 ns (at least 0), axi_araddr[3] to u_axi_slave.read_address[1]$_DFFE_PP_/D; 42 of 14140 endpoints miss
            fail hold/shift/FF: -0.026489 ns (at least 0), axi_araddr[3] to u_axi_slave.read_address[1]$_DFFE_PP_/D; 43 of 14140 endpoints miss
 
+.. code-block:: text
+
+   FAIL  clocks       9 of 13 items passed, 867 s
+           fail port_skew/func/SS/clk: 0.07829 ns (at most 0.04715), u_collector.track_data[71]$_SDFFE_PN0P_/CLK at 0.3418, mean 0.4201; 148 of 680 port registers over
+           fail slew/func/TT: 183.6 ps (at most 60), u_axi_slave.write_data[21]$_DFFE_PP_/CLK; 20 of 5640 pins over
+           fail port_skew/func/TT/clk: 0.057513 ns (at most 0.04715), u_collector.track_data[71]$_SDFFE_PN0P_/CLK at 0.2761, mean 0.3336; 48 of 680 port registers over
+           fail slew/shift/TT: 183.6 ps (at most 60), u_axi_slave.write_data[21]$_DFFE_PP_/CLK; 20 of 5640 pins over
+
 Setup is met in every mode and corner (+20.6 ps at SS in func), so the
 flow's -98 ps at global route came from its view with both corners loaded,
-not from the paths. The ECO stage buffers every ``scan_out`` port and
-repairs hold in both modes.
+not from the paths. The ECO stage buffers every ``scan_out`` port,
+delays the early port registers' leaves and repairs hold in both modes. The
+20 AXI registers at 183.6 ps of clock slew lie behind one of the AXI clock
+gate's clones, whose own clock pin the gate step left on a far net (225 ps
+of slew at global route), and no stage of the flow mends that yet.
 
 Own checks
 ==========

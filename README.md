@@ -24,8 +24,8 @@ The "Current design" column gives figures of the design as it stands. The "Relea
 | Tile clock insertion | at most 260 ps (split of 595 ps) | not measured | 214.2 ps mean at SS, skew 81.2 ps; latest register 262.3 ps after the pin (`make clock-report`, run 053) |
 | Top detailed route | no violation | 0 violations (run 059, 9d5c4f0) | 0 violations on 43,284 nets (run 057) |
 | Top whole sign-off | SIGNOFF PASS | **not run** | SIGNOFF PASS, 29 passed (run 057, 320c597); `--release` 30 passed (332d530) |
-| Top clock, 943 ps | setup and hold met in every mode and corner | before its ECO stages, in `signoff run --only slack,clocks,electrical`: setup +20.6 ps at SS; hold -3.0 ps at FF in func (1 endpoint) and -26.5 ps at FF in shift (43 AXI input endpoints); `scan_out[11]` without a port buffer (run 059, 9d5c4f0) | setup +2.3 ps at SS, hold +5.5 ps at FF (run 057) |
-| Top slew, port-register skew, clock slew, IR drop | 320 ps; 47 ps; 60 ps; 2% | not measured | none over; 41.8 ps; 57.1 ps; 1.92% VDD, 1.85% VSS (run 057) |
+| Top clock, 943 ps | setup and hold met in every mode and corner | before its ECO stages, in `signoff run --only slack,clocks,electrical`: setup +20.6 ps at SS; hold -3.0 ps at FF in func (1 endpoint) and -26.5 ps at FF in shift (43 AXI input endpoints); `scan_out[11]` without a port buffer; port-register skew 78.3 ps at SS against 47 (148 of 680 over); clock slew 183.6 ps at 20 AXI registers against 60 (run 059, 9d5c4f0) | setup +2.3 ps at SS, hold +5.5 ps at FF (run 057) |
+| Top slew, port-register skew, clock slew, IR drop | 320 ps; 47 ps; 60 ps; 2% | before the ECO stages: port-register skew 78.3 ps and clock slew 183.6 ps (row above); slew and IR drop not measured | none over; 41.8 ps; 57.1 ps; 1.92% VDD, 1.85% VSS (run 057) |
 | Top power, workload | reported | not measured | 220.8 mW (run 057) |
 | Top mutants, coverage | 85% and 70% caught | not run on the current design | 26 of 30 and 15 of 20; lines 99.2%, branches 99.0% (run 057) |
 | Channel widths | at most 10 um | 9.432 um between columns, 9.948 um between rows, 9.906 um above the spine (`make check-floorplan-top`, run 058, 2bcb65d) | 10.008, 9.948 and 10.098 um |
