@@ -185,9 +185,9 @@ Setup is met in every mode and corner (+20.6 ps at SS in func), so the
 flow's -98 ps at global route came from its view with both corners loaded,
 not from the paths. The ECO stage buffers every ``scan_out`` port,
 delays the early port registers' leaves and repairs hold in both modes. The
-20 AXI registers at 183.6 ps of clock slew lie behind one of the AXI clock
-gate's clones, whose own clock pin the gate step left on a far net (225 ps
-of slew at global route), and no stage of the flow mends that yet.
+cause of the 183.6 ps of clock slew at 20 AXI registers was not traced. At
+global route the AXI clock gate's own clock pin had 225 ps of slew on the
+far net that the gate step chose, and no stage of the flow buffers it.
 
 Own checks
 ==========
