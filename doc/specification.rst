@@ -421,15 +421,16 @@ last violations (run 037). The blockage is removed before legalisation,
 since the detailed placer would take it as hard. Global route keeps 40% of
 M2 in reserve for pin access, against 25% on the other layers.
 
-A scripted ECO stage for the routed tile (``flow/tile/eco.tcl``, ``make
-tile-do-eco``) reads sign-off's extraction of the routed tile (``make
-tile-eco-parasitics``), repairs slew, setup with a margin of 10 ps and hold
-at both corners, legalises only new and changed cells and reroutes the nets
-that they touch. Run 039's route missed setup by 103 ps at SS on the
-engine's operand selects, whose high-fanout nets the screen had made long.
-The stage has not yet been taken to the end of its reroute (run 041), so it
-is not part of ``make tile-final``, and the tile signed off is the flow's
-own.
+Two scripted ECO stages follow the tile's detailed route in ``make
+tile-final``. The first (``make tile-do-eco``) reads sign-off's extraction
+of the routed tile (``make tile-eco-parasitics``) and mends setup by
+threshold swaps alone (``eco_vt.tcl``, ``eco_vt_apply.tcl``), which keep
+every wire. The second (``make tile-do-eco-ports``, ``eco_ports.tcl``)
+drives every ``scan_out`` port through a buffer of its own, since a chain's
+last flop can also drive logic, and routes every signal net again from its
+global route. A buffer ECO that repairs slew, setup and hold
+(``flow/tile/eco.tcl``, ``make tile-do-eco-buffers``) is kept for misses
+that swaps cannot mend and is not part of ``make tile-final``.
 
 The tile's tree is built by the stock tree builder from SLVT ``BUFx12f``
 buffers, with clock wires estimated on M5 (19.3 ohm/um) rather than the
