@@ -462,12 +462,16 @@ gates on the tiles' macro tree and pads them by hundreds of picoseconds.
    registers, so the registers behind a gate also see the gate and its
    subtree. Each leaf net of free registers that carries no clock gate gets
    whole delay buffers ahead of its loads, by the difference between the
-   gated and the free registers' mean arrivals.
+   gated registers' mean arrival and its own registers' mean arrival, and
+   none where its registers are already later.
 4. The top's tree is delayed at its root, or the tile branch at its own, by
    whole buffers until the top registers' mean arrival equals the tile
    pins' mean arrival plus the tile's own insertion. That insertion is the
    middle of the shortest and the longest clock-tree path in the tile's
-   slow view.
+   slow view. The AXI clock gate, which the tree builder hangs on a leaf of
+   the core tree, then takes its clock from the net on its path to ``clk``
+   whose arrival brings the AXI registers' mean arrival nearest the core
+   registers', in up to three moves.
 
 The routed top then goes through a scripted ECO (``flow/top/eco.tcl``),
 which reads sign-off's own extraction of the routed top (one file a corner,
