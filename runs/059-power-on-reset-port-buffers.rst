@@ -189,6 +189,26 @@ cause of the 183.6 ps of clock slew at 20 AXI registers was not traced. At
 global route the AXI clock gate's own clock pin had 225 ps of slew on the
 far net that the gate step chose, and no stage of the flow buffers it.
 
+``make top-do-eco`` on 10 threads (about 1 h 16 min, beside the CI run)
+then ran on that extraction and ended with no router violation:
+
+.. code-block:: text
+
+   [INFO FLW-1002] ECO: 3 scan_out ports buffered.
+   [INFO FLW-0953] Tile clock: 30 delay buffers; pins now at 276.4 to 280.9 ps.
+   [INFO FLW-0969] Port registers: 10 leaf nets delayed by 38 buffers in all.
+   [WARNING FLW-0976] Port registers: 128 arrive more than 47.2 ps after the mean, up to 60.5 ps.
+   [INFO FLW-1008] ECO hold: worst hold at the fast corner 5.3 ps once the AXI paths are repaired.
+   [INFO FLW-0973] ECO shift: 643 cells new or changed in all.
+
+   iteration   0      1     2    3   4  5  6
+   violations  10960  1304  677  26  2  2  0
+
+The port stage can only delay early registers, so the 128 late port
+registers stay, and the port-register skew is likely to fail again. The
+stage's database has not been checked by sign-off, and the fix, last ECO
+and final stages have not been run.
+
 Own checks
 ==========
 

@@ -4,7 +4,7 @@ Norris-EKF is the extended-Kalman track fitter of an endcap track-trigger ASIC. 
 
 ![The top routed: eight tiles in two rows above the spine and its seven SRAMs (run 059, before its ECO stages, 9d5c4f0)](runs/norris_ekf_routed.png)
 
-**Status: not signed off.** The design as it stands, the frozen RTL with the three changes listed in specification section 13, has passed `signoff` at the tile only. `ekf_tile` gives SIGNOFF PASS with 27 passed (run 059, 4a18068): setup +17.7 ps, hold +9.7 ps, 19.06 mW. `norris_ekf` has been placed, given its clock tree and routed with no violation (run 059). Before its ECO stages, sign-off's timing check gives setup +20.6 ps and hold misses of up to 26.5 ps, mostly in shift mode. Its ECO stages and whole sign-off have not been completed, so the top is not signed off. Release 1.1 (commit 332d530) is the last release signed off at both levels, and its RTL lacks those three changes.
+**Status: not signed off.** The design as it stands, the frozen RTL with the three changes listed in specification section 13, has passed `signoff` at the tile only. `ekf_tile` gives SIGNOFF PASS with 27 passed (run 059, 4a18068): setup +17.7 ps, hold +9.7 ps, 19.06 mW. `norris_ekf` has been placed, given its clock tree and routed with no violation (run 059). Before its ECO stages, sign-off's timing check gives setup +20.6 ps and hold misses of up to 26.5 ps, mostly in shift mode. Its first ECO stage has run, but its fix and last ECO stages and its whole sign-off have not, so the top is not signed off. Release 1.1 (commit 332d530) is the last release signed off at both levels, and its RTL lacks those three changes.
 
 The throughput goal of 10 cycles per track is missed. The widest arrangement found of the sustained workload gives 10.93 cycles per track, and a stub buffer reload at an event boundary gives 13.66. Both are listed in `signoff/pending`.
 
@@ -40,7 +40,7 @@ Closed on the current design: the tile's whole sign-off (run 059); the four-stat
 
 Open, each in `signoff/pending` with its figure: the sustained workload's interval (10.93 cycles) and the reload interval (13.66 cycles), both throughput misses; the fit-quality item; and release 1.1's clock report, flat timing and pin offset figures, which have not been measured on the current design.
 
-Not done: the top's ECO, fix and last ECO stages (`make top-final`), its whole sign-off, and its own checks (scan flush, flat timing, clock report, pin offset, SLVT share, hand-off), and one `make signoff` run end to end. The top's tree now balances each free leaf on its own. At global route the flow's view missed setup by up to 98 ps on three groups of paths, where sign-off's check of the routed top before its ECO meets setup with +20.6 ps (run 059's record). The hand-given inputs of release 1.1's last ECO rounds (sign-off's extraction from a snapshot, `ECO_FINAL_IR_DROP=2.0` on the command line) ran with the scripts of commit 00584c7.
+Not done: the top's fix and last ECO stages (`make top-final`; its first ECO stage ran in run 059 and routed clean, with 128 port registers still late by up to 60.5 ps, and has not been checked by sign-off), its whole sign-off, and its own checks (scan flush, flat timing, clock report, pin offset, SLVT share, hand-off), and one `make signoff` run end to end. The top's tree now balances each free leaf on its own. At global route the flow's view missed setup by up to 98 ps on three groups of paths, where sign-off's check of the routed top before its ECO meets setup with +20.6 ps (run 059's record). The hand-given inputs of release 1.1's last ECO rounds (sign-off's extraction from a snapshot, `ECO_FINAL_IR_DROP=2.0` on the command line) ran with the scripts of commit 00584c7.
 
 ## Release
 
