@@ -999,10 +999,12 @@ module norris_ekf_tb;
   // Run: workload
   // ==========================================================================
 
-  task automatic run_workload();
+  // The workload's streams as fast as the block takes words. A limited run
+  // fails above the specification's 10 cycles per track.
+  task automatic run_sustained(input string case_name, input string figure, input bit limited);
     real interval;
     watchdog_cycles = 60000;
-    load_case("workload");
+    load_case(case_name);
     power_on();
     program_registers();
     program_memories();
@@ -1013,12 +1015,25 @@ module norris_ekf_tb;
 
     if (tracks_received > 1) begin
       interval = real'(last_track_cycle - first_track_cycle) / real'(tracks_received - 1);
-      $display("FIGURE track_interval_cycles %0.2f", interval);
+      $display("FIGURE %s %0.2f", figure, interval);
+      if (limited && interval > 10.0)
+        fail($sformatf("track interval %0.2f cycles over the widest workload arrangement, limit 10", interval));
+    end else if (limited) begin
+      fail("fewer than two tracks, no interval");
     end
     check_counters(case_tracks, case_errors);
     read_expect(CTRL, 32'h1);
     check_status(ALIGNED);
     finish_run();
+  endtask
+
+  task automatic run_workload();
+    run_sustained("workload", "track_interval_cycles", 1'b0);
+  endtask
+
+  // The workload case's arrangement with the widest interval found
+  task automatic run_workload_worst();
+    run_sustained("workload_worst", "workload_worst_interval_cycles", 1'b1);
   endtask
 
   // ==========================================================================
@@ -2173,38 +2188,6 @@ module norris_ekf_tb;
       fail("fewer than two tracks, no interval");
     end
     check_counters(case_tracks, case_errors);
-    check_status(ALIGNED);
-    finish_run();
-  endtask
-
-  // ==========================================================================
-  // Run: widest workload arrangement
-  // ==========================================================================
-
-  // The workload run on the arrangement of the workload case with the widest
-  // interval found, held to the specification's 10 cycles per track.
-  task automatic run_workload_worst();
-    real interval;
-    watchdog_cycles = 60000;
-    load_case("workload_worst");
-    power_on();
-    program_registers();
-    program_memories();
-    release_streams();
-    enable_block();
-    wait_required(40000);
-    wait_cycles(200);
-
-    if (tracks_received > 1) begin
-      interval = real'(last_track_cycle - first_track_cycle) / real'(tracks_received - 1);
-      $display("FIGURE workload_worst_interval_cycles %0.2f", interval);
-      if (interval > 10.0)
-        fail($sformatf("track interval %0.2f cycles over the widest workload arrangement, limit 10", interval));
-    end else begin
-      fail("fewer than two tracks, no interval");
-    end
-    check_counters(case_tracks, case_errors);
-    read_expect(CTRL, 32'h1);
     check_status(ALIGNED);
     finish_run();
   endtask
