@@ -216,3 +216,23 @@ Own checks
 (9,978 flops, 353 s). The top's scan flush, flat timing, clock report, pin
 offset and SLVT share have not been run on the current design, since its
 ECO stages have not been run.
+
+Before and after
+================
+
+The following table compares run 058 with this run.
+
+============================== ======================== ========================
+Figure                         Run 058                  Run 059
+============================== ======================== ========================
+four-state run                 16 edges, pass           7 edges (the minimum), pass
+tile sign-off                  FAIL, 26 passed          PASS, 27 passed
+tile setup, hold at sign-off   +20.5 ps, +9.2 ps        +17.7 ps, +9.7 ps
+tile ``port_buffers``          fails on 2 ports         passes
+top hold buffers at the tree   10,168 and 4             296 and 581
+top setup at global route,     -161.6 ps                -98.0 ps
+flow's view
+top detailed route             not run                  0 violations
+top setup at sign-off          not run                  +20.6 ps (before the ECO)
+workload figure                9.70 (one vector)        10.93 (widest of about 38,900)
+============================== ======================== ========================
