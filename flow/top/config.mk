@@ -163,7 +163,8 @@ export ECO_FIX_SPEF_DIR    = $(PROJECT_ROOT)/build/signoff/norris_ekf.prefix/par
 export ECO_FIX_HOLD_MARGIN = 10
 
 # Its mends (eco_mend.tcl), ahead of hold repair: clock gates with a port register later
-# than sign-off's bound less ECO_FIX_CLOCK_MARGIN ps take ECO_FIX_GATE_CELL; the ECO's port
+# than sign-off's bound less ECO_FIX_CLOCK_MARGIN ps take ECO_FIX_GATE_CELL and their clock
+# from one level further up the tree (the input of the buffer that fed them); the ECO's port
 # delay chains lose a buffer for each ECO_FIX_CHAIN_STEP ps that a register behind them
 # stands over that; repeaters whose input is over ECO_FIX_SLEW_LIMIT ps, driven round a
 # block, move beside it; and drivers named in the router's last report whose loads stand

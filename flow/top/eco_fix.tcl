@@ -80,6 +80,8 @@ if {$mode eq "func" && $::env(ECO_FIX_MEND)} {
   set margin $::env(ECO_FIX_CLOCK_MARGIN)
   set gates [eco_fast_late_gates clk $margin $::env(ECO_FIX_GATE_CELL)]
   utl::info FLW 1023 "ECO mend: [llength $gates] clock gates with late port registers take $::env(ECO_FIX_GATE_CELL): $gates"
+  set advanced [eco_advance_gates $gates]
+  utl::info FLW 1065 "ECO mend: [llength $advanced] of them take their clock one level up the tree: $advanced"
   set removed [eco_shorten_port_delay_chains clk $margin $::env(ECO_FIX_CHAIN_STEP)]
   utl::info FLW 1024 "ECO mend: [llength $removed] port delay buffers removed: $removed"
   set moved [eco_repeaters_round_blocks $::env(ECO_FIX_SLEW_LIMIT) $::env(ECO_FIX_CHANNEL_CLEARANCE)]
