@@ -206,6 +206,8 @@ export ECO_FINAL_TILE_HOLD_UNCERTAINTY = 30
 export ECO_FINAL_IR_CSV           ?= $(PROJECT_ROOT)/build/signoff/norris_ekf.prefinal/ir/VDD.voltage.csv
 export ECO_FINAL_IR_DROP          = 1.8
 export ECO_FINAL_IR_REACH         = 20
+# The AXI clock gate (ICGx1 in RVT in the RTL) takes this cell in the last ECO.
+export ECO_FINAL_AXI_GATE_CELL    = ICGx2_ASAP7_75t_SL
 
 # ============================================================================
 # Final report

@@ -244,6 +244,35 @@ lappend moved {*}[eco_move_clock_buffers_off_drop [file join [file dirname $::en
 utl::info FLW 1048 "ECO final: [llength $moved] clock buffers moved out of the drop: $moved"
 
 # ============================================================================
+# AXI clock gate
+# ============================================================================
+
+# The RTL instantiates the AXI clock gate as an ICGx1 in RVT, and the first ECO hangs the
+# tree builder's clone branch on it (eco.tcl). On sign-off's extraction of run 060's top
+# after that ECO, its output slew was 174 ps at SS and the AXI registers' clock came 136 ps
+# later than before the ECO: setup from axi_clk to clk read -19.0 ps (u_axi_slave's
+# read_address to u_registers' read_data, 11 endpoints), and shift-mode hold on the AXI
+# inputs -106.4 ps. In timer sessions on that extraction, ICGx2 in SLVT there read setup
+# +56.2 ps from axi_clk to clk and +49.8 ps from clk to axi_clk at SS, func hold +40.5 ps
+# at FF on the crossings, and shift hold -31.1 ps at SS on the AXI inputs. The gate's nets
+# keep sign-off's extraction until they are routed, as the moved clock buffers' do; its
+# function is unchanged, and sign-off's equivalence checks prove clock gates as enables.
+set axi_gate [$block findInst u_axi_clock_gate.u_cell]
+if {$axi_gate eq "NULL"} {
+  utl::error FLW 1066 "ECO final: no AXI clock gate u_axi_clock_gate.u_cell."
+}
+set axi_gate_before [[$axi_gate getMaster] getName]
+if {$axi_gate_before ne $::env(ECO_FINAL_AXI_GATE_CELL)} {
+  replace_cell u_axi_clock_gate.u_cell $::env(ECO_FINAL_AXI_GATE_CELL)
+  foreach iterm [$axi_gate getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+      lappend ::eco_final_kept [[$iterm getNet] getName]
+    }
+  }
+}
+utl::info FLW 1067 "ECO final: the AXI clock gate is $::env(ECO_FINAL_AXI_GATE_CELL) (was $axi_gate_before)."
+
+# ============================================================================
 # Hold buffers on setup paths
 # ============================================================================
 
