@@ -350,6 +350,14 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
   eco_final_estimate
   eco_final_report "hold repaired"
 }
+# The scan inputs of the tile-fed registers, left out above, at the SDC's uncertainty
+eco_tile_fed_hold_uncertainty_off
+eco_final_report "tile-fed scan inputs"
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
+  repair_timing -hold -hold_margin $::env(ECO_FINAL_HOLD_REPAIR_MARGIN) -setup_margin $::env(ECO_FINAL_SETUP_MARGIN) -skip_buffer_removal
+  eco_final_estimate
+  eco_final_report "scan inputs repaired"
+}
 
 # ============================================================================
 # Legalisation

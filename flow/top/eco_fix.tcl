@@ -36,6 +36,20 @@ if {$mode eq "func"} {
   source $::env(RESULTS_DIR)/5_6_fix_snapshot.tcl
   array set place_before [array get ::place_before]
   array set pins_before [array get ::pins_before]
+  # The session that routes takes the tree's spacing rules off every net, as the last ECO
+  # does (eco_final.tcl): each incremental route of this top since run 055 kept hundreds
+  # of spacing markers between the double-spaced clock nets and the M1 and M2 rails and
+  # fell back to a full route, and run 060's first start of this session had 1,311
+  # markers at 80% of its first iteration. The clock wires already drawn keep their
+  # spacing; the clock nets that the stage changes are routed at the normal rules.
+  set ndr_nets 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr ndr_nets
+    }
+  }
+  utl::info FLW 1068 "ECO fix (shift): the tree's spacing rules taken off $ndr_nets nets for the route."
 }
 global_route -start_incremental
 
@@ -114,6 +128,13 @@ if {$::env(ECO_FIX_TILE_HOLD_MARGIN) > 0} {
 repair_timing -hold -hold_margin $::env(ECO_FIX_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
 utl::info FLW 1015 [format "ECO fix (%s): worst hold %.1f ps after repair." $mode \
   [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+# The scan inputs of the tile-fed registers, left out above, at the SDC's uncertainty
+if {$::env(ECO_FIX_TILE_HOLD_MARGIN) > 0} {
+  eco_tile_fed_hold_uncertainty_off
+  repair_timing -hold -hold_margin $::env(ECO_FIX_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
+  utl::info FLW 1070 [format "ECO fix (%s): worst hold %.1f ps after repair with the tile-fed registers' scan inputs." $mode \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
 
 proc unchanged_cell {inst} {
   set name [$inst getName]

@@ -388,7 +388,26 @@ proc eco_tile_fed_hold_uncertainty {uncertainty_ps} {
     utl::error FLW 1053 "ECO: [llength $pins] of [llength $names] registers fed by the tiles found by name."
   }
   set_clock_uncertainty -hold $uncertainty_ps $pins
+  # The uncertainty sits on the capture clock pin, so it would also bind the registers' scan
+  # hops, which no tile drives. In run 060's fix stage it put 655 of 871 hold buffers on
+  # scan hops between the collector's entries, in the channel above the spine, and the
+  # route of that stage then kept 68 violations there (incremental and full). The scan
+  # inputs of these registers leave hold repair while the uncertainty stands, and
+  # eco_tile_fed_hold_uncertainty_off gives them back at the SDC's uncertainty.
+  set ::eco_tile_fed_pins $pins
+  set ::eco_tile_fed_scan_pins [get_pins -quiet [lmap name $names {string map {/CLK /SI} $name}]]
+  if {[llength $::eco_tile_fed_scan_pins] != [llength $names]} {
+    utl::error FLW 1069 "ECO: [llength $::eco_tile_fed_scan_pins] scan inputs of [llength $names] registers fed by the tiles found by name."
+  }
+  set_false_path -hold -to $::eco_tile_fed_scan_pins
   return [llength $pins]
+}
+
+# The registers fed by the tiles go back to the SDC's hold uncertainty, and their scan
+# inputs back into hold repair.
+proc eco_tile_fed_hold_uncertainty_off {} {
+  unset_path_exceptions -hold -to $::eco_tile_fed_scan_pins
+  unset_clock_uncertainty -hold $::eco_tile_fed_pins
 }
 
 # ============================================================================
