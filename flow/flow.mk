@@ -40,7 +40,7 @@ ORFS_TOP = $(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-do-eco tile-do-eco-ports tile-do-eco-buffers tile-eco-parasitics tile-final tile-abstract
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-detail top-net-names top-eco top-eco-parasitics top-do-eco top-fix top-fix-parasitics top-do-fix top-do-reroute top-eco-final top-do-eco-final top-final
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-detail top-net-names top-eco top-eco-parasitics top-do-eco top-fix top-fix-parasitics top-do-fix top-do-reroute top-eco-final top-do-eco-final top-final top-do-final
 .PHONY: tile-gds top-gds
 
 # A single stage from the saved database before it, with no rebuild of earlier stages
@@ -218,6 +218,10 @@ top-do-eco-final:
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_SAVED)/routed.odb
 
 top-final: top-eco-final
+	$(MAKE) top-do-final
+
+# The final stage alone, on the routed database after the last ECO
+top-do-final:
 	$(ORFS_TOP) finish
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_SAVED)/final.odb
 
