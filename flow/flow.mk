@@ -218,11 +218,14 @@ top-do-eco-final:
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_SAVED)/routed.odb
 
 top-final: top-eco-final
-	$(MAKE) top-do-final
-
-# The final stage alone, on the routed database after the last ECO
-top-do-final:
 	$(ORFS_TOP) finish
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_SAVED)/final.odb
+
+# The final stage alone, on the routed database after the last ECO, with no rebuild of
+# earlier stages: ORFS's own 'finish' target rebuilds from synthesis once the settings
+# file is newer than its results (run 060).
+top-do-final:
+	$(ORFS_TOP) do-finish do-gds
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_SAVED)/final.odb
 
 # ============================================================================
