@@ -40,7 +40,7 @@ ORFS_TOP = $(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-do-eco tile-do-eco-ports tile-do-eco-buffers tile-eco-parasitics tile-final tile-abstract
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-detail top-net-names top-eco top-eco-parasitics top-do-eco top-fix top-fix-parasitics top-do-fix top-do-reroute top-eco-final top-do-eco-final top-final top-do-final
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-detail top-net-names top-eco top-eco-parasitics top-do-eco top-fix top-fix-parasitics top-do-fix top-do-reroute top-eco-final top-do-eco-final top-eco-final-2 top-final top-do-final
 .PHONY: tile-gds top-gds
 
 # A single stage from the saved database before it, with no rebuild of earlier stages
@@ -217,7 +217,19 @@ top-do-eco-final:
 	$(ORFS_TOP) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco_final.tcl RUN_LOG_NAME_STEM=5_9_eco_final
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_SAVED)/routed.odb
 
+# A second round of the last ECO, on sign-off's extraction of the final database after the
+# first (run 060: setup -2.0 ps at 2 endpoints there, where the first round's own view read
+# +8.7 ps). The clock buffers stay where the first round put them: that database's drop
+# map is not read, and the drop limit of 100% moves none.
+top-eco-final-2:
+	$(ORFS_TOP) do-finish
+	signoff run $(PROJECT_ROOT)/signoff/norris_ekf.toml --only parasitics \
+	  --out $(PROJECT_ROOT)/build/signoff/norris_ekf.prefinal2 -j $(NUM_CORES)
+	$(MAKE) top-do-eco-final ECO_FINAL_SPEF_DIR=$(PROJECT_ROOT)/build/signoff/norris_ekf.prefinal2/parasitics \
+	  ECO_FINAL_IR_DROP=100
+
 top-final: top-eco-final
+	$(MAKE) top-eco-final-2
 	$(ORFS_TOP) finish
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_SAVED)/final.odb
 
