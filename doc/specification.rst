@@ -503,6 +503,26 @@ untouched pin beside the new cells without an access point (run 040).
    the fast corner takes the slow corner's delays up to its gate; sign-off,
    one corner at a time, judges them.
 
+Two more stages read sign-off's extraction of the routed top after the stage
+before them and route only the nets that they change. The fix stage
+(``flow/top/eco_fix.tcl``) levels the tile clock pins, gives each clock gate
+that has a port register late by more than the bound less 10 ps an ICGx2 in
+SLVT and its clock from one level further up the tree, shortens the port
+delay chains of late registers, and repairs hold in each mode. The last ECO
+(``flow/top/eco_final.tcl``) buffers clock pins over the slew limit, moves
+clock buffers out of the static drop, gives the AXI clock gate, which the
+RTL instantiates as an ICGx1 in RVT, an ICGx2 in SLVT (with the merged
+branch on it the ICGx1 had 174 ps of output slew at SS in run 060), hands
+setup-failing loads back from hold buffers, and sizes what setup misses are
+left. It runs a second round on the extraction of the final database after
+the first. In both stages the registers that a tile output reaches are
+repaired with a larger hold uncertainty (15 and 30 ps, against the SDC's
+8 ps) for the gap that flat timing showed against the tile's views, their
+scan inputs apart at the SDC's uncertainty, since no tile drives those. The
+routing sessions take the tree's double-spacing rules off every net first:
+with them, each incremental route kept hundreds of spacing markers at the
+M1 and M2 rails.
+
 Each tile's origin lies on a grid of 0.576 by 0.192 um, on which the top's
 tracks of every routing layer coincide with the tile's own, so that every
 tile pin is on a track. The column and row pitches are the largest on that
