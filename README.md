@@ -2,9 +2,9 @@
 
 Norris-EKF is the extended-Kalman track fitter of an endcap track-trigger ASIC. It takes stubs for five disks and seeds from a track finder, fits each seed's helix through the five tilted disk planes with a fixed-point Kalman filter, and returns the fitted state, covariance diagonal and chi-square. The block `norris_ekf` holds eight hardened copies of the tile `ekf_tile` in two rows above a spine with seven SRAMs, built in ASAP7 with OpenROAD-flow-scripts for 1.06 GHz (943 ps).
 
-![The top routed: eight tiles in two rows above the spine and its seven SRAMs (run 059, before its ECO stages, 9d5c4f0)](runs/norris_ekf_routed.png)
+![The top routed: eight tiles in two rows above the spine and its seven SRAMs (run 060, final database after its last ECO, 9e6b34e)](runs/norris_ekf_routed.png)
 
-**Status: not signed off.** The design as it stands, the frozen RTL with the three changes listed in specification section 13, has passed `signoff` at the tile only. `ekf_tile` gives SIGNOFF PASS with 27 passed (run 059, 4a18068): setup +17.7 ps, hold +9.7 ps, 19.06 mW. `norris_ekf` has been placed, given its clock tree and routed with no violation (run 059). Before its ECO stages, sign-off's timing check gives setup +20.6 ps and hold misses of up to 26.5 ps, mostly in shift mode. Its first ECO stage has run, but its fix and last ECO stages and its whole sign-off have not, so the top is not signed off. Release 1.1 (commit 332d530) is the last release signed off at both levels, and its RTL lacks those three changes.
+**Status: signed off at both levels.** The design as it stands, the frozen RTL with the three changes listed in specification section 13, has passed `signoff` at both levels. `ekf_tile` gives SIGNOFF PASS with 27 passed (run 059, 4a18068): setup +17.7 ps, hold +9.7 ps, 19.06 mW. `norris_ekf` gives SIGNOFF PASS with 29 passed (run 060, on the final database made with the flow scripts of 559f2ee): setup +8.7 ps at SS, hold +3.2 ps at FF, 219.5 mW, DRC and LVS clean. The first whole sign-off of the top's final database had missed setup by 2.0 ps at 2 endpoints; a second round of the last ECO mended them. The own checks of flat timing and the clock report have not been run on the final top (listed in `signoff/pending`), and no release has been cut from it. Release 1.1 (commit 332d530) is the last release, and its RTL lacks those three changes.
 
 The throughput goal of 10 cycles per track is missed. The widest arrangement found of the sustained workload gives 10.93 cycles per track, and a stub buffer reload at an event boundary gives 13.66. Both are listed in `signoff/pending`.
 
@@ -22,25 +22,25 @@ The "Current design" column gives figures of the design as it stands. The "Relea
 | Tile power, workload | reported | 19.06 mW | 19.1 mW |
 | Tile electrical, DRC, LVS, IR drop, equivalence, mutants | pass | pass (run 059) | pass (run 053) |
 | Tile clock insertion | at most 260 ps (split of 595 ps) | not measured | 214.2 ps mean at SS, skew 81.2 ps; latest register 262.3 ps after the pin (`make clock-report`, run 053) |
-| Top detailed route | no violation | 0 violations (run 059, 9d5c4f0) | 0 violations on 43,284 nets (run 057) |
-| Top whole sign-off | SIGNOFF PASS | **not run** | SIGNOFF PASS, 29 passed (run 057, 320c597); `--release` 30 passed (332d530) |
-| Top clock, 943 ps | setup and hold met in every mode and corner | before its ECO stages, in `signoff run --only slack,clocks,electrical`: setup +20.6 ps at SS; hold -3.0 ps at FF in func (1 endpoint) and -26.5 ps at FF in shift (43 AXI input endpoints); `scan_out[11]` without a port buffer; port-register skew 78.3 ps at SS against 47 (148 of 680 over); clock slew 183.6 ps at 20 AXI registers against 60 (run 059, 9d5c4f0) | setup +2.3 ps at SS, hold +5.5 ps at FF (run 057) |
-| Top slew, port-register skew, clock slew, IR drop | 320 ps; 47 ps; 60 ps; 2% | before the ECO stages: port-register skew 78.3 ps and clock slew 183.6 ps (row above); slew and IR drop not measured | none over; 41.8 ps; 57.1 ps; 1.92% VDD, 1.85% VSS (run 057) |
-| Top power, workload | reported | not measured | 220.8 mW (run 057) |
-| Top mutants, coverage | 85% and 70% caught | not run on the current design | 26 of 30 and 15 of 20; lines 99.2%, branches 99.0% (run 057) |
+| Top detailed route | no violation | 0 violations after each ECO stage (run 060; last ECO's second round: 143, 9, 8, 0 violations) | 0 violations on 43,284 nets (run 057) |
+| Top whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed (run 060, final database after the last ECO's second round, flow scripts of 559f2ee); the first start on the database before that round missed setup by 2.0 ps (2 endpoints) and was killed out of memory | SIGNOFF PASS, 29 passed (run 057, 320c597); `--release` 30 passed (332d530) |
+| Top clock, 943 ps | setup and hold met in every mode and corner | setup +8.7 ps at SS (func), hold +3.2 ps at FF (func and shift), in every mode and corner (run 060) | setup +2.3 ps at SS, hold +5.5 ps at FF (run 057) |
+| Top slew, port-register skew, clock slew, IR drop | 320 ps; 47 ps; 60 ps; 2% | none over; every port register within the bound (clocks 13 of 13); 53.9 ps; 1.91% (run 060) | none over; 41.8 ps; 57.1 ps; 1.92% VDD, 1.85% VSS (run 057) |
+| Top power, workload | reported | 219.5 mW (run 060) | 220.8 mW (run 057) |
+| Top mutants, coverage | 85% and 70% caught | 86.7% of mutants and 75.0% of control mutants caught; lines 99.2%, branches 99.0% (run 060) | 26 of 30 and 15 of 20; lines 99.2%, branches 99.0% (run 057) |
 | Channel widths | at most 10 um | 9.432 um between columns, 9.948 um between rows, 9.906 um above the spine (`make check-floorplan-top`, run 058, 2bcb65d) | 10.008, 9.948 and 10.098 um |
 | Floorplan checks | all targets | tile 12 of 12 (run 058), top 16 of 16 on the placed top (run 058) | pass (runs 055 and 057) |
 | Four-state reset | no unknown control output after the minimum power-on reset | pass with seven edges (`make fourstate`, 05c359d) | pass with 16 edges (`make fourstate`, cf44ecd); its RTL has no stage that stretches the reset |
-| Scan flush | every chain | tile: 4 chains of 9,978 flops pass (`make scan-flush-tile`, run 059, 4cc4d1b); top: not run (its chains hold three new lockup latches) | pass at both levels (runs 055 and 057) |
-| Flat timing, clock report, pin offset, SLVT share | see `signoff/pending` | not measured | as listed in `signoff/pending` (run 057, 320c597) |
+| Scan flush | every chain | tile: 4 chains of 9,978 flops pass (`make scan-flush-tile`, run 059, 4cc4d1b); top: 16 chains pass, with their lockup latches into the AXI domain (`make scan-flush-top` on the final netlist before the last ECO's second round, which changed no scan connection; run 060, 9e6b34e) | pass at both levels (runs 055 and 057) |
+| Flat timing, clock report, pin offset, SLVT share | see `signoff/pending` | flat timing and clock report not measured (the first session was killed when the machine ran out of memory, run 060); pin offset: every link at zero offset, 132 of 1562 jog (listed); SLVT 4.32% of the top's cells and 4.76% of the tile's, against 28% (`make slvt-share`, run 060) | as listed in `signoff/pending` (run 057, 320c597) |
 
 ## Closed and open
 
-Closed on the current design: the tile's whole sign-off (run 059); the four-state simulation at the documented power-on reset; the floorplan checks of the placed top.
+Closed on the current design: the tile's whole sign-off (run 059); the four-state simulation at the documented power-on reset; the floorplan checks of the placed top; the top's scan flush, with the lockup latches into the AXI domain; the SLVT share at both levels. The top's whole sign-off (run 060).
 
-Open, each in `signoff/pending` with its figure: the sustained workload's interval (10.93 cycles) and the reload interval (13.66 cycles), both throughput misses; the fit-quality item; and release 1.1's clock report, flat timing and pin offset figures, which have not been measured on the current design.
+Open, each in `signoff/pending` with its figure: the sustained workload's interval (10.93 cycles) and the reload interval (13.66 cycles), both throughput misses; the fit-quality item; the pin offset, where 132 of 1562 links jog in their channel (every one at zero offset); and flat timing with the clock report, whose figures are release 1.1's, not yet measured on the current design.
 
-Not done: the top's fix and last ECO stages (`make top-final`; its first ECO stage ran in run 059 and routed clean, with 128 port registers still late by up to 60.5 ps, and has not been checked by sign-off), its whole sign-off, and its own checks (scan flush, flat timing, clock report, pin offset, SLVT share, hand-off), and one `make signoff` run end to end. The top's tree now balances each free leaf on its own. At global route the flow's view missed setup by up to 98 ps on three groups of paths, where sign-off's check of the routed top before its ECO meets setup with +20.6 ps (run 059's record). The hand-given inputs of release 1.1's last ECO rounds (sign-off's extraction from a snapshot, `ECO_FINAL_IR_DROP=2.0` on the command line) ran with the scripts of commit 00584c7.
+Not done: flat timing and the clock report on the final top (the first session was killed when the machine ran out of memory beside a route and the sign-off), the hand-off views, and one `make signoff` run end to end. The top's last ECO ran in two rounds in run 060: the second read the first sign-off's extraction of the final database (`ECO_FINAL_SPEF_DIR=build/signoff/norris_ekf/parasitics` and, since the drop map of that database had not been read, `ECO_FINAL_IR_DROP=100`, which leaves the clock buffers where the first round put them, on the command line). `make top-final` now runs that round as `top-eco-final-2`, on an extraction of its own of the same database; from a clean build that sequence has not been run. The hand-given inputs of release 1.1's last ECO rounds (sign-off's extraction from a snapshot, `ECO_FINAL_IR_DROP=2.0` on the command line) ran with the scripts of commit 00584c7.
 
 ## Release
 
@@ -61,6 +61,7 @@ make tile-abstract      # the tile's LEF and Liberty (one corner a session) for 
 make top-final          # top from synthesis to its final database, with its ECO, fix and last ECO stages
 make top-do-reroute     # the fix stage's full route alone, on its written database
 make top-do-eco-final   # the last ECO alone, on sign-off's extraction and drop map (ECO_FINAL_SPEF_DIR, ECO_FINAL_IR_CSV)
+make top-do-final       # the top's final stage alone (database and GDS), on the routed database after its last ECO
 make signoff            # both levels from a clean build/, the whole signoff run of each, then the own checks
 make handoff            # hand-off views into build/handoff/ from the final databases, with a manifest
 make pin-order          # generated pin tables in doc/generated/
