@@ -29,9 +29,9 @@ The "Current design" column gives figures of the design as it stands. The "Relea
 | Top power, workload | reported | 219.5 mW (run 060) | 220.8 mW (run 057) |
 | Top mutants, coverage | 85% and 70% caught | 86.7% of mutants and 75.0% of control mutants caught; lines 99.2%, branches 99.0% (run 060) | 26 of 30 and 15 of 20; lines 99.2%, branches 99.0% (run 057) |
 | Channel widths | at most 10 um | 9.432 um between columns, 9.948 um between rows, 9.906 um above the spine (`make check-floorplan-top`, run 058, 2bcb65d) | 10.008, 9.948 and 10.098 um |
-| Floorplan checks | all targets | tile 12 of 12 (run 058), top 16 of 16 on the placed top (run 058) | pass (runs 055 and 057) |
+| Floorplan checks | all targets | tile 12 of 12 (run 058), top 16 of 16 on the placed top (runs 058 and 060) | pass (runs 055 and 057) |
 | Four-state reset | no unknown control output after the minimum power-on reset | pass with seven edges (`make fourstate`, 05c359d) | pass with 16 edges (`make fourstate`, cf44ecd); its RTL has no stage that stretches the reset |
-| Scan flush | every chain | tile: 4 chains of 9,978 flops pass (`make scan-flush-tile`, run 059, 4cc4d1b); top: 16 chains pass, with their lockup latches into the AXI domain (`make scan-flush-top` on the final netlist before the last ECO's second round, which changed no scan connection; run 060, 9e6b34e) | pass at both levels (runs 055 and 057) |
+| Scan flush | every chain | tile: 4 chains of 9,978 flops pass (`make scan-flush-tile`, run 059, 4cc4d1b); top: 16 chains pass, with their lockup latches into the AXI domain (`make scan-flush-top` on the final netlist of the last ECO's first round, run 060, 9e6b34e; not run on the second round's netlist, 28 cells later) | pass at both levels (runs 055 and 057) |
 | Flat timing, clock report, pin offset, SLVT share | see `signoff/pending` | flat timing and clock report not measured (the first session was killed when the machine ran out of memory, run 060); pin offset: every link at zero offset, 132 of 1562 jog (listed); SLVT 4.32% of the top's cells and 4.76% of the tile's, against 28% (`make slvt-share`, run 060) | as listed in `signoff/pending` (run 057, 320c597) |
 
 ## Closed and open
