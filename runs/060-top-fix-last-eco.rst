@@ -238,16 +238,25 @@ Own checks
 ==========
 
 - ``make check-floorplan-top`` (run 059's placed top): 16 passed.
-- ``make scan-flush-top``: PASS on the netlist after the first ECO and on
-  the final netlist of the last ECO's first round (16 chains, with their
-  lockup latches into the AXI domain); not run on the final netlist of the
-  second round (28 cells new or changed).
+- ``make scan-flush-top``: PASS on the netlist after the first ECO, on the
+  final netlist of the last ECO's first round and, after the landing of
+  6b2a053, on the final netlist (16 chains with their lockup latches into
+  the AXI domain, 909 s).
 - ``make slvt-share``: 4.76% of the tile's cells and 4.32% of the top's,
   against 28%.
 - ``make pin-offset`` on the final database: every one of 1562 links at zero
   offset, 132 jog in their channel (listed in ``signoff/pending``); run
   059's route before any ECO gives the same 132.
-- ``make flat-timing`` and ``make clock-report``: not measured. The first
-  session was killed out of memory; there was no time for the four sessions
-  after the sign-off in this run.
+- ``make flat-timing LEVELS_THREADS=6`` on the final database, after the
+  landing of 6b2a053 (four sessions, about 11 min each, 9.3 GB): setup met
+  across every boundary (+8.7 ps, within the spine); hold -5.8 ps at FF in
+  func and shift at one endpoint, ``u_tile_r0_c2``'s ``trk_out_data[25]``
+  to the lockup latch ``scan_lockup_9``. The ECO stages' extra hold margin
+  for tile-fed registers finds registers only (SDF and DFF cells), so it
+  never reached that latch. ``make clock-report``: clock skew 166.7 ps at
+  slow and 115.9 ps at fast, AXI skew 106.6 ps, tile pin spread 12.9 ps at
+  fast, each over its bar (100, 100 and 10 ps); insertion met (top 551.2 ps,
+  AXI 583.6 ps, tiles 239.5 ps). Both are listed in ``signoff/pending``.
+  The first flat-timing start, on the database before the last ECO's
+  second round, was killed out of memory.
 - Hand-off views: not written.

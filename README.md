@@ -4,7 +4,7 @@ Norris-EKF is the extended-Kalman track fitter of an endcap track-trigger ASIC. 
 
 ![The top routed: eight tiles in two rows above the spine and its seven SRAMs (run 060, final database after its last ECO, 9e6b34e)](runs/norris_ekf_routed.png)
 
-**Status: signed off at both levels.** The design as it stands, the frozen RTL with the three changes listed in specification section 13, has passed `signoff` at both levels. `ekf_tile` gives SIGNOFF PASS with 27 passed (run 059, 4a18068): setup +17.7 ps, hold +9.7 ps, 19.06 mW. `norris_ekf` gives SIGNOFF PASS with 29 passed (run 060, on the final database made with the flow scripts of 559f2ee): setup +8.7 ps at SS, hold +3.2 ps at FF, 219.5 mW, DRC and LVS clean. The first whole sign-off of the top's final database had missed setup by 2.0 ps at 2 endpoints; a second round of the last ECO mended them. The own checks of flat timing and the clock report have not been run on the final top (listed in `signoff/pending`), and no release has been cut from it. Release 1.1 (commit 332d530) is the last release, and its RTL lacks those three changes.
+**Status: signed off at both levels.** The design as it stands, the frozen RTL with the three changes listed in specification section 13, has passed `signoff` at both levels. `ekf_tile` gives SIGNOFF PASS with 27 passed (run 059, 4a18068): setup +17.7 ps, hold +9.7 ps, 19.06 mW. `norris_ekf` gives SIGNOFF PASS with 29 passed (run 060, on the final database made with the flow scripts of 559f2ee): setup +8.7 ps at SS, hold +3.2 ps at FF, 219.5 mW, DRC and LVS clean. The first whole sign-off of the top's final database had missed setup by 2.0 ps at 2 endpoints; a second round of the last ECO mended them. Of the project's own checks on the final top, flat timing misses hold by 5.8 ps at one lockup latch and the clock report's skew bars are exceeded, both listed in `signoff/pending`; no release has been cut from it. Release 1.1 (commit 332d530) is the last release, and its RTL lacks those three changes.
 
 The throughput goal of 10 cycles per track is missed. The widest arrangement found of the sustained workload gives 10.93 cycles per track, and a stub buffer reload at an event boundary gives 13.66. Both are listed in `signoff/pending`.
 
@@ -31,16 +31,16 @@ The "Current design" column gives figures of the design as it stands. The "Relea
 | Channel widths | at most 10 um | 9.432 um between columns, 9.948 um between rows, 9.906 um above the spine (`make check-floorplan-top`, run 058, 2bcb65d) | 10.008, 9.948 and 10.098 um |
 | Floorplan checks | all targets | tile 12 of 12 (run 058), top 16 of 16 on the placed top (runs 058 and 060) | pass (runs 055 and 057) |
 | Four-state reset | no unknown control output after the minimum power-on reset | pass with seven edges (`make fourstate`, 05c359d) | pass with 16 edges (`make fourstate`, cf44ecd); its RTL has no stage that stretches the reset |
-| Scan flush | every chain | tile: 4 chains of 9,978 flops pass (`make scan-flush-tile`, run 059, 4cc4d1b); top: 16 chains pass, with their lockup latches into the AXI domain (`make scan-flush-top` on the final netlist of the last ECO's first round, run 060, 9e6b34e; not run on the second round's netlist, 28 cells later) | pass at both levels (runs 055 and 057) |
-| Flat timing, clock report, pin offset, SLVT share | see `signoff/pending` | flat timing and clock report not measured (the first session was killed when the machine ran out of memory, run 060); pin offset: every link at zero offset, 132 of 1562 jog (listed); SLVT 4.32% of the top's cells and 4.76% of the tile's, against 28% (`make slvt-share`, run 060) | as listed in `signoff/pending` (run 057, 320c597) |
+| Scan flush | every chain | tile: 4 chains of 9,978 flops pass (`make scan-flush-tile`, run 059, 4cc4d1b); top: 16 chains pass, with their lockup latches into the AXI domain (`make scan-flush-top` on the final netlist, run 060, 5caccb2) | pass at both levels (runs 055 and 057) |
+| Flat timing, clock report, pin offset, SLVT share | see `signoff/pending` | flat setup met (+8.7 ps); flat hold -5.8 ps at 1 endpoint (a tile output into a lockup latch), listed; clock skew 166.7 ps, AXI skew 106.6 ps and tile pin spread 12.9 ps at fast against 100, 100 and 10, listed; insertion met (`make flat-timing`, `make clock-report`, run 060, 5caccb2); pin offset: every link at zero offset, 132 of 1562 jog (listed); SLVT 4.32% of the top's cells and 4.76% of the tile's, against 28% (`make slvt-share`, run 060) | as listed in `signoff/pending` (run 057, 320c597) |
 
 ## Closed and open
 
 Closed on the current design: the tile's whole sign-off (run 059); the four-state simulation at the documented power-on reset; the floorplan checks of the placed top; the top's scan flush, with the lockup latches into the AXI domain; the SLVT share at both levels. The top's whole sign-off (run 060).
 
-Open, each in `signoff/pending` with its figure: the sustained workload's interval (10.93 cycles) and the reload interval (13.66 cycles), both throughput misses; the fit-quality item; the pin offset, where 132 of 1562 links jog in their channel (every one at zero offset); and flat timing with the clock report, whose figures are release 1.1's, not yet measured on the current design.
+Open, each in `signoff/pending` with its figure: the sustained workload's interval (10.93 cycles) and the reload interval (13.66 cycles), both throughput misses; the fit-quality item; the pin offset, where 132 of 1562 links jog in their channel (every one at zero offset); and flat timing with the clock report, where flat hold misses by 5.8 ps at one lockup latch fed by a tile and the clock skews exceed their bars (run 060).
 
-Not done: flat timing and the clock report on the final top (the first session was killed when the machine ran out of memory beside a route and the sign-off), the hand-off views, and one `make signoff` run end to end. The top's last ECO ran in two rounds in run 060: the second read the first sign-off's extraction of the final database (`ECO_FINAL_SPEF_DIR=build/signoff/norris_ekf/parasitics` and, since the drop map of that database had not been read, `ECO_FINAL_IR_DROP=100`, which leaves the clock buffers where the first round put them, on the command line). `make top-final` now runs that round as `top-eco-final-2`, on an extraction of its own of the same database; from a clean build that sequence has not been run. The hand-given inputs of release 1.1's last ECO rounds (sign-off's extraction from a snapshot, `ECO_FINAL_IR_DROP=2.0` on the command line) ran with the scripts of commit 00584c7.
+Not done: the hand-off views of the current design, and one `make signoff` run end to end. The top's last ECO ran in two rounds in run 060: the second read the first sign-off's extraction of the final database (`ECO_FINAL_SPEF_DIR=build/signoff/norris_ekf/parasitics` and, since the drop map of that database had not been read, `ECO_FINAL_IR_DROP=100`, which leaves the clock buffers where the first round put them, on the command line). `make top-final` now runs that round as `top-eco-final-2`, on an extraction of its own of the same database; from a clean build that sequence has not been run. The hand-given inputs of release 1.1's last ECO rounds (sign-off's extraction from a snapshot, `ECO_FINAL_IR_DROP=2.0` on the command line) ran with the scripts of commit 00584c7.
 
 ## Release
 
