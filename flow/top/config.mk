@@ -171,8 +171,8 @@ export ECO_FIX_HOLD_MARGIN = 10
 # across a block move to them. Registers that a tile's output reaches take
 # ECO_FIX_TILE_HOLD_MARGIN ps of hold uncertainty, which replaces the SDC's 8 ps on their
 # pins (7 ps more; their scan inputs are repaired apart, at the SDC's), against the 14.8 ps
-# gap that flat timing showed in run 053. The
-# tile clock pins move towards their mean, a delay buffer for each ECO_FIX_TILE_STEP ps.
+# gap that flat timing showed in run 053. The tile clock pins move towards their mean, a
+# delay buffer for each ECO_FIX_TILE_STEP ps.
 export ECO_FIX_MEND               ?= 1
 export ECO_FIX_CLOCK_MARGIN       = 10
 export ECO_FIX_GATE_CELL          = ICGx2_ASAP7_75t_SL
