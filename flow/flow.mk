@@ -230,8 +230,7 @@ top-eco-final-2:
 
 top-final: top-eco-final
 	$(MAKE) top-eco-final-2
-	$(ORFS_TOP) finish
-	cp $(TOP_RESULTS)/6_final.odb $(TOP_SAVED)/final.odb
+	$(MAKE) top-do-final
 
 # The final stage alone, on the routed database after the last ECO, with no rebuild of
 # earlier stages: ORFS's own 'finish' target rebuilds from synthesis once the settings

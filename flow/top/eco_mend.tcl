@@ -67,8 +67,9 @@ proc eco_fast_late_gates {clock margin master} {
 # instead: the gate's clock skips one level of the tree. Returns the gates moved. In run
 # 060, on sign-off's extraction of the routed top after its first ECO, 116 of 680 port
 # registers stood over the bound at SS, up to 55.4 ps, all behind two of the stub
-# buffers' word-group gates on one leaf (clkbuf_leaf_91_clk, 36 um of wire from the farther gate), whose clock pins
-# arrived 38 ps after that leaf's input. The faster gate cell alone gained 8 ps there.
+# buffers' word-group gates on one leaf (clkbuf_leaf_91_clk, 36 um of wire from the
+# farther gate), whose clock pins arrived 38 ps after that leaf's input. The faster gate
+# cell alone gained 8 ps there.
 proc eco_advance_gates {gates} {
   set block [ord::get_db_block]
   set moved {}
