@@ -234,6 +234,28 @@ control mutants caught, lines 99.2%, branches 99.0%. ``--record`` wrote the
 figures to ``runs/signoff.csv``. ``runs/norris_ekf_routed.png`` is drawn
 from this final database.
 
+Before and after
+================
+
+Sign-off's figures on the top (``signoff run``, func unless named):
+
+============================== ================== ================== ==================
+Figure                         After first ECO    After fix stage    Final (2nd round)
+============================== ================== ================== ==================
+Setup, SS                      -19.0 ps (11)      -51.1 ps (15)      +8.7 ps
+Output setup, SS               -15.1 ps (4)       met                met
+Hold, FF (func)                -9.4 ps (3)        -9.0 ps (2)        +3.2 ps
+Hold, shift SS / FF            -106.4 / -80.0 ps  met / -9.0 ps      +19.3 / +3.2 ps
+Port-register skew, SS         55.4 ps (116 over) within 47.15 ps    within 47.15 ps
+Clock slew, TT                 within 60 ps       within 60 ps       53.9 ps
+IR drop                        not run            pass               1.91%
+Verdict                        --only, FAIL       --only, FAIL       SIGNOFF PASS, 29
+============================== ================== ================== ==================
+
+Fix-stage cells and routes: first start 883 cells (871 hold buffers), 68
+violations left after incremental and full routes; second start 223 cells
+in func and 329 with shift, clean in one incremental start.
+
 Own checks
 ==========
 

@@ -4,7 +4,7 @@ Norris-EKF is the extended-Kalman track fitter of an endcap track-trigger ASIC. 
 
 ![The top routed: eight tiles in two rows above the spine and its seven SRAMs (run 060, final database after its last ECO, 9e6b34e)](runs/norris_ekf_routed.png)
 
-**Status: signed off at both levels.** The design as it stands, the frozen RTL with the three changes listed in specification section 13, has passed `signoff` at both levels. `ekf_tile` gives SIGNOFF PASS with 27 passed (run 059, 4a18068): setup +17.7 ps, hold +9.7 ps, 19.06 mW. `norris_ekf` gives SIGNOFF PASS with 29 passed (run 060, on the final database made with the flow scripts of 559f2ee): setup +8.7 ps at SS, hold +3.2 ps at FF, 219.5 mW, DRC and LVS clean. The first whole sign-off of the top's final database had missed setup by 2.0 ps at 2 endpoints; a second round of the last ECO mended them. Of the project's own checks on the final top, flat timing misses hold by 5.8 ps at one lockup latch and the clock report's skew bars are exceeded, both listed in `signoff/pending`; no release has been cut from it. Release 1.1 (commit 332d530) is the last release, and its RTL lacks those three changes.
+**Status: signed off at both levels.** The design as it stands, the frozen RTL with the three changes listed in specification section 13, has passed `signoff` at both levels. `ekf_tile` gives SIGNOFF PASS with 27 passed (run 059, 4a18068): setup +17.7 ps, hold +9.7 ps, 19.06 mW. `norris_ekf` gives SIGNOFF PASS with 29 passed (run 060, at 4dc6a0c, on the final database made with the flow scripts of 559f2ee): setup +8.7 ps at SS, hold +3.2 ps at FF, 219.5 mW, DRC and LVS clean. The first whole sign-off of the top's final database had missed setup by 2.0 ps at 2 endpoints; a second round of the last ECO mended them. Of the project's own checks on the final top, flat timing misses hold by 5.8 ps at one lockup latch and the clock report's skew bars are exceeded, both listed in `signoff/pending`; no release has been cut from it. Release 1.1 (commit 332d530) is the last release, and its RTL lacks those three changes.
 
 The throughput goal of 10 cycles per track is missed. The widest arrangement found of the sustained workload gives 10.93 cycles per track, and a stub buffer reload at an event boundary gives 13.66. Both are listed in `signoff/pending`.
 
@@ -18,21 +18,21 @@ The "Current design" column gives figures of the design as it stands. The "Relea
 | Track interval across a stub buffer reload | at most 10 cycles | **13.66 cycles**, the widest of about 41,000 instances (a listed miss) | 13.66 cycles: the search ran on its RTL (00584c7) |
 | Fit latency, lone seed | at most 280 cycles | 268 cycles | 268 cycles |
 | Tile whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 passed (run 059, 4a18068) | SIGNOFF PASS, 27 passed (run 053, 8e9e820; run 055, 677e9e8) |
-| Tile clock, 943 ps | setup and hold met in every mode and corner | setup +17.7 ps at SS, hold +9.7 ps at FF | setup +20.6 ps, hold +5.9 ps (run 053) |
-| Tile power, workload | reported | 19.06 mW | 19.1 mW |
-| Tile electrical, DRC, LVS, IR drop, equivalence, mutants | pass | pass (run 059) | pass (run 053) |
-| Tile clock insertion | at most 260 ps (split of 595 ps) | not measured | 214.2 ps mean at SS, skew 81.2 ps; latest register 262.3 ps after the pin (`make clock-report`, run 053) |
-| Top detailed route | no violation | 0 violations after each ECO stage (run 060; last ECO's second round: 143, 9, 8, 0 violations) | 0 violations on 43,284 nets (run 057) |
-| Top whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed (run 060, final database after the last ECO's second round, flow scripts of 559f2ee); the first start on the database before that round missed setup by 2.0 ps (2 endpoints) and was killed out of memory | SIGNOFF PASS, 29 passed (run 057, 320c597); `--release` 30 passed (332d530) |
-| Top clock, 943 ps | setup and hold met in every mode and corner | setup +8.7 ps at SS (func), hold +3.2 ps at FF (func and shift), in every mode and corner (run 060) | setup +2.3 ps at SS, hold +5.5 ps at FF (run 057) |
-| Top slew, port-register skew, clock slew, IR drop | 320 ps; 47 ps; 60 ps; 2% | none over; every port register within the bound (clocks 13 of 13); 53.9 ps; 1.91% (run 060) | none over; 41.8 ps; 57.1 ps; 1.92% VDD, 1.85% VSS (run 057) |
-| Top power, workload | reported | 219.5 mW (run 060) | 220.8 mW (run 057) |
-| Top mutants, coverage | 85% and 70% caught | 86.7% of mutants and 75.0% of control mutants caught; lines 99.2%, branches 99.0% (run 060) | 26 of 30 and 15 of 20; lines 99.2%, branches 99.0% (run 057) |
+| Tile clock, 943 ps | setup and hold met in every mode and corner | setup +17.7 ps at SS, hold +9.7 ps at FF (run 059, 4a18068) | setup +20.6 ps, hold +5.9 ps (run 053) |
+| Tile power, workload | reported | 19.06 mW (run 059, 4a18068) | 19.1 mW |
+| Tile electrical, DRC, LVS, IR drop, equivalence, mutants | pass | pass (run 059, 4a18068) | pass (run 053) |
+| Tile clock insertion | at most 260 ps (split of 595 ps) | latest register 239.5 ps after the tile's clock pin, every tile (`make clock-report` on the final top, run 060, 5caccb2) | 214.2 ps mean at SS, skew 81.2 ps; latest register 262.3 ps after the pin (`make clock-report`, run 053) |
+| Top detailed route | no violation | 0 violations after each ECO stage (run 060; fix stage 069a57c, last ECO 8bd4339 and its second round 559f2ee, whose route went 143, 9, 8, 0 violations) | 0 violations on 43,284 nets (run 057) |
+| Top whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed (run 060, at 4dc6a0c, final database after the last ECO's second round, flow scripts of 559f2ee); the first start on the database before that round missed setup by 2.0 ps (2 endpoints) and was killed out of memory | SIGNOFF PASS, 29 passed (run 057, 320c597); `--release` 30 passed (332d530) |
+| Top clock, 943 ps | setup and hold met in every mode and corner | setup +8.7 ps at SS (func), hold +3.2 ps at FF (func and shift), in every mode and corner (run 060, 4dc6a0c) | setup +2.3 ps at SS, hold +5.5 ps at FF (run 057) |
+| Top slew, port-register skew, clock slew, IR drop | 320 ps; 47 ps; 60 ps; 2% | none over; every port register within the bound (clocks 13 of 13); 53.9 ps; 1.91% (run 060, 4dc6a0c) | none over; 41.8 ps; 57.1 ps; 1.92% VDD, 1.85% VSS (run 057) |
+| Top power, workload | reported | 219.5 mW (run 060, 4dc6a0c) | 220.8 mW (run 057) |
+| Top mutants, coverage | 85% and 70% caught | 86.7% of mutants and 75.0% of control mutants caught; lines 99.2%, branches 99.0% (run 060, 4dc6a0c) | 26 of 30 and 15 of 20; lines 99.2%, branches 99.0% (run 057) |
 | Channel widths | at most 10 um | 9.432 um between columns, 9.948 um between rows, 9.906 um above the spine (`make check-floorplan-top`, run 058, 2bcb65d) | 10.008, 9.948 and 10.098 um |
-| Floorplan checks | all targets | tile 12 of 12 (run 058), top 16 of 16 on the placed top (runs 058 and 060) | pass (runs 055 and 057) |
+| Floorplan checks | all targets | tile 12 of 12 (run 058), top 16 of 16 on the placed top (run 058, 2bcb65d; run 060, 5365eb9) | pass (runs 055 and 057) |
 | Four-state reset | no unknown control output after the minimum power-on reset | pass with seven edges (`make fourstate`, 05c359d) | pass with 16 edges (`make fourstate`, cf44ecd); its RTL has no stage that stretches the reset |
 | Scan flush | every chain | tile: 4 chains of 9,978 flops pass (`make scan-flush-tile`, run 059, 4cc4d1b); top: 16 chains pass, with their lockup latches into the AXI domain (`make scan-flush-top` on the final netlist, run 060, 5caccb2) | pass at both levels (runs 055 and 057) |
-| Flat timing, clock report, pin offset, SLVT share | see `signoff/pending` | flat setup met (+8.7 ps); flat hold -5.8 ps at 1 endpoint (a tile output into a lockup latch), listed; clock skew 166.7 ps, AXI skew 106.6 ps and tile pin spread 12.9 ps at fast against 100, 100 and 10, listed; insertion met (`make flat-timing`, `make clock-report`, run 060, 5caccb2); pin offset: every link at zero offset, 132 of 1562 jog (listed); SLVT 4.32% of the top's cells and 4.76% of the tile's, against 28% (`make slvt-share`, run 060) | as listed in `signoff/pending` (run 057, 320c597) |
+| Flat timing, clock report, pin offset, SLVT share | see `signoff/pending` | flat setup met (+8.7 ps); flat hold -5.8 ps at 1 endpoint (a tile output into a lockup latch), listed; clock skew 166.7 ps, AXI skew 106.6 ps and tile pin spread 12.9 ps at fast against 100, 100 and 10, listed; insertion met (`make flat-timing`, `make clock-report`, run 060, 5caccb2); pin offset: every link at zero offset, 132 of 1562 jog (listed); SLVT 4.32% of the top's cells and 4.76% of the tile's, against 28% (`make slvt-share`, run 060, 9e6b34e, on the final database before the second round); pin offset run 060, 4dc6a0c | as listed in `signoff/pending` (run 057, 320c597) |
 
 ## Closed and open
 
