@@ -209,6 +209,29 @@ export ECO_FINAL_IR_DROP          = 1.8
 export ECO_FINAL_IR_REACH         = 20
 # The AXI clock gate (ICGx1 in RVT in the RTL) takes this cell in the last ECO.
 export ECO_FINAL_AXI_GATE_CELL    = ICGx2_ASAP7_75t_SL
+# Skew (eco_final.tcl): each clk net that drives only registers and lockup latches, whose
+# earliest pin lies less than ECO_FINAL_LEAF_FLOOR ps after the latest tile clock pin (late
+# arrivals at SS), takes an ECO_FINAL_LEAF_CELL in front of its pins for each
+# ECO_FINAL_LEAF_STEP ps short; lockup latches whose falling edge lies more than
+# ECO_FINAL_LATCH_CEILING ps after that pin take their clock from further up their chain.
+# On run 060's final top, sign-off's SS extraction put the tiles' registers 150.6 to
+# 224.4 ps (midpoints) after the latest tile clock pin: a floor of 141 ps late (134 ps in
+# midpoints, with the derate of 1.05) and a ceiling of 243 ps (231 ps) keep the top's
+# registers within 100 ps of each other and of the tiles'. One BUFx12f in SLVT adds
+# 13.3 ps at SS in the tile clock chains.
+export ECO_FINAL_LEAF_FLOOR       = 141
+export ECO_FINAL_LEAF_STEP        = 13
+export ECO_FINAL_LEAF_CELL        = BUFx12f_ASAP7_75t_SL
+export ECO_FINAL_LATCH_CEILING    = 243
+# Tile clock buffers and their cells, chosen in timer sessions at SS and FF on sign-off's
+# extraction of run 060's final top (eco_final.tcl)
+export ECO_FINAL_TILE_CLOCK_CELLS = tile_clock_delay_u_tile_r0_c2_0_* BUFx6f_ASAP7_75t_SL \
+  tile_clock_delay_u_tile_r0_c1_0_* BUFx16f_ASAP7_75t_SL \
+  tile_clock_delay_u_tile_r0_c3_1_* BUFx12f_ASAP7_75t_L \
+  tile_clock_level_u_tile_r1_c0_* BUFx10_ASAP7_75t_SL \
+  tile_clock_level_u_tile_r1_c1_* BUFx10_ASAP7_75t_SL \
+  tile_clock_level_u_tile_r1_c2_* BUFx10_ASAP7_75t_SL \
+  tile_clock_level_u_tile_r1_c3_* BUFx10_ASAP7_75t_SL
 
 # ============================================================================
 # Final report

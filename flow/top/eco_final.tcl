@@ -104,6 +104,118 @@ set added [eco_buffer_slow_clock_pins $::env(ECO_FINAL_CLOCK_SLEW) BUFx4f_ASAP7_
 utl::info FLW 1041 "ECO final: [llength $added] clock pin buffers: $added"
 
 # ============================================================================
+# Skew: early leaves lifted
+# ============================================================================
+
+# Flat timing of run 060's final top (make clock-report) read the clock's skew, the spread
+# of the registers' midpoints of early and late arrival, as 166.7 ps at SS and 115.9 ps
+# at FF, against the specification's 100. The tiles' registers lay within 415.8 to
+# 489.6 ps at SS (285.7 to 346.5 ps at FF); the top's own spread from 348.4 ps
+# (u_registers' initial_p and errors, on clkbuf_leaf_16_clk and clkbuf_leaf_18_clk)
+# to 515.1 ps (lockup latches scan_lockup_8 and _9 at the end of a delay chain, 17.5 ps
+# after the next pin, u_feeder's hold_tag[13]), with 317 of its 5,531 clock pins under
+# 400 ps, on 23 nets.
+#
+# The top's sequential clock pins (registers and lockup latches; a latch's edge is the
+# falling one, half a period back) are measured here by their late arrival at the slow
+# corner, against the latest late arrival at a tile's clock pin, since the tiles' own
+# registers follow their pins. The pins that lie less than ECO_FINAL_LEAF_FLOOR ps after
+# that reference take ECO_FINAL_LEAF_CELL buffers in front of them, net by net, one for
+# each ECO_FINAL_LEAF_STEP ps that the net's earliest such pin is short. insert_buffer
+# goes before any net is changed in the database (EST-0104).
+proc eco_sequential_clock_arrival {pin half_period} {
+  if {[string match DLL* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    return [expr {[get_property $pin arrival_max_fall] - $half_period}]
+  }
+  return [get_property $pin arrival_max_rise]
+}
+
+proc eco_tile_clock_reference {} {
+  set latest ""
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == ekf_tile" *] -filter "name == clk"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  if {$latest eq ""} {
+    utl::error FLW 1072 "ECO final: no tile clock pin found."
+  }
+  return $latest
+}
+
+# {net {pin arrival ...}}: the sequential clock pins of clk, by the net that drives them
+proc eco_sequential_clock_pins {} {
+  set half_period [expr {[get_property [get_clocks clk] period] / 2.0}]
+  set by_net [dict create]
+  set cells [get_cells -filter "ref_name =~ SDF* || ref_name =~ DFF* || ref_name =~ DLL*"]
+  foreach pin [get_pins -of_objects $cells -filter "name == CLK"] {
+    if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_full_name $clock}] clk] < 0} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict lappend by_net [$net getName] $pin [eco_sequential_clock_arrival $pin $half_period]
+  }
+  return $by_net
+}
+
+# The early pins of each net move behind the new buffers; the net's other loads (clock
+# gates, inverters, later pins) stay where they are. A net's count of buffers follows its
+# earliest pin.
+proc eco_lift_early_leaves {floor_ps step_ps cell prefix} {
+  set reference [eco_tile_clock_reference]
+  set floor [expr {$reference + $floor_ps}]
+  set lifted {}
+  set index 0
+  set total 0
+  dict for {name pairs} [eco_sequential_clock_pins] {
+    set pins {}
+    set earliest ""
+    foreach {pin arrival} $pairs {
+      if {$arrival >= $floor} {
+        continue
+      }
+      lappend pins $pin
+      if {$earliest eq "" || $arrival < $earliest} {
+        set earliest $arrival
+      }
+    }
+    if {![llength $pins]} {
+      continue
+    }
+    set count [expr {int(ceil(($floor - $earliest) / $step_ps))}]
+    set driver ""
+    foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      utl::error FLW 1080 "ECO final: clock net $name has no driving cell."
+    }
+    lassign [[$driver getInst] getLocation] x y
+    for {set stage 0} {$stage < $count} {incr stage} {
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $pins \
+        -buffer_name ${prefix}_$index -net_name ${prefix}_${index}_net]
+      set inst [sta::sta_to_db_inst $buffer]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr index
+    }
+    incr total [llength $pins]
+    lappend lifted [format "%s (%d of %d pins, %.1f ps short, %d buffers)" $name [llength $pins] \
+      [expr {[llength $pairs] / 2}] [expr {$floor - $earliest}] $count]
+  }
+  utl::info FLW 1073 [format "ECO final: floor %.1f ps (latest tile clock pin %.1f ps); %d pins lifted." \
+    $floor $reference $total]
+  return $lifted
+}
+source $::env(PROJECT_ROOT)/flow/top/eco_mend.tcl
+set lifted [eco_lift_early_leaves $::env(ECO_FINAL_LEAF_FLOOR) $::env(ECO_FINAL_LEAF_STEP) \
+  $::env(ECO_FINAL_LEAF_CELL) clock_floor_buffer]
+utl::info FLW 1074 "ECO final: [llength $lifted] leaves lifted: $lifted"
+
+# ============================================================================
 # Clock pin buffers over the insertion budget
 # ============================================================================
 
@@ -174,6 +286,60 @@ proc eco_feed_clock_pin_buffers_earlier {limit_ps prefix} {
 }
 set fed [eco_feed_clock_pin_buffers_earlier $::env(ECO_FINAL_INSERTION) clock_pin_buffer]
 utl::info FLW 1051 "ECO final: [llength $fed] clock pin buffers fed from earlier in their chain: $fed"
+
+# ============================================================================
+# Skew: late lockup latches fed earlier
+# ============================================================================
+
+# Lockup latches whose falling edge lies more than ECO_FINAL_LATCH_CEILING ps after the
+# latest tile clock pin, both late at the slow corner, take their clock from a net further
+# up their chain of buffers, the first that saves the excess. Run 060's latest clock pins
+# were such latches, scan_lockup_8 and _9 at 515.1 ps at SS, at the end of the delay
+# chain clk_free_delay_16.
+proc eco_feed_late_latches_earlier {ceiling_ps} {
+  set half_period [expr {[get_property [get_clocks clk] period] / 2.0}]
+  set ceiling [expr {[eco_tile_clock_reference] + $ceiling_ps}]
+  set fed {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ DLL*"] -filter "name == CLK"] {
+    set arrival [eco_sequential_clock_arrival $pin $half_period]
+    set excess [expr {$arrival - $ceiling}]
+    if {$excess <= 0} {
+      continue
+    }
+    set old_net [get_nets -of_objects $pin]
+    set net $old_net
+    set start [get_property [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0] arrival_max_fall]
+    set saved 0.0
+    while {$saved < $excess} {
+      set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+      if {$driver eq "" || ![string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]} {
+        break
+      }
+      set upstream [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]
+      set upstream_driver [lindex [get_pins -quiet -of_objects $upstream -filter "direction == output"] 0]
+      if {$upstream_driver eq ""} {
+        break
+      }
+      set net $upstream
+      set saved [expr {$start - [get_property $upstream_driver arrival_max_fall]}]
+    }
+    if {$saved < $excess} {
+      utl::warn FLW 1075 [format "ECO final: %s lies %.1f ps over the ceiling, and its chain saves only %.1f ps." \
+        [get_full_name $pin] $excess $saved]
+    }
+    if {$net eq $old_net} {
+      continue
+    }
+    disconnect_pin [get_full_name $old_net] $pin
+    connect_pin [get_full_name $net] $pin
+    lappend fed [format "%s from %s to %s (%.1f ps over, %.1f ps earlier)" \
+      [get_full_name $pin] [get_full_name $old_net] [get_full_name $net] $excess $saved]
+  }
+  utl::info FLW 1076 [format "ECO final: latch ceiling %.1f ps." $ceiling]
+  return $fed
+}
+set fed [eco_feed_late_latches_earlier $::env(ECO_FINAL_LATCH_CEILING)]
+utl::info FLW 1077 "ECO final: [llength $fed] lockup latches fed from earlier in their chain: $fed"
 
 # ============================================================================
 # Clock buffers in a drop
@@ -273,6 +439,42 @@ if {$axi_gate_before ne $::env(ECO_FINAL_AXI_GATE_CELL)} {
 utl::info FLW 1067 "ECO final: the AXI clock gate is $::env(ECO_FINAL_AXI_GATE_CELL) (was $axi_gate_before)."
 
 # ============================================================================
+# Tile clock pins at both corners
+# ============================================================================
+
+# The tile clock pins were levelled at the slow corner (eco.tcl), and on run 060's final
+# top they spread 7.5 ps at SS but 12.9 ps at FF (make clock-report), against the
+# specification's 10: row 0's clock reaches its pins over long wires (95 ps at SS from
+# clk_tiles_lower to clk_tiles_lower_west), row 1's over a chain of five to six BUFx12f
+# (13.3 ps each at SS, 9.0 at FF), and wire gains less than cells do at the fast corner,
+# so row 0 came 12 ps after row 1 at FF. Each buffer named by ECO_FINAL_TILE_CLOCK_CELLS
+# (a name pattern and a cell, in pairs; each pattern must find one buffer) takes its cell.
+# The pairs come from timer sessions on sign-off's extraction of that top at SS and at
+# FF, each with the cells swapped before any timing: the pins then spread 7.8 ps at SS and
+# 9.8 ps at FF. A smaller buffer at the end of row 0's long wire loads it less; row 1's
+# last buffers and the one at u_tile_r0_c1 take cells that are slower at both corners.
+set tile_clock_cells {}
+foreach {pattern cell} $::env(ECO_FINAL_TILE_CLOCK_CELLS) {
+  set found [get_cells -quiet $pattern]
+  if {[llength $found] != 1} {
+    utl::error FLW 1078 "ECO final: [llength $found] buffers match tile clock buffer pattern $pattern."
+  }
+  set name [get_full_name $found]
+  set inst [$block findInst $name]
+  set before [[$inst getMaster] getName]
+  if {$before ne $cell} {
+    replace_cell $name $cell
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+        lappend ::eco_final_kept [[$iterm getNet] getName]
+      }
+    }
+  }
+  lappend tile_clock_cells "$name $before to $cell"
+}
+utl::info FLW 1079 "ECO final: tile clock buffers: $tile_clock_cells"
+
+# ============================================================================
 # Hold buffers on setup paths
 # ============================================================================
 
@@ -341,15 +543,15 @@ eco_final_report repaired
 # for them had reached none of its registers). The capture clocks of the registers that
 # a tile's output reaches take ECO_FINAL_TILE_HOLD_UNCERTAINTY ps of hold uncertainty in
 # this session, in place of the SDC's.
-source $::env(PROJECT_ROOT)/flow/top/eco_mend.tcl
 set tile_fed [eco_tile_fed_hold_uncertainty $::env(ECO_FINAL_TILE_HOLD_UNCERTAINTY)]
-utl::info FLW 1052 "ECO final: $tile_fed registers fed by the tiles take $::env(ECO_FINAL_TILE_HOLD_UNCERTAINTY) ps of hold uncertainty."
+utl::info FLW 1052 "ECO final: $tile_fed sequential cells fed by the tiles take $::env(ECO_FINAL_TILE_HOLD_UNCERTAINTY) ps of hold uncertainty."
 eco_final_report "tile hold margin"
 if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
   repair_timing -hold -hold_margin $::env(ECO_FINAL_HOLD_REPAIR_MARGIN) -setup_margin $::env(ECO_FINAL_SETUP_MARGIN) -skip_buffer_removal
   eco_final_estimate
   eco_final_report "hold repaired"
 }
+report_checks -path_delay min -digits 1 -format summary -group_path_count 10
 # The scan inputs of the tile-fed registers, left out above, at the SDC's uncertainty
 eco_tile_fed_hold_uncertainty_off
 eco_final_report "tile-fed scan inputs"
@@ -385,6 +587,12 @@ lassign [eco_touched_nets place_before pins_before] changed touched
 eco_destroy_wires $touched
 utl::info FLW 1044 "ECO final: $changed cells new or changed, [llength $touched] nets with new global routes: [lmap net $touched {$net getName}]"
 global_route -end_incremental
+
+# Tile links that do not cross their channel as one straight segment get one; the route
+# below keeps it where it breaks no rule (eco_links.tcl).
+source $::env(PROJECT_ROOT)/flow/top/eco_links.tcl
+set straightened [eco_straighten_links]
+utl::info FLW 1081 "ECO final: [llength $straightened] tile links drawn straight: $straightened"
 
 set attempt [eco_detailed_route $block $::env(ECO_FIX_ROUTE_ATTEMPTS) \
   -output_drc $::env(REPORTS_DIR)/5_final_drc.rpt -droute_end_iter 64 -verbose 1]

@@ -122,7 +122,7 @@ if {$mode eq "func" && $::env(ECO_FIX_MEND)} {
 if {$::env(ECO_FIX_TILE_HOLD_MARGIN) > 0} {
   source $::env(PROJECT_ROOT)/flow/top/eco_mend.tcl
   set count [eco_tile_fed_hold_uncertainty $::env(ECO_FIX_TILE_HOLD_MARGIN)]
-  utl::info FLW 1028 "ECO fix ($mode): $count registers fed by the tiles take $::env(ECO_FIX_TILE_HOLD_MARGIN) ps of hold uncertainty."
+  utl::info FLW 1028 "ECO fix ($mode): $count sequential cells fed by the tiles take $::env(ECO_FIX_TILE_HOLD_MARGIN) ps of hold uncertainty."
 }
 
 repair_timing -hold -hold_margin $::env(ECO_FIX_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal

@@ -330,14 +330,24 @@ proc eco_shorten_port_delay_chains {clock margin step_ps} {
 # Hold margin on paths from the tiles
 # ============================================================================
 
-# Clock pins of the top's registers that a tile's output reaches through combinational
-# cells only. Flat timing of run 053 (both netlists, each with its own extraction) read
+# Clock pins of the top's sequential cells that a tile's output reaches through
+# combinational cells only: registers, lockup latches and clock gates, each known by its
+# clock pin CLK, which no combinational cell of the library has. Flat timing of run 053 (both netlists, each with its own extraction) read
 # hold 14.8 ps worse on such paths than the top's own run with the tile's timing views:
 # -4.5 ps at FF against +10.3 ps, from u_tile_r0_c1's trk_out_data to
 # u_collector.entry[1]. Their capture clocks take a hold uncertainty of their own in the
 # fix stage and the last ECO, which replaces the SDC's on those pins. The database escapes
 # the brackets of a register's name, which get_pins then reads as a pattern that matches
 # nothing: the names are returned without the escapes.
+#
+# Up to run 060 the search stopped at registers only (SDF*, DFF*) and passed through a
+# lockup latch as if it were logic, so flat timing of run 060's final top read hold
+# -5.8 ps at FF from u_tile_r0_c2's trk_out_data[25] to scan_lockup_9's D, a latch that
+# had no margin.
+proc is_sequential_endpoint {inst} {
+  return [expr {[$inst findITerm CLK] ne "NULL"}]
+}
+
 proc tile_fed_register_clock_pins {} {
   set found [dict create]
   set frontier {}
@@ -364,7 +374,7 @@ proc tile_fed_register_clock_pins {} {
         if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
           continue
         }
-        if {[is_register $inst]} {
+        if {[is_sequential_endpoint $inst]} {
           dict set found "[string map {\\ {}} [$inst getName]]/CLK" 1
           continue
         }
@@ -395,19 +405,35 @@ proc eco_tile_fed_hold_uncertainty {uncertainty_ps} {
   # route of that stage then kept 68 violations there (incremental and full). The scan
   # inputs of these registers leave hold repair while the uncertainty stands, and
   # eco_tile_fed_hold_uncertainty_off gives them back at the SDC's uncertainty.
+  # Scan flip-flops (SDF*) have a scan input; lockup latches and clock gates have none.
   set ::eco_tile_fed_pins $pins
-  set ::eco_tile_fed_scan_pins [get_pins -quiet [lmap name $names {string map {/CLK /SI} $name}]]
-  if {[llength $::eco_tile_fed_scan_pins] != [llength $names]} {
-    utl::error FLW 1069 "ECO: [llength $::eco_tile_fed_scan_pins] scan inputs of [llength $names] registers fed by the tiles found by name."
+  set scan_names {}
+  foreach name $names {
+    if {[string match SDF* [get_property [get_cells -of_objects [get_pins $name]] ref_name]]} {
+      lappend scan_names [string map {/CLK /SI} $name]
+    }
   }
-  set_false_path -hold -to $::eco_tile_fed_scan_pins
+  set ::eco_tile_fed_scan_pins [get_pins -quiet $scan_names]
+  if {[llength $::eco_tile_fed_scan_pins] != [llength $scan_names]} {
+    utl::error FLW 1069 "ECO: [llength $::eco_tile_fed_scan_pins] of [llength $scan_names] scan inputs of the sequential cells fed by the tiles found by name."
+  }
+  if {[llength $::eco_tile_fed_scan_pins]} {
+    set_false_path -hold -to $::eco_tile_fed_scan_pins
+  }
+  set kinds [dict create]
+  foreach pin $pins {
+    dict incr kinds [regsub {x.*} [get_property [get_cells -of_objects $pin] ref_name] {}]
+  }
+  utl::info FLW 1071 "ECO: sequential cells fed by the tiles, by kind: $kinds."
   return [llength $pins]
 }
 
 # The registers fed by the tiles go back to the SDC's hold uncertainty, and their scan
 # inputs back into hold repair.
 proc eco_tile_fed_hold_uncertainty_off {} {
-  unset_path_exceptions -hold -to $::eco_tile_fed_scan_pins
+  if {[llength $::eco_tile_fed_scan_pins]} {
+    unset_path_exceptions -hold -to $::eco_tile_fed_scan_pins
+  }
   unset_clock_uncertainty -hold $::eco_tile_fed_pins
 }
 
