@@ -203,7 +203,7 @@ export ECO_FINAL_HOLD_REPAIR_MARGIN = 3
 # by which flat timing read hold worse than this stage (run 057), and 2 ps more
 export ECO_FINAL_TILE_HOLD_UNCERTAINTY = 30
 # Clock buffers whose supply pin reads over ECO_FINAL_IR_DROP percent in sign-off's drop
-# map move along their row, at most ECO_FINAL_IR_REACH um, to its least drop.
+# map move at most ECO_FINAL_IR_REACH um along x and y, to the least drop there.
 export ECO_FINAL_IR_CSV           ?= $(PROJECT_ROOT)/build/signoff/norris_ekf.prefinal/ir/VDD.voltage.csv
 export ECO_FINAL_IR_DROP          = 1.8
 export ECO_FINAL_IR_REACH         = 20

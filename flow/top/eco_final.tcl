@@ -347,9 +347,13 @@ utl::info FLW 1077 "ECO final: [llength $fed] lockup latches fed from earlier in
 
 # Sign-off's static drop map (ir/VDD.voltage.csv, each cell's supply pin) read 2.53% on
 # VDD in run 056, at clkbuf_3_6_1_clk near the dead end of an M1 rail beside an SRAM,
-# where the other cells of the row read 0.4% further right. Each clock buffer (clkbuf*)
-# whose pin reads more than ECO_FINAL_IR_DROP percent moves along its row to the point
-# within ECO_FINAL_IR_REACH um that reads the least drop; the legaliser then seats it.
+# where the other cells of the row read 0.4% further right. In run 061 it read 2.02% at
+# u_feeder.p5_first[30] in the spine's top row, beside the skew mend's buffers of two
+# leaves (clock_floor_buffer_35 and _37 at 1.97% and 1.96%, clkbuf_leaf_39_clk at 1.89%),
+# where the channel's rows one row up read 0.5%. Each clock buffer of the tree (clkbuf*)
+# or of the skew mend (clock_floor_buffer*) whose pin reads more than ECO_FINAL_IR_DROP
+# percent moves to the point within ECO_FINAL_IR_REACH um, along x and y, that reads the
+# least drop; the legaliser then seats it.
 proc eco_move_clock_buffers_off_drop {csv reference_v supply_v limit_pct reach_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -364,28 +368,31 @@ proc eco_move_clock_buffers_off_drop {csv reference_v supply_v limit_pct reach_u
   set moved {}
   foreach point $points {
     lassign $point name x y voltage
-    if {![string match clkbuf* $name] || 100.0 * abs($reference_v - $voltage) / $supply_v <= $limit_pct} {
+    if {!([string match clkbuf* $name] || [string match clock_floor_buffer* $name]) ||
+        100.0 * abs($reference_v - $voltage) / $supply_v <= $limit_pct} {
       continue
     }
     set best_x $x
+    set best_y $y
     set best_v $voltage
     foreach other $points {
       lassign $other - ox oy ov
-      if {$oy == $y && abs($ox - $x) <= $reach_um && abs($reference_v - $ov) < abs($reference_v - $best_v)} {
+      if {abs($oy - $y) <= $reach_um && abs($ox - $x) <= $reach_um && abs($reference_v - $ov) < abs($reference_v - $best_v)} {
         set best_x $ox
+        set best_y $oy
         set best_v $ov
       }
     }
     set inst [$block findInst $name]
     lassign [$inst getLocation] ix iy
-    $inst setLocation [expr {$ix + round(($best_x - $x) * $dbu)}] $iy
+    $inst setLocation [expr {$ix + round(($best_x - $x) * $dbu)}] [expr {$iy + round(($best_y - $y) * $dbu)}]
     $inst setPlacementStatus PLACED
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
         lappend ::eco_final_kept [[$iterm getNet] getName]
       }
     }
-    lappend moved [format "%s %.1f um (%.2f%% to %.2f%%)" $name [expr {$best_x - $x}] \
+    lappend moved [format "%s %.1f um, %.1f um (%.2f%% to %.2f%%)" $name [expr {$best_x - $x}] [expr {$best_y - $y}] \
       [expr {100.0 * abs($reference_v - $voltage) / $supply_v}] [expr {100.0 * abs($reference_v - $best_v) / $supply_v}]]
   }
   return $moved
