@@ -217,16 +217,16 @@ top-do-eco-final:
 	$(ORFS_TOP) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco_final.tcl RUN_LOG_NAME_STEM=5_9_eco_final
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_SAVED)/routed.odb
 
-# A second round of the last ECO, on sign-off's extraction of the final database after the
-# first (run 060: setup -2.0 ps at 2 endpoints there, where the first round's own view read
-# +8.7 ps). The clock buffers stay where the first round put them: that database's drop
-# map is not read, and the drop limit of 100% moves none.
+# A second round of the last ECO, on sign-off's extraction and drop map of the final
+# database after the first (run 060: setup -2.0 ps at 2 endpoints there, where the first
+# round's own view read +8.7 ps; run 061: 2.02% of VDD drop beside the first round's skew
+# buffers, which the second round moved out of it).
 top-eco-final-2:
 	$(ORFS_TOP) do-finish
-	signoff run $(PROJECT_ROOT)/signoff/norris_ekf.toml --only parasitics \
+	signoff run $(PROJECT_ROOT)/signoff/norris_ekf.toml --only parasitics,ir \
 	  --out $(PROJECT_ROOT)/build/signoff/norris_ekf.prefinal2 -j $(NUM_CORES)
 	$(MAKE) top-do-eco-final ECO_FINAL_SPEF_DIR=$(PROJECT_ROOT)/build/signoff/norris_ekf.prefinal2/parasitics \
-	  ECO_FINAL_IR_DROP=100
+	  ECO_FINAL_IR_CSV=$(PROJECT_ROOT)/build/signoff/norris_ekf.prefinal2/ir/VDD.voltage.csv
 
 top-final: top-eco-final
 	$(MAKE) top-eco-final-2
