@@ -40,7 +40,7 @@ ORFS_TOP = $(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-do-eco tile-do-eco-ports tile-do-eco-buffers tile-eco-parasitics tile-final tile-abstract
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-detail top-net-names top-eco top-eco-parasitics top-do-eco top-fix top-fix-parasitics top-do-fix top-do-reroute top-eco-final top-do-eco-final top-eco-final-2 top-final top-do-final
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-detail top-net-names top-eco top-eco-parasitics top-do-eco top-fix top-fix-parasitics top-do-fix top-do-reroute top-eco-final top-do-eco-final top-eco-final-2 top-eco-final-3 top-final top-do-final
 .PHONY: tile-gds top-gds
 
 # A single stage from the saved database before it, with no rebuild of earlier stages
@@ -228,8 +228,24 @@ top-eco-final-2:
 	$(MAKE) top-do-eco-final ECO_FINAL_SPEF_DIR=$(PROJECT_ROOT)/build/signoff/norris_ekf.prefinal2/parasitics \
 	  ECO_FINAL_IR_CSV=$(PROJECT_ROOT)/build/signoff/norris_ekf.prefinal2/ir/VDD.voltage.csv
 
+# A third round on the extraction of the database after the second, with no clock buffer
+# moved (drop limit 100%): the moved buffers' nets keep the extraction from before the
+# move until they are routed, so the second round cannot see what the move does to their
+# registers. Run 061's second round moved four clock buffers up to 20 um out of the drop,
+# and sign-off then read hold -38.0 ps at three scan inputs below one of them. Its hold
+# repair takes a margin of 8 ps: with the stage's 3 ps, a first start of that round ended
+# at +0.7 ps on its own estimates.
+top-eco-final-3:
+	$(ORFS_TOP) do-finish
+	signoff run $(PROJECT_ROOT)/signoff/norris_ekf.toml --only parasitics \
+	  --out $(PROJECT_ROOT)/build/signoff/norris_ekf.prefinal3 -j $(NUM_CORES)
+	$(MAKE) top-do-eco-final ECO_FINAL_SPEF_DIR=$(PROJECT_ROOT)/build/signoff/norris_ekf.prefinal3/parasitics \
+	  ECO_FINAL_IR_CSV=$(PROJECT_ROOT)/build/signoff/norris_ekf.prefinal2/ir/VDD.voltage.csv ECO_FINAL_IR_DROP=100 \
+	  ECO_FINAL_HOLD_REPAIR_MARGIN=8
+
 top-final: top-eco-final
 	$(MAKE) top-eco-final-2
+	$(MAKE) top-eco-final-3
 	$(MAKE) top-do-final
 
 # The final stage alone, on the routed database after the last ECO, with no rebuild of
