@@ -60,8 +60,8 @@ direction, edge and layer, and the offset of its centre from the die's
 lower left corner along that edge. The rows run edge by edge (south, east,
 north, west) and along each edge from the corner. Supply pins are left out.
 The tables must be generated again whenever a final database changes, and
-``make handoff`` does so. Generated from run 055's tile and run 057's top,
-they are equal to the committed tables.
+``make handoff`` does so. Generated from run 059's tile and run 061's top
+(5221ce5), they are equal to the committed tables.
 
 The block's 1,321 signal pins are summarised in the following table. The
 north edge has no pin.
@@ -119,12 +119,13 @@ sit between x = 81.900 and 85.164 um on the south edge. The pass-through
 pins lie between y = 69.324 and 98.704 um.
 
 ``make pin-offset`` (``scripts/handoff/pin_offset.tcl``) judged the 1,562
-tile-to-tile links of run 057's final top (commit 320c597). All 1,562 are at zero offset and 1,561 cross their channel
-straight. One link jogs inside its channel, which the requirements do not
-allow. It is ``relay_data[363]`` on M5, from ``u_tile_r1_c3``'s
-``trk_out_data[75]`` to ``u_tile_r0_c3``'s ``trk_in_data[75]``. The top's
-grid keeps the links' tracks clear (``flow/top/link_keepouts.tcl``), but the
-links are not pre-routed. The report is kept as ``runs/pin_offset.txt``.
+tile-to-tile links of run 061's final top (commit 5221ce5). All 1,562 are at
+zero offset and cross their channel as one straight segment on their pins'
+layer. The top's grid keeps the links' tracks clear
+(``flow/top/link_keepouts.tcl``), and the last ECO draws any link that the
+router left in more than one segment as one straight segment before its
+route, which keeps it where it breaks no rule (``flow/top/eco_links.tcl``).
+The report is kept as ``runs/pin_offset.txt``.
 
 2 Supplies and power grid
 =========================
@@ -190,23 +191,24 @@ of the tile's own sign-off, and each SRAM draws what its typical Liberty and
 the 3 mW of the specification's limits state.
 
 The drop measured by sign-off's IR check at each level is given in the
-following table. The tile's figures are those of run 055's final database.
-The top's come from the whole sign-off of run 057's final database. They rest
-on the tile's abstract and on estimated SRAM power, and are estimates.
+following table. The tile's figures come from the whole sign-off of run 061
+on the tile's final database of run 059. The top's come from the whole
+sign-off of run 061's final database. They rest on the tile's abstract and on
+estimated SRAM power, and are estimates.
 
 ============================ ===== ======= ======= ============= ======
 Level                        Limit VDD     VSS     Run           Result
 ============================ ===== ======= ======= ============= ======
-ekf_tile                     1%    0.38%   0.32%   055           met
-norris_ekf                   2%    1.92%   1.85%   057           met
-tile and top added           3%    2.30%   2.17%   055 and 057   met
+ekf_tile                     1%    0.41%   0.34%   061           met
+norris_ekf                   2%    1.91%   1.85%   061           met
+tile and top added           3%    2.32%   2.19%   061           met
 ============================ ===== ======= ======= ============= ======
 
 The top's worst point on both rails is the clock buffer ``clk_memory_3`` at
 (104.7, 48.3) um, 13.4 mV on ``VDD`` and 13.0 mV on ``VSS``. The tile's
-worst points are clock buffers too, ``clkbuf_4_10__f_clk_regs`` at
-(144.6, 31.6) um on ``VDD`` and ``clkbuf_4_14__f_clk_regs`` at
-(140.3, 81.5) um on ``VSS``. The sum in the last row adds each level's
+worst points are clock buffers too, ``clkbuf_4_11__f_clk_regs`` at
+(144.8, 48.9) um on ``VDD`` and ``clkbuf_0_clk`` at (75.1, 41.6) um on
+``VSS``. The sum in the last row adds each level's
 worst point, which need not lie above one another, so it bounds the drop.
 
 4 Clocks, resets, scan and modes
@@ -253,43 +255,48 @@ stay within 100 ps (requirements, Targets).
 The clock arrivals are read by ``make clock-report`` in the functional
 sessions of the flat timing (section 5), on the netlists of both levels with
 sign-off's extraction. Tile insertion is counted from the tile's clock pin to
-its latest register. The arrivals of run 057's final database are given in
+its latest register. The arrivals of run 061's final database are given in
 the following table.
 
 ================================ =============== =============== ==========
 Figure                           Slow (ps)       Fast (ps)       Limit (ps)
 ================================ =============== =============== ==========
-clk insertion, top registers     564.8           398.9           595
-clk insertion, tile registers    554.6 to 563.5  385.0 to 396.5  595
-clk insertion, SRAMs             542.3           371.4           595
-axi_clk insertion                685.0           459.8           714
-clk skew                         146.4           109.1           100
-axi_clk skew                     109.7           76.1            100
-tile clock pin arrival           301.3           223.2           335
-tile clock pin spread            7.4             11.5            10
-tile insertion                   262.2 to 262.3  173.3 to 173.4  260
+clk insertion, top registers     573.3           390.4           595
+clk insertion, tile registers    520.7 to 530.0  360.0 to 370.9  595
+clk insertion, SRAMs             534.0           372.4           595
+axi_clk insertion                583.6           413.8           714
+clk skew                         131.0            90.6            100
+axi_clk skew                     106.6           76.2            100
+tile clock pin arrival           290.4           214.2           335
+tile clock pin spread            7.8             10.7            10
+tile insertion                   239.0 to 239.6  156.5 to 156.7  260
 ================================ =============== =============== ==========
 
-Every insertion is met at both corners except the tile's own at the slow
-corner. The skew of ``clk`` misses at both corners, from
-``u_registers.discards[16]`` to ``scan_lockup_0`` at the slow corner and to
-``u_feeder.age_order[142]`` at the fast corner. The skew of ``axi_clk``
-misses at the slow corner and the spread of the tile clock pins at the fast
-corner. These misses come from the clock trees as built (the tile's own
-registers span about 150 ps at the slow corner), and no ECO stage rebuilds a
-tree.
+Every insertion is met at both corners. The skew of ``clk`` is met at the
+fast corner (90.6 ps) and misses at the slow corner, from
+``u_feeder.p3_stub[28]`` (402.0 ps) to ``u_collector.entry[0][91]``
+(533.0 ps); the tiles' own registers span about 75 ps there. The last ECO's first
+round had brought it to 97.6 ps at SS by delaying the spine's early leaves
+and feeding two late lockup latches earlier (run 061); its second round then
+moved ``clkbuf_leaf_39_clk`` and, below it and a clock gate, the collector's
+root buffer ``clkbuf_0__21464_`` about 21 and 27 um out of a static drop, and
+the collector's registers below them came about 40 ps later. The
+skew of ``axi_clk`` misses at the slow corner, and the spread of the tile
+clock pins misses at the fast corner (10.7 ps against 10), since row 0
+reaches its pins over long wires and row 1 over chains of cells; the last
+ECO sizes the last buffers of both rows for the two corners.
 
 Sign-off's own clock checks are given in the following table, for run
-055's tile and run 057's final top. The port registers' skew is counted from
+061's sign-off of the tile and of the final top. The port registers' skew is counted from
 the mean clock arrival over every register on its clock.
 
 =================================== ============ ============ ==========
 Figure                              ekf_tile     norris_ekf   Limit (ps)
 =================================== ============ ============ ==========
-clock pin slew, typical             34.0 ps      57.1 ps      60
-port-register skew, slow, clk       18.3 ps      41.8 ps      47.2
-port-register skew, slow, axi_clk   none         64.2 ps      94.3
-clock arrival mean, slow, clk       214.2 ps     474.1 ps
+clock pin slew, typical             40.1 ps      53.9 ps      60
+port-register skew, slow, clk       21.1 ps      35.7 ps      47.2
+port-register skew, slow, axi_clk   none         59.3 ps      94.3
+clock arrival mean, slow, clk       207.7 ps     452.5 ps
 =================================== ============ ============ ==========
 
 The port budgets of the functional constraints are given in the following
@@ -350,18 +357,20 @@ Every register is a scan flop, including the pass-through stages, and every
 clock gate takes ``scan_en`` on its test enable. The chains are stitched by
 placement (``flow/common/scan.tcl``, with ``SCAN_CHAINS`` in each level's
 ``config.mk``) and exist only in the netlists. In the RTL ``scan_in`` is
-unread and ``scan_out`` is 0. The chains of run 055's tile and run 057's
-final top, as the scan shift simulation traced them, are given in the
-following table.
+unread and ``scan_out`` is 0. The chains of the tile's final netlist (run
+059) and of run 061's final top, as the scan shift simulation traced them,
+are given in the following table.
 
 =========== ====== ===================== ============================================= =====
 Level       Chains Ports                 Length                                        Run
 =========== ====== ===================== ============================================= =====
-ekf_tile    4      ``scan_in[3:0]``,     2,493 flops each, of 9,972 scan flops         055
+ekf_tile    4      ``scan_in[3:0]``,     2,494 or 2,495 flops, of 9,978 scan flops     059
                    ``scan_out[3:0]``
-norris_ekf  16     ``scan_in[15:0]``,    5,337 flops (5,336 in chain 0): two tile      057
-                   ``scan_out[15:0]``    chains (4,986), one lockup latch and 351 of
-                                         the top's 5,615 scan flops (350 in chain 0)
+norris_ekf  16     ``scan_in[15:0]``,    5,340 or 5,341 flops: two tile chains         061
+                   ``scan_out[15:0]``    (4,989), one lockup latch and 351 or 352 of
+                                         the top's 5,621 scan flops; chains 13 and 15
+                                         take one and two more lockup latches into
+                                         the AXI clock's flops
 =========== ====== ===================== ============================================= =====
 
 The tile's flops are cut by x into four strips of equal count, one a chain.
@@ -377,8 +386,8 @@ tile's chains 0 and 1 for even c and chains 2 and 3 for odd c. A lockup latch
 strip of the top's flops, and the last of them drives ``scan_out[c]``.
 
 The scan shift simulation (``scripts/scan_flush.mk``) passed on the final
-netlists through the 4 chains of run 055's tile (``make scan-flush-tile``)
-and the 16 chains of run 057's final top (``make scan-flush-top``, 5,401
+netlists through the 4 chains of run 059's tile (``make scan-flush-tile``)
+and the 16 chains of run 061's final top (``make scan-flush-top``, 5,405
 shift cycles). It holds ``scan_en``, ``rst_n`` and ``axi_aresetn`` at 1 and
 ``axi_clk_en`` at 0.
 
@@ -451,48 +460,51 @@ parasitics before the constraints and write the Liberty with OpenSTA's
 
 ``make flat-timing`` times both levels flat, on their netlists with
 sign-off's extraction, and keeps its summary in ``runs/flat_timing.txt``. The
-worst slack of each class of path on run 057's final database is given in the
+worst slack of each class of path on run 061's final database is given in the
 following table, in ps. A class is named by the owners of the path's start
 and end.
 
 =============== ============== ============= =============== ==============
 Class           Func setup, SS Func hold, FF Shift setup, SS Shift hold, FF
 =============== ============== ============= =============== ==============
-tile to tile    380.9          22.2          9,437.9         22.2
-tile to spine   107.0          4.3           4,635.5         4.3
-spine to tile   19.1           36.5          7,440.9         34.9
-within spine    17.4           5.5           4,530.8         5.5
-within tile     23.1           9.6           9,080.1         9.6
+tile to tile    390.1          25.6          9,447.1         25.6
+tile to spine   142.1          2.0           4,677.7         2.0
+spine to tile   90.5           33.3          7,445.3         33.4
+within spine    7.4            10.5          4,557.9         8.0
+within tile     23.1           11.0          9,080.1         11.0
 =============== ============== ============= =============== ==============
 
 Setup and hold are met across every boundary in both modes. The tightest
-boundary is hold at FF from ``u_tile_r0_c1``'s ``trk_out_data`` into
-``u_collector.entry[1]`` (+4.3 ps). The top's own sign-off sees the tile
+boundary is hold at FF from ``u_tile_r0_c0``'s ``trk_out_data[56]`` into
+``u_collector.entry[0][56]`` (+2.0 ps). The top's own sign-off sees the tile
 through its Liberty views. On run 057's database as first signed off
 (commit 0d42e3b) the top with those views read hold on these paths 20.1 ps
-better than flat timing did, and the cause of the gap was not traced. The last ECO
-therefore repairs hold on the 1,578 registers that a tile output reaches
-with 30 ps of hold uncertainty in place of the SDC's 8 ps.
+better than flat timing did, and the cause of the gap was not traced. The
+last ECO therefore repairs hold on the 1,595 sequential cells that a tile
+output reaches (1,563 registers, 16 lockup latches and 16 clock gates) with
+30 ps of hold uncertainty in place of the SDC's 8 ps; up to run 060 it
+reached the registers only, and flat timing read -5.8 ps at FF into the
+lockup latch ``scan_lockup_9``.
 
 6 Workload power
 ================
 
 Sign-off's power check runs the sustained workload of the top-level
 testbench on the final netlist with extracted parasitics, at the typical
-corner, and gives the power of each level. The results of run 055's tile and
-run 057's final top are given in the following table.
+corner, and gives the power of each level. The results of run 061's
+sign-off of the tile and of the final top are given in the following table.
 
 ============================ ========= ========================================== =====
 Part                         Power     Counted in it                              Run
 ============================ ========= ========================================== =====
-ekf_tile, one copy           19.11 mW  the tile's cells: clock tree 5.22 mW,      055
-                                       registers 4.96 mW, logic 8.93 mW
-norris_ekf, estimate         220.8 mW  the sum of the four rows below             057
-eight tiles                  152.9 mW  8 x 19.11 mW, from the tile's own run      057
-SRAMs, Liberty               35.1 mW   the seven SRAMs' typical Liberty power     057
-SRAMs, fixed                 21.0 mW   7 x 3 mW, the specification's limits       057
-spine cells                  11.8 mW   clock tree 8.14 mW, registers 2.45 mW,     057
-                                       logic 1.18 mW
+ekf_tile, one copy           19.06 mW  the tile's cells: clock tree 5.16 mW,      061
+                                       registers 4.96 mW, logic 8.95 mW
+norris_ekf, estimate         220.1 mW  the sum of the four rows below             061
+eight tiles                  152.5 mW  8 x 19.06 mW, from the tile's own run      061
+SRAMs, Liberty               35.1 mW   the seven SRAMs' typical Liberty power     061
+SRAMs, fixed                 21.0 mW   7 x 3 mW, the specification's limits       061
+spine cells                  11.4 mW   clock tree 7.81 mW, registers 2.45 mW,     061
+                                       logic 1.17 mW
 ============================ ========= ========================================== =====
 
 The top's figure is an estimate, because the SRAM views are typical only.
@@ -538,35 +550,40 @@ is a separate file. The top's Liberty views see the tile through the tile's
 hand-off views. The SDC files source ``/opt/signoff/sdc.tcl`` and read only
 where it is installed.
 
-The views handed off are written by ``make handoff`` from run 055's tile and
-run 057's top. The top is run 057's final database, after the last two
-rounds of the last ECO, and its sign-off extraction comes from that
-database's whole sign-off. The manifest lists each of the 24 files with its
-source and the source's modification time, together with its size, SHA-256
-and the commit, so every view can be traced to the database that it was
-written from. The manifest is committed as ``runs/handoff_manifest.txt``.
+The views handed off are written by ``make handoff`` (run 061) from the
+tile's final database of run 059 with the extraction of run 061's tile
+sign-off, and from run 061's final top, after the last ECO's three rounds of
+that run, with the extraction of its whole sign-off. The manifest lists each
+of the 24 files with its source and the source's modification time, together
+with its size, SHA-256 and the commit, so every view can be traced to the
+database that it was written from. The manifest is committed as
+``runs/handoff_manifest.txt``.
 
-The final GDS of both levels passed sign-off's DRC and LVS, the tile's in
-run 055 and the top's in run 057. LVS traced metal and vias to the cells'
+The final GDS of both levels passed sign-off's DRC and LVS in run 061. LVS traced metal and vias to the cells'
 pins, since the kit has no LVS deck, and at the top it took the tile and the
 SRAMs as their LEF pins. The DRC deck ran on 41 of the tile's 204 windows and
 on 426 of the top's 2,130 windows, with no violation. Markers in the rules
-that stock blocks break too are not judged (377,985 in 20 rules at the top).
+that stock blocks break too are not judged (382,487 in 20 rules at the top).
 
-These views are those of release 1.1 (commit 332d530), for which
-``signoff run --release`` gave SIGNOFF PASS at both levels in run 057.
+These views are not those of a release. Release 1.1 (commit 332d530), for
+which ``signoff run --release`` gave SIGNOFF PASS at both levels in run 057,
+handed off the views of run 055's tile and run 057's top, whose RTL lacks
+the three changes of the specification, section 13.
 
 8 Open items
 ============
 
-Both levels pass the sign-off. The tile, unchanged since run 055, gave
-SIGNOFF PASS with 27 passed in runs 053 and 055, and SIGNOFF PASS with 28
-passed in a ``--release`` run at commit 14f3581. The whole sign-off of run
-057's final top database, the one handed off, gave ``SIGNOFF PASS
+Both levels pass the sign-off. The tile's final database of run 059 gave
+SIGNOFF PASS with 27 passed in runs 059 and 061. The whole sign-off of run
+061's final top database, the one handed off, gave ``SIGNOFF PASS
 norris_ekf: 29 passed`` (not applicable: frozen, antenna, rebuilt, faults,
-record). Its worst slack is +2.3 ps for setup at SS and +5.5 ps for hold at
+record). Its worst slack is +8.5 ps for setup at SS and +8.0 ps for hold at
 FF. The routing, electrical, mutant (26 of 30 and 15 of 20 caught) and power
-checks pass with the figures of sections 3, 4.1 and 6.
+checks pass with the figures of sections 3, 4.1 and 6. Flat timing meets
+setup and hold across every boundary in both modes, and every tile link
+crosses its channel straight (section 1.2). The design is not signed off by
+the requirements' definition: one ``make signoff`` run from a clean checkout
+has not been made, and the clock report misses three bars (below).
 
 The items that remain open are given in the following table, one for each
 row of ``signoff/pending``. Every top-level figure rests on the tile's
@@ -584,15 +601,15 @@ Item                State                                                       
 ``reload_interval`` 13.66 cycles per track across a stub buffer reload at an event   bench run ``reload``
                     boundary, against 10, the worst of about 41,000 instances of
                     the case (verification plan, section 6). The sustained
-                    workload gives 9.70.
-``pin_offset``      1 of 1,562 tile-to-tile links jogs in its channel                ``make pin-offset`` on
-                    (``relay_data[363]``), and every link is at zero offset          run 057, 320c597
-                    (section 1.2).
-``flat_timing``     Setup and hold are met across every boundary in both modes       ``make flat-timing`` on
-                    (tile to spine hold +4.3 ps at FF). The clock report misses on   run 057's final
-                    skew (146.4 ps at slow and 109.1 ps at fast, against 100), AXI   database
-                    skew (109.7 against 100), tile pin spread at fast (11.5 against
-                    10) and tile insertion (262.3 against 260). These are set by
-                    the clock trees as built (section 4.1). Every insertion at the
-                    top is met (564.8 ps, AXI 685.0 ps).
+                    workload gives 9.70 for the bench's workload vector.
+``flat_timing``     The clock report on run 061's final top misses three bars:       ``make clock-report`` on
+                    the skew of ``clk`` at SS (131.0 ps, against 100), the skew of   run 061's final
+                    ``axi_clk`` at SS (106.6 against 100) and the spread of the      database
+                    tile clock pins at FF (10.7 against 10). Flat setup and hold
+                    are met across every boundary in both modes (tile to spine
+                    hold +2.0 ps at FF), and every insertion is met (section 4.1).
+``track_interval``  10.93 cycles per track for the sustained workload, against 10,   bench run
+                    the worst of about 38,900 arrangements of six events of 24       ``workload_worst``
+                    seeds (verification plan, section 6). The bench's workload
+                    vector gives 9.70, which holds for that arrangement only.
 =================== ================================================================ ========================

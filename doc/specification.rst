@@ -509,19 +509,34 @@ before them and route only the nets that they change. The fix stage
 that has a port register late by more than the bound less 10 ps an ICGx2 in
 SLVT and its clock from one level further up the tree, shortens the port
 delay chains of late registers, and repairs hold in each mode. The last ECO
-(``flow/top/eco_final.tcl``) buffers clock pins over the slew limit, moves
-clock buffers out of the static drop, gives the AXI clock gate, which the
-RTL instantiates as an ICGx1 in RVT, an ICGx2 in SLVT (with the merged
-branch on it the ICGx1 had 174 ps of output slew at SS in run 060), hands
-setup-failing loads back from hold buffers, and sizes what setup misses are
-left. It runs a second round on the extraction of the final database after
-the first. In both stages the registers that a tile output reaches are
-repaired with a larger hold uncertainty (15 and 30 ps, against the SDC's
-8 ps) for the gap that flat timing showed against the tile's views, their
-scan inputs apart at the SDC's uncertainty, since no tile drives those. The
-routing sessions take the tree's double-spacing rules off every net first:
-with them, each incremental route kept hundreds of spacing markers at the
-M1 and M2 rails.
+(``flow/top/eco_final.tcl``) buffers clock pins over the slew limit, and
+bounds the clock's skew over both levels: each register or lockup latch of
+the top whose clock arrives less than 141 ps after the latest tile clock
+pin (late arrivals at SS) takes BUFx12f delay buffers in front of it, one
+for each 13 ps short, and a lockup latch whose falling edge lies more than
+243 ps after that pin takes its clock from further up its chain, so that
+the top's registers fall within the span of the tiles' own (run 060's skew
+was 166.7 ps at SS, from the spine's early leaves to two lockup latches).
+It moves clock buffers, its own delay buffers among them, out of the static
+drop, gives seven tile clock buffers cells chosen at SS and FF so that the
+tile clock pins stay within 10 ps at both corners (row 0 reaches its pins
+over long wires and row 1 over chains of cells, which part at FF), gives the
+AXI clock gate, which the RTL instantiates as an ICGx1 in RVT, an ICGx2 in
+SLVT (with the merged branch on it the ICGx1 had 174 ps of output slew at SS
+in run 060), hands setup-failing loads back from hold buffers, and sizes
+what setup misses are left. Before its route it draws every tile link that
+is not one straight segment as one (``flow/top/eco_links.tcl``). It runs a
+second round on the extraction and drop map of the final database after the
+first, and a third, with no clock buffer moved and a hold repair margin of
+8 ps, on the extraction after the second, since the second round's moved
+buffers keep their old extraction until routed. In
+both stages the sequential cells that a tile output reaches (registers,
+lockup latches and clock gates) are repaired with a larger hold uncertainty
+(15 and 30 ps, against the SDC's 8 ps) for the gap that flat timing showed
+against the tile's views, their scan inputs apart at the SDC's uncertainty,
+since no tile drives those. The routing sessions take the tree's
+double-spacing rules off every net first: with them, each incremental route
+kept hundreds of spacing markers at the M1 and M2 rails.
 
 Each tile's origin lies on a grid of 0.576 by 0.192 um, on which the top's
 tracks of every routing layer coincide with the tile's own, so that every

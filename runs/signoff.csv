@@ -15,15 +15,15 @@ ekf_tile,timed_endpoints,40640
 ekf_tile,wire_length_um,459056
 norris_ekf,bench_fit_latency_cycles,268
 norris_ekf,bench_track_interval_cycles,9.7
-norris_ekf,cell_area_um2,5163.17
+norris_ekf,cell_area_um2,5180.23
 norris_ekf,core_area_um2,210333
 norris_ekf,die_area_um2,212507
 norris_ekf,excepted_endpoints,0
 norris_ekf,exceptions,2
-norris_ekf,hold_slack_ns,0.003233
+norris_ekf,hold_slack_ns,0.008016
 norris_ekf,period_ns,0.943
-norris_ekf,power_mw,219.54
-norris_ekf,setup_slack_ns,0.008746
+norris_ekf,power_mw,220.06
+norris_ekf,setup_slack_ns,0.008517
 norris_ekf,synth_cells,22981
 norris_ekf,timed_endpoints,29242
-norris_ekf,wire_length_um,433690
+norris_ekf,wire_length_um,434346

@@ -209,16 +209,16 @@ export ECO_FINAL_IR_DROP          = 1.8
 export ECO_FINAL_IR_REACH         = 20
 # The AXI clock gate (ICGx1 in RVT in the RTL) takes this cell in the last ECO.
 export ECO_FINAL_AXI_GATE_CELL    = ICGx2_ASAP7_75t_SL
-# Skew (eco_final.tcl): each clk net that drives only registers and lockup latches, whose
-# earliest pin lies less than ECO_FINAL_LEAF_FLOOR ps after the latest tile clock pin (late
-# arrivals at SS), takes an ECO_FINAL_LEAF_CELL in front of its pins for each
-# ECO_FINAL_LEAF_STEP ps short; lockup latches whose falling edge lies more than
-# ECO_FINAL_LATCH_CEILING ps after that pin take their clock from further up their chain.
-# On run 060's final top, sign-off's SS extraction put the tiles' registers 150.6 to
-# 224.4 ps (midpoints) after the latest tile clock pin: a floor of 141 ps late (134 ps in
-# midpoints, with the derate of 1.05) and a ceiling of 243 ps (231 ps) keep the top's
-# registers within 100 ps of each other and of the tiles'. One BUFx12f in SLVT adds
-# 13.3 ps at SS in the tile clock chains.
+# Skew (eco_final.tcl): the clock pins of the top's registers and lockup latches that lie
+# less than ECO_FINAL_LEAF_FLOOR ps after the latest tile clock pin (late arrivals at SS)
+# take, net by net, an ECO_FINAL_LEAF_CELL in front of them for each ECO_FINAL_LEAF_STEP ps
+# short; lockup latches whose falling edge lies more than ECO_FINAL_LATCH_CEILING ps after
+# that pin take their clock from further up their chain. On run 060's final top, sign-off's
+# SS extraction put the tiles' registers 150.6 to 224.4 ps (midpoints) after the latest
+# tile clock pin: a floor of 141 ps late (134 ps in midpoints, with the derate of 1.05) and
+# a ceiling of 243 ps (231 ps) put the top's registers within the span of the tiles' own
+# (skew 97.6 ps at SS after run 061's first round). One BUFx12f in SLVT adds 13.3 ps at SS
+# in the tile clock chains.
 export ECO_FINAL_LEAF_FLOOR       = 141
 export ECO_FINAL_LEAF_STEP        = 13
 export ECO_FINAL_LEAF_CELL        = BUFx12f_ASAP7_75t_SL
