@@ -207,10 +207,18 @@ top-do-reroute:
 # (eco_final.tcl). Run 056 read them from its whole sign-off's folder; this target's own
 # --only run of the two checks has not been run yet.
 top-eco-final: top-fix
-	$(ORFS_TOP) do-finish
-	signoff run $(PROJECT_ROOT)/signoff/norris_ekf.toml --only parasitics,ir \
-	  --out $(PROJECT_ROOT)/build/signoff/norris_ekf.prefinal -j $(NUM_CORES)
+	$(call eco_final_inputs,prefinal,parasitics$(COMMA)ir)
 	$(MAKE) top-do-eco-final
+
+# The inputs of a round of the last ECO: the final stage, then sign-off's extraction (and
+# drop map where the checks name ir) into build/signoff/norris_ekf.FOLDER.
+# $(call eco_final_inputs,FOLDER,CHECKS)
+COMMA := ,
+ECO_FINAL_ROUNDS = $(PROJECT_ROOT)/build/signoff/norris_ekf
+define eco_final_inputs
+$(ORFS_TOP) do-finish
+	signoff run $(PROJECT_ROOT)/signoff/norris_ekf.toml --only $(2) --out $(ECO_FINAL_ROUNDS).$(1) -j $(NUM_CORES)
+endef
 
 # The last ECO alone
 top-do-eco-final:
@@ -222,11 +230,9 @@ top-do-eco-final:
 # round's own view read +8.7 ps; run 061: 2.02% of VDD drop beside the first round's skew
 # buffers, which the second round moved out of it).
 top-eco-final-2:
-	$(ORFS_TOP) do-finish
-	signoff run $(PROJECT_ROOT)/signoff/norris_ekf.toml --only parasitics,ir \
-	  --out $(PROJECT_ROOT)/build/signoff/norris_ekf.prefinal2 -j $(NUM_CORES)
-	$(MAKE) top-do-eco-final ECO_FINAL_SPEF_DIR=$(PROJECT_ROOT)/build/signoff/norris_ekf.prefinal2/parasitics \
-	  ECO_FINAL_IR_CSV=$(PROJECT_ROOT)/build/signoff/norris_ekf.prefinal2/ir/VDD.voltage.csv
+	$(call eco_final_inputs,prefinal2,parasitics$(COMMA)ir)
+	$(MAKE) top-do-eco-final ECO_FINAL_SPEF_DIR=$(ECO_FINAL_ROUNDS).prefinal2/parasitics \
+	  ECO_FINAL_IR_CSV=$(ECO_FINAL_ROUNDS).prefinal2/ir/VDD.voltage.csv
 
 # A third round on the extraction of the database after the second, with no clock buffer
 # moved (drop limit 100%): the moved buffers' nets keep the extraction from before the
@@ -236,11 +242,9 @@ top-eco-final-2:
 # repair takes a margin of 8 ps: with the stage's 3 ps, a first start of that round ended
 # at +0.7 ps on its own estimates.
 top-eco-final-3:
-	$(ORFS_TOP) do-finish
-	signoff run $(PROJECT_ROOT)/signoff/norris_ekf.toml --only parasitics \
-	  --out $(PROJECT_ROOT)/build/signoff/norris_ekf.prefinal3 -j $(NUM_CORES)
-	$(MAKE) top-do-eco-final ECO_FINAL_SPEF_DIR=$(PROJECT_ROOT)/build/signoff/norris_ekf.prefinal3/parasitics \
-	  ECO_FINAL_IR_CSV=$(PROJECT_ROOT)/build/signoff/norris_ekf.prefinal2/ir/VDD.voltage.csv ECO_FINAL_IR_DROP=100 \
+	$(call eco_final_inputs,prefinal3,parasitics)
+	$(MAKE) top-do-eco-final ECO_FINAL_SPEF_DIR=$(ECO_FINAL_ROUNDS).prefinal3/parasitics \
+	  ECO_FINAL_IR_CSV=$(ECO_FINAL_ROUNDS).prefinal2/ir/VDD.voltage.csv ECO_FINAL_IR_DROP=100 \
 	  ECO_FINAL_HOLD_REPAIR_MARGIN=8
 
 top-final: top-eco-final
