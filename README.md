@@ -22,7 +22,7 @@ The "Current design" column gives figures of the design as it stands. The "Relea
 | Tile power, workload | reported | 19.06 mW (run 061, 9d1bcde) | 19.1 mW |
 | Tile electrical, DRC, LVS, IR drop, equivalence, mutants | pass | pass; IR drop 0.41% VDD, 0.34% VSS (run 061, 9d1bcde) | pass (run 053) |
 | Tile clock insertion | at most 260 ps (split of 595 ps) | latest register 239.6 ps after the tile's clock pin, every tile (`make clock-report` on the final top, run 061, 5221ce5) | 214.2 ps mean at SS, skew 81.2 ps; latest register 262.3 ps after the pin (`make clock-report`, run 053) |
-| Top detailed route | no violation | 0 violations after each round of the last ECO (run 061; routes of 529, 13, 6, 0 violations, then 136, 3, 1, 0, then 6, 0) | 0 violations on 43,284 nets (run 057) |
+| Top detailed route | no violation | 0 violations after each round of the last ECO (run 061; routes of 529, 13, 6, 0 violations at ff3a2f6, then 136, 3, 1, 0 at 3b62102, then 6, 0 at 5221ce5) | 0 violations on 43,284 nets (run 057) |
 | Top whole sign-off | SIGNOFF PASS | **SIGNOFF PASS, 29 passed** (run 061, at 5221ce5, final database after the last ECO's third round of run 061, flow scripts of 5221ce5); the first round's database failed the drop check (2.02%) and the second's hold (-38.0 ps at three scan inputs) | SIGNOFF PASS, 29 passed (run 057, 320c597); `--release` 30 passed (332d530) |
 | Top clock, 943 ps | setup and hold met in every mode and corner | setup +8.5 ps at SS (func), hold +8.0 ps at FF (func and shift), in every mode and corner (run 061, 5221ce5) | setup +2.3 ps at SS, hold +5.5 ps at FF (run 057) |
 | Top slew, port-register skew, clock slew, IR drop | 320 ps; 47 ps; 60 ps; 2% | none over; every port register within the bound (35.7 ps at SS; clocks 13 of 13); 53.9 ps; 1.91% VDD, 1.85% VSS (run 061, 5221ce5) | none over; 41.8 ps; 57.1 ps; 1.92% VDD, 1.85% VSS (run 057) |
